@@ -1,0 +1,344 @@
+autunite-qpc specification
+==========================
+
+The queue-pair correlator watches one 200GbE RoCEv2 link of the traffic
+analyzer. It takes mirrored packets and the host's receive completions, keeps
+state for up to 4,096 flows, and writes one 128-bit event record for each
+thing worth reporting: PSN gaps and duplicates, ICRC failures, completions
+matched to their messages or left unmatched, evictions and memory errors. The
+analyzer chip carries four correlators, one per monitored link.
+
+The design is hardened at two levels in ASAP7. The slice ``qpc_slice`` is
+built once and placed four times (``u_slice0`` to ``u_slice3``). The top
+``qpc_top`` holds the ingress, the dispatcher, the event merge and FIFO, and
+the four slices. What is seen at the ports and registers is in
+doc/interface.rst, the interface document.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 1.0625 GHz (941.176 ps) at SS, 0.63 V, 100 C
+   * - Ring clock ``ring_clk``
+     - 200 MHz, asynchronous to ``clk``
+   * - Modes
+     - ``func``, and ``shift`` (both clocks at 100 MHz, ``scan_en`` = 1)
+   * - Uncertainty
+     - setup 28 ps, hold 8 ps
+   * - Port delays at the top
+     - packets 380 ps, completions 470 ps, events 425 ps, ring 2.5 ns
+   * - Vt mix
+     - SLVT on at most 35% of cells
+   * - Throughput
+     - one hot queue pair of 128-byte packets, each with its completion, at
+       200GbE line rate (168.92 Mpps)
+   * - Event latency
+     - at most 20 cycles from a packet's last beat to its record, without
+       contention
+   * - Static IR drop
+     - 0.5% in a slice and 2.0% at the top, of each rail
+   * - Size
+     - 24,000 cells per slice and 16,000 at the top as placed (planned)
+
+Data flow
+---------
+
+A packet enters on the west edge as 256-bit AXI4-Stream beats. The header
+extractor captures the first three beats of a frame, which hold every header
+that the correlator reads (at most 78 bytes with a VLAN tag), and checks that
+the frame is RoCEv2 over IPv4. The ICRC engine runs CRC-32 over 32 bytes a
+cycle alongside it, with the invariant fields masked. The covered region ends
+where the IPv4 total length says, but never later than ``pkt_tlast``, so
+Ethernet padding is skipped and a frame with a bad length cannot stall the
+ingress. Frames that are not RoCEv2 are counted and dropped, and so are
+malformed ones.
+
+The flow hash maps the 56-bit key {destination address, destination QP} to a
+slice and a bucket, as the interface document's "Flow hash" gives. The index
+is the QP's low 10 bits XOR a fold of the other 46 key bits, so a tag needs to
+store only that 46-bit quotient.
+
+Once a packet's last beat and ICRC result are in, the dispatcher sends its
+descriptor to the slice. Completions arrive as 128-bit records and become
+completion descriptors for the same slice as their flow. Each slice has its
+own credit counter, and the dispatcher can send one descriptor to every slice
+in a cycle. When a packet and a completion for one slice meet in a cycle, the
+packet goes first.
+
+Each slice runs one operation every two cycles through its loop and raises at
+most one record per operation. The top merges the slices' records round-robin
+into the event FIFO, one record a cycle, and sends them east as 128-bit
+AXI4-Stream beats.
+
+Slice loop
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Issue from the descriptor queue; bucket address to all eight macros;
+       read
+   * - 1
+     - SEC-DED decode of 4 tags and 4 contexts; four-way tag compare;
+       in-flight bypass; results registered
+   * - 2
+     - Per-flow update, event build; write data and per-way write enables
+       registered
+   * - 3
+     - Check bits encoded; the enabled ways written
+
+Reads take place on even clock edges and writes on odd ones, so each
+single-port macro carries one read and one write per operation. An operation
+issues in cycle 2 of the one before it, so it reads its bucket one edge before
+the previous operation's write lands. In its decode cycle it compares bucket
+numbers and, for every way that the previous operation writes, takes the
+registered write data (before encoding) in place of the decoded word and
+clears that way's error flags. Nothing older than the previous operation can
+be in flight, so the bypass is one 2:1 multiplexer per way behind the
+decoders.
+
+An operation writes the way that it hit or allocated, and also every other
+way of the bucket whose read showed an error: corrected data for a
+single-bit error, and an all-zero word (an invalid tag) for a double-bit error
+in the tag or in the context of a valid way. Each error is therefore counted
+and reported once. A context error of a way whose tag is invalid is ignored.
+
+A packet that misses allocates the first invalid way, or, when all four are
+valid, evicts the way that a free-running 16-bit LFSR names (polynomial
+x^16 + x^14 + x^13 + x^11 + 1, two low bits) and raises ``EVICT``. A
+completion that misses allocates nothing. Responses never allocate.
+
+After a core reset each slice writes all 256 buckets of its eight macros to
+zero, one bucket a cycle, which takes 256 cycles. Zero is a valid code word
+with an invalid tag. Only then does the slice return its descriptor credits.
+
+Memories and code words
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Data bits
+   * - fakeram_256x64
+     - 4 per slice
+     - Tag of one way
+     - 57
+   * - fakeram_256x128
+     - 4 per slice
+     - Context of one way
+     - 120
+   * - fakeram_256x64
+     - 4 at the top
+     - Event FIFO, 64 bits of each 256-bit row
+     - 64, no code
+
+Every macro sits behind a wrapper (``sram_256x64``, ``sram_256x128``). Read
+data are valid only in the cycle after a read with the chip enable high.
+
+.. list-table:: Tag data (57 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [56]
+     - Valid
+   * - [55:10]
+     - Key quotient {address, QP[23:10]}
+   * - [9:8]
+     - Message state: 0 normal, 1 LAST seen ahead, 2 LAST with immediate seen
+       ahead, 3 fresh
+   * - [7:3]
+     - Low 5 bits of the PSN of that LAST
+   * - [2]
+     - ``lost_cur``: the open message misses bytes of early packets
+   * - [1]
+     - ``lost_next``: an early packet of a later message was not counted
+   * - [0]
+     - ``pend_invalid``: the pending message's length misses bytes
+
+.. list-table:: Context data (120 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [119:96]
+     - Expected PSN
+   * - [95:65]
+     - Reorder bitmap, bit *i* for expected PSN + *i*, *i* = 1 to 31
+   * - [64:33]
+     - Offset: bytes of the open message, or the length of the pending one
+   * - [32:1]
+     - Immediate, of the pending message or of the LAST seen ahead
+   * - [0]
+     - Immediate pending
+
+A 64-bit word holds 57 data bits, 6 Hamming check bits and an overall parity
+bit. A 128-bit word holds 120 data bits, 7 check bits and the overall parity.
+The Hamming part follows the encoder of question 2 in "Digital hardware design
+in VHDL, exam solution": code position 1 is the word's most significant bit
+(bit 63 or 127), position *p* is bit *W* - *p* for a word of *W* bits, check
+bit *i* sits at position 2\ :sup:`i`, and the data fill the other positions in
+rising order from the data's most significant bit down. Check bit *i* is the
+even parity of every data position whose number has bit *i* set. The overall
+parity bit is bit 0 and makes the parity of the whole word even. The all-zero
+word is therefore a valid code word.
+
+The decoder computes the syndrome (the XOR of the numbers of the positions
+that hold a 1) and the overall parity. A zero syndrome with even parity is a
+clean word. Odd parity is a single-bit error, at the syndrome's position (or
+in the parity bit when the syndrome is zero), and is corrected. A non-zero
+syndrome with even parity, or one that points outside the word, is a
+double-bit error.
+
+Per-flow machine
+----------------
+
+The machine runs once per operation, on the hit way's tag and context after
+correction and bypass. Distances are modulo 2\ :sup:`24`: *d* = (PSN -
+expected PSN) mod 2\ :sup:`24`. A distance of 0 is in order, 1 to 31 is early
+within the window, 32 to 2\ :sup:`23` - 1 is beyond the window, and anything
+else is behind it. A packet's span is its READ response count for a READ
+request and 1 for every other request.
+
+ICRC failures
+~~~~~~~~~~~~~
+
+A packet with a bad ICRC raises ``ICRC_FAIL`` and nothing else. It does not
+allocate or evict a way, and it changes no PSN, bitmap, offset or immediate
+(its PSN or QP may be the corrupted field). Errors found in the bucket are
+still written back.
+
+Responses and datagrams
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Responses (opcodes 0x0D to 0x12) and datagrams without immediate (0x64) are
+counted in ``SLICE_UNTRACKED`` and change no state; they never allocate. A
+datagram with immediate (0x65) is counted there too, allocates on a miss, and
+releases any pending immediate as below, then makes its own immediate pending
+with its payload length as the length. UD senders share one key, so datagrams
+never touch the PSN state.
+
+Requests (RC and UC)
+~~~~~~~~~~~~~~~~~~~~
+
+Allocation sets the tag valid with the packet's quotient, and the context to
+expected PSN = PSN, an empty bitmap, zero offset, no immediate pending, and
+message state fresh. The packet is then handled as in order (*d* = 0).
+
+In a fresh flow a packet 1 to 31 PSNs behind is taken silently: no event, no
+change. This keeps a swapped first pair (101, then 100) from being called a
+duplicate. Fresh ends with the first packet at *d* >= 0 after the allocating
+one.
+
+For *d* from 1 to 31, if bitmap bit *d* is set the packet is a
+``DUPLICATE``. Behind the window (and not fresh) it is a ``DUPLICATE`` too. A
+duplicate changes nothing.
+
+Beyond the window (*d* >= 32) the flow raises ``GAP``. The first missing PSN is
+the expected PSN, the count of missing PSNs is *d* less the bits set in the
+bitmap, and the flow restarts at the packet: expected PSN = PSN + span, empty
+bitmap, offset 0, ``lost_cur`` set unless the packet is FIRST or ONLY, message
+state normal. An open message is dropped (flag ``open_dropped``). The packet's
+own bytes and immediate are not counted. A pending immediate stays pending.
+
+Otherwise (*d* = 0, or *d* from 1 to 31 with its bit clear) the packet is
+accepted:
+
+1. Marking. The PSNs from *d* to *d* + span - 1 are marked received. The part
+   of an early READ's span beyond the window is dropped (listed as open in the
+   design review table).
+2. Counting. The packet belongs to a later message, and is not counted, when
+   the message state holds a LAST seen ahead at a distance below *d*, or when
+   *d* > 0 and the packet is FIRST or ONLY. Such a packet sets ``lost_next``,
+   and its immediate is dropped. Any other packet belongs to the open message
+   and is counted. If an immediate is pending when a packet is counted, the
+   pending message is released first: ``OVERRUN`` with its immediate and
+   length, offset cleared, pending cleared. The payload length is then added
+   to the offset. A counted LAST or ONLY sets message state 1, or 2 with its
+   immediate stored, and records its PSN's low 5 bits.
+3. Advancing. When *d* = 0 the expected PSN moves past the packet's span and
+   every received PSN that follows it. For a span of 32 or more the expected
+   PSN moves by the span alone and the bitmap empties.
+4. Closing. When the expected PSN passes the recorded LAST, the open message
+   closes. With an immediate (state 2) the immediate becomes pending, the
+   offset holds the length, and ``pend_invalid`` takes ``lost_cur``. Without
+   one the offset clears. The message state returns to normal. If the
+   expected PSN moved beyond the LAST, the packets passed after it belonged to
+   later messages: if ``lost_next`` is set the record carries ``reasm_lost``.
+   ``lost_cur`` then becomes ``lost_next`` if any bitmap bit is still set, and
+   0 otherwise, and ``lost_next`` clears.
+
+A counted FIRST or MIDDLE leaves the state at normal. An RDMA READ request and
+atomic requests count no payload.
+
+Completions
+~~~~~~~~~~~
+
+A completion that hits a flow with an immediate pending and equal immediate
+raises ``MATCH`` with the pending length and the completion's byte count,
+flag ``length_invalid`` = ``pend_invalid``, and clears the pending immediate
+and the offset. Any other completion raises ``UNMATCHED`` and changes nothing.
+
+The matching window of a message with immediate therefore runs from its close
+to its completion, to the first counted packet of the flow's next message, or
+to the next datagram with immediate, whichever comes first. One pending
+immediate per flow is the requirement's context, so a hot queue pair is
+matched only when each completion arrives before the next message's first
+packet.
+
+Evictions and errors
+~~~~~~~~~~~~~~~~~~~~
+
+``EVICT`` reports the evicted flow's address, QP and expected PSN. Its pending
+immediate and open message are lost with it. A double-bit error invalidates
+its way, sets that way's bit in the record's double-bit field, and raises
+``ECC`` when the operation has no code of its own. A packet whose flow was in
+a way invalidated in this operation misses and allocates.
+
+Event merge and FIFO
+--------------------
+
+The top keeps four record entries for each slice and takes the slices
+round-robin, one record a cycle. The FIFO holds 512 records in four 256x64
+macros as 256 rows of two records, with record-granular read and write
+pointers. Rows are written on even cycles and read on odd ones. A record that
+has no partner yet is written into its half row alone, since each pair of
+macros has its own enables. A flop stage passes records straight through only
+while the FIFO and its staging are empty, so records keep their order. The
+FIFO words carry no code: SEC-DED applies to the flow table.
+
+Clocks, resets and scan
+-----------------------
+
+``clk`` and ``ring_clk`` each have one tree per level. Every slice port is
+launched and captured by a flop, and both slice interfaces use credits, so no
+combinational path crosses the slice boundary. Clock gates sit on the loop's
+pipeline registers, the descriptor queue entries and the configuration
+registers. Every gate's enable includes its domain's reset, so a synchronous
+reset reaches the registers behind it. Clock gates, synchronizers and memories
+are instantiated through wrappers (``qpc_clock_gate``, ``qpc_sync``,
+``sram_256x64``, ``sram_256x128``).
+
+Each ring node crosses into the core domain through one request and
+acknowledge handshake with two-flop synchronizers, holding the data stable
+while the request is pending. The core-side responder is cleared by the
+handshake and by the synchronized ring reset, not by the core reset. While the
+core is in reset or clearing its table, it answers every request itself with
+status 2.
+
+Scan uses flops with synchronous reset, swapped to scan flops after the
+floorplan, with each chain on one clock. A slice has four chains (three on
+``clk``, one on ``ring_clk``), and the top four of its own. Clock gates take
+``scan_en`` on their test enable. No chain ends on a synchronizer's first
+stage.
