@@ -1,0 +1,252 @@
+// Event FIFO: 512 records in four 256x64 macros, sent as AXI4-Stream.
+// Row r holds records 2r and 2r+1. Macros 0 and 1 hold the even records and
+// macros 2 and 3 the odd ones, each pair with its own address and enables,
+// so the pointers count records and any two consecutive records go in one
+// access. Staged records are written on even cycles, alone if they have no
+// partner yet, and read on odd cycles into a four-record output queue whose
+// head is the evt_tdata register. While the memory and the staging are
+// empty, records take a one-flop pass-through stage instead, so the order
+// is kept without a round trip through the macros.
+module qpc_event_fifo
+  import qpc_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             in_valid,
+  input  logic [EVT_W-1:0] in_data,
+  output logic             in_ready,
+
+  output logic [EVT_W-1:0] evt_tdata,
+  output logic             evt_tvalid,
+  input  logic             evt_tready,
+
+  output logic             cnt_events
+);
+
+  localparam int DEPTH     = 512;
+  localparam int OUT_DEPTH = 4;
+  localparam int BUF_DEPTH = OUT_DEPTH - 1;
+
+  logic             read_phase;
+  logic [8:0]       wr_ptr;
+  logic [8:0]       rd_ptr;
+  logic [9:0]       mem_count;
+  logic [1:0]       stage_valid;
+  logic [EVT_W-1:0] stage_data [2];
+  logic             pass_valid;
+  logic [EVT_W-1:0] pass_data;
+  logic             rd_pending;
+  logic             rd_two;
+  logic             rd_half;
+  logic [EVT_W-1:0] buf_data [BUF_DEPTH];
+  logic [1:0]       buf_head;
+  logic [1:0]       buf_tail;
+  logic [1:0]       buf_count;
+
+  function automatic logic [1:0] buf_next(input logic [1:0] index);
+    return (index == 2'(BUF_DEPTH - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  // Occupancy
+  logic       take;
+  logic       pop;
+  logic [1:0] stage_count;
+  logic [2:0] out_count;
+  logic       mem_empty;
+
+  assign take        = in_valid && in_ready;
+  assign pop         = evt_tvalid && evt_tready;
+  assign stage_count = 2'(stage_valid[0]) + 2'(stage_valid[1]);
+  assign out_count   = 3'(evt_tvalid) + 3'(buf_count);
+  assign mem_empty   = (mem_count == 10'd0);
+
+  // Pass-through or staging
+  // The pass stage drains only into room that exists without this cycle's
+  // pop, and no read issues while it holds a record, so a record that passed
+  // always enters the output queue ahead of any record staged after it.
+  logic pass_drain;
+  logic pass_take;
+  logic stage_take;
+  logic stage_slot;
+  logic write_now;
+
+  assign pass_drain = pass_valid && !rd_pending && (out_count < 3'(OUT_DEPTH));
+  assign pass_take  = take && mem_empty && (stage_valid == 2'b00) && (!pass_valid || pass_drain);
+  assign stage_take = take && !pass_take;
+  assign write_now  = !read_phase && (stage_valid != 2'b00);
+  assign stage_slot = wr_ptr[0] ^ stage_count[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      pass_valid  <= 1'b0;
+    end else begin
+      if (write_now)
+        stage_valid <= '0;
+      if (stage_take)
+        stage_valid[stage_slot] <= 1'b1;
+      if (pass_take)
+        pass_valid <= 1'b1;
+      else if (pass_drain)
+        pass_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_take)
+      stage_data[stage_slot] <= in_data;
+    if (pass_take)
+      pass_data <= in_data;
+  end
+
+  // Reads
+  logic [1:0] read_count;
+  logic [2:0] out_room;
+
+  assign out_room = 3'(OUT_DEPTH) - out_count;
+
+  always_comb begin
+    read_count = 2'd0;
+    if (read_phase && !pass_valid) begin
+      if (mem_count >= 10'd2 && out_room >= 3'd2)
+        read_count = 2'd2;
+      else if (mem_count != 10'd0 && out_room != 3'd0)
+        read_count = 2'd1;
+    end
+  end
+
+  // Memory pointers and phase
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_phase <= 1'b0;
+      wr_ptr     <= '0;
+      rd_ptr     <= '0;
+      mem_count  <= '0;
+      rd_pending <= 1'b0;
+      rd_two     <= 1'b0;
+      rd_half    <= 1'b0;
+    end else begin
+      read_phase <= !read_phase;
+      if (write_now) begin
+        wr_ptr    <= wr_ptr + 9'(stage_count);
+        mem_count <= mem_count + 10'(stage_count);
+      end else begin
+        rd_ptr    <= rd_ptr + 9'(read_count);
+        mem_count <= mem_count - 10'(read_count);
+      end
+      rd_pending <= (read_count != 2'd0);
+      rd_two     <= (read_count == 2'd2);
+      rd_half    <= rd_ptr[0];
+    end
+  end
+
+  // Macros
+  // Pair 1 always takes the row of the pointer, pair 0 the next row when the
+  // pointer is odd.
+  logic [1:0]       pair_ce;
+  logic [1:0][7:0]  pair_addr;
+  logic [8:0]       mem_ptr;
+  logic [EVT_W-1:0] pair_rdata [2];
+
+  assign mem_ptr = read_phase ? rd_ptr : wr_ptr;
+
+  always_comb begin
+    pair_addr[1] = mem_ptr[8:1];
+    pair_addr[0] = mem_ptr[8:1] + 8'(mem_ptr[0]);
+    if (read_phase) begin
+      pair_ce[0] = rd_ptr[0] ? (read_count == 2'd2) : (read_count != 2'd0);
+      pair_ce[1] = rd_ptr[0] ? (read_count != 2'd0) : (read_count == 2'd2);
+    end else begin
+      pair_ce = write_now ? stage_valid : 2'b00;
+    end
+  end
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      sram_256x64 u_ram (
+        .clk   (clk),
+        .ce    (pair_ce[pair]),
+        .we    (!read_phase),
+        .addr  (pair_addr[pair]),
+        .wdata (stage_data[pair][64*half +: 64]),
+        .rdata (pair_rdata[pair][64*half +: 64])
+      );
+    end
+  end
+
+  // Output queue
+  // Records arrive in order from the memory (one or two) or from the pass
+  // stage (one), never both in one cycle. The evt_tdata register takes the
+  // oldest of the buffer and the arrivals, and the buffer keeps the rest.
+  logic             push_one;
+  logic             push_two;
+  logic [EVT_W-1:0] push_first;
+  logic [EVT_W-1:0] push_second;
+  logic             out_load;
+  logic             out_from_buf;
+  logic             out_from_push;
+  logic [1:0]       buf_writes;
+  logic [EVT_W-1:0] buf_write_first;
+  logic [1:0]       buf_count_next;
+
+  assign push_one    = rd_pending || pass_drain;
+  assign push_two    = rd_pending && rd_two;
+  assign push_first  = rd_pending ? pair_rdata[rd_half] : pass_data;
+  assign push_second = pair_rdata[!rd_half];
+
+  assign out_load      = !evt_tvalid || evt_tready;
+  assign out_from_buf  = out_load && (buf_count != 2'd0);
+  assign out_from_push = out_load && (buf_count == 2'd0) && push_one;
+
+  always_comb begin
+    buf_writes      = 2'(push_one) + 2'(push_two) - 2'(out_from_push);
+    buf_write_first = out_from_push ? push_second : push_first;
+    buf_count_next  = buf_count + buf_writes - 2'(out_from_buf);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_tvalid <= 1'b0;
+      buf_head   <= '0;
+      buf_tail   <= '0;
+      buf_count  <= '0;
+    end else begin
+      if (out_load)
+        evt_tvalid <= out_from_buf || out_from_push;
+      if (out_from_buf)
+        buf_head <= buf_next(buf_head);
+      if (buf_writes == 2'd1)
+        buf_tail <= buf_next(buf_tail);
+      else if (buf_writes == 2'd2)
+        buf_tail <= buf_next(buf_next(buf_tail));
+      buf_count  <= buf_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_from_buf)
+      evt_tdata <= buf_data[buf_head];
+    else if (out_from_push)
+      evt_tdata <= push_first;
+    if (buf_writes != 2'd0)
+      buf_data[buf_tail] <= buf_write_first;
+    if (buf_writes == 2'd2)
+      buf_data[buf_next(buf_tail)] <= push_second;
+  end
+
+  assign cnt_events = pop;
+
+  // Space for one more record in the memory and staging next cycle
+  logic [9:0] held_next;
+
+  assign held_next = mem_count + 10'(stage_count) + 10'(stage_take) - 10'(read_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      in_ready <= 1'b0;
+    else
+      in_ready <= (held_next < 10'(DEPTH));
+  end
+
+endmodule

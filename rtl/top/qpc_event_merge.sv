@@ -1,0 +1,97 @@
+// Event merge.
+// Every slice has four record entries, written straight from its evt_valid
+// and evt_data ports; the slice's event credits keep them from overflowing.
+// One record a cycle is taken round-robin over the slices that hold one, gets
+// its slice number at bits [123:122] and waits in the output register for the
+// FIFO. Taking a record returns an event credit to its slice.
+module qpc_event_merge
+  import qpc_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic [3:0]                   evt_valid,
+  input  logic [3:0][SLICE_EVT_W-1:0]  evt_data,
+  output logic [3:0]                   evt_credit,
+
+  output logic                         rec_valid,
+  output logic [EVT_W-1:0]             rec_data,
+  input  logic                         rec_ready
+);
+
+  // Record entries
+  logic [SLICE_EVT_W-1:0] entry [4][4];
+  logic [3:0][1:0]        wr_ptr;
+  logic [3:0][1:0]        rd_ptr;
+  logic [3:0][2:0]        count;
+  logic [3:0]             pending;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (evt_valid[s])
+        entry[s][wr_ptr[s]] <= evt_data[s];
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++)
+      pending[s] = (count[s] != 3'd0);
+  end
+
+  // Round-robin grant, starting after the last slice served
+  logic [1:0] last;
+  logic       advance;
+  logic       grant_any;
+  logic [1:0] grant_slice;
+  logic [3:0] grant;
+
+  assign advance = !rec_valid || rec_ready;
+
+  always_comb begin
+    grant_any   = 1'b0;
+    grant_slice = last;
+    for (int i = 1; i <= 4; i++) begin
+      if (!grant_any && pending[2'(last + 2'(i))]) begin
+        grant_any   = 1'b1;
+        grant_slice = 2'(last + 2'(i));
+      end
+    end
+    for (int s = 0; s < 4; s++)
+      grant[s] = advance && grant_any && (grant_slice == 2'(s));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ptr     <= '0;
+      rd_ptr     <= '0;
+      count      <= '0;
+      last       <= 2'd3;
+      evt_credit <= '0;
+      rec_valid  <= 1'b0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (evt_valid[s])
+          wr_ptr[s] <= wr_ptr[s] + 2'd1;
+        if (grant[s])
+          rd_ptr[s] <= rd_ptr[s] + 2'd1;
+        count[s] <= count[s] + 3'(evt_valid[s]) - 3'(grant[s]);
+      end
+      if (advance && grant_any)
+        last <= grant_slice;
+      evt_credit <= grant;
+      if (advance)
+        rec_valid <= grant_any;
+    end
+  end
+
+  // Output register
+  logic [SLICE_EVT_W-1:0] head;
+
+  assign head = entry[grant_slice][rd_ptr[grant_slice]];
+
+  always_ff @(posedge clk) begin
+    if (advance && grant_any)
+      rec_data <= {head[SLICE_EVT_W-1:EVT_SLICE_LSB], grant_slice, head[EVT_SLICE_LSB-1:0]};
+  end
+
+endmodule
