@@ -72,8 +72,10 @@ module tb_wrappers;
   logic [127:0] value;
   logic [7:0]   address;
   logic [7:0]   count_before;
+  logic         four_state_probe;
 
   initial begin
+    four_state_probe = 1'bx;
     rst_n       = 1'b0;
     arst_n      = 1'b0;
     sync_d      = 4'hf;
@@ -154,8 +156,10 @@ module tb_wrappers;
         check(narrow_rdata === model[address][63:0], "narrow read mismatch");
       end
     end
+    // Unknown read data can only be seen by a four-state simulator
     ram_cycle(1'b0, 1'b1, 8'd7, '1);
-    check($isunknown(wide_rdata) && $isunknown(narrow_rdata), "read data valid without ce");
+    if ($isunknown(four_state_probe))
+      check($isunknown(wide_rdata) && $isunknown(narrow_rdata), "read data valid without ce");
     ram_cycle(1'b1, 1'b0, 8'd7, '0);
     check(wide_rdata === model[7], "write without ce changed the memory");
 
