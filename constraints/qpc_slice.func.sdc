@@ -85,5 +85,9 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[3]}]
 # between asynchronous clocks.
 set_max_delay 941.176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 941.176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The ring reset also enters the core domain, at the node's reset
+# synchronizer. It may come as late as its ring budget, so its bound is that
+# budget and one clk period.
+set_max_delay 3691.176 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
