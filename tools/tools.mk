@@ -1,0 +1,16 @@
+# Commands of the synthesis, layout, simulation and equivalence tools
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+OPENROAD ?= openroad
+
+# Synthesis: the script reads its settings from the environment
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+
+# Layout: plain OpenROAD scripts, one stage a session
+PNR = $(LAYPNR) -no_splash -exit -threads $(PNR_THREADS)
+
+# Pictures: the open tool draws, the layout tool doesn't
+DRAW = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
