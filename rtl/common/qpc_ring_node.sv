@@ -61,12 +61,10 @@ module qpc_ring_node
   logic [1:0]  resp_status;
   logic [31:0] resp_data;
 
-  logic in_byte;
   logic in_first;
   logic in_last;
   logic node_free;
 
-  assign in_byte   = ring_in_valid;
   assign in_first  = ring_in_valid && in_count == 3'd0;
   assign in_last   = ring_in_valid && in_count == 3'd7;
   assign node_free = node_state == NODE_IDLE && !late_valid;
@@ -120,7 +118,7 @@ module qpc_ring_node
           ring_out_valid <= 1'b1;
           ring_out_data  <= ring_in_data - 8'd1;
         end
-      end else if (in_byte) begin
+      end else if (ring_in_valid) begin
         case (in_mode)
           MODE_PASS: begin
             ring_out_valid <= 1'b1;
