@@ -226,13 +226,12 @@ module qpc_ingress
     .clk(clk), .rst_n(rst_n), .beat_valid(a_valid), .beat_index(a_index), .beat_vlan(vlan_cur), .beat_data(a_data),
     .value(f_ext16));
 
-  // Frame length checks on the last beat. A frame that ends before the second BTH byte cannot be told to be
-  // RoCEv2 and counts as not RoCEv2. The total length reaches past the frame unless the region ended already,
-  // or ends in this beat on a byte that is kept.
+  // Frame length checks on the last beat. A frame that ends inside its BTH counts as not RoCEv2. The total
+  // length reaches past the frame unless the region ended already, or ends in this beat on a byte that is kept.
   logic a_short;
   logic a_long;
 
-  assign a_short = a_first | (a_index == 2'd1 && !a_keep[vlan_cur ? 15 : 11]);
+  assign a_short = a_first | (a_index == 2'd1 && !a_keep[vlan_cur ? 25 : 21]);
   assign a_long  = !a_first & region_q & !(to_end_zero_q & a_keep[end_lane_q]);
 
   // Stage B: classify and pick the fields
@@ -285,9 +284,8 @@ module qpc_ingress
         op_ext_len = 5'd16;
         op_read    = 1'b1;
       end
-      // READ RESPONSE MIDDLE carries no AETH, as in the transport's own header tables
-      8'h0D, 8'h0F, 8'h10, 8'h11: op_ext_len = 5'd4;
-      8'h0E: ;
+      // The interface document gives every response an AETH, READ RESPONSE MIDDLE included
+      8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h11: op_ext_len = 5'd4;
       8'h12: op_ext_len = 5'd12;
       8'h13, 8'h14: op_ext_len = 5'd28;
       8'h64: op_ext_len = 5'd8;

@@ -104,7 +104,7 @@ module tb_ingress;
       8'h06, 8'h0A:        return 16;
       8'h0B:               return 20;
       8'h0C:               return 16;
-      8'h0D, 8'h0F, 8'h10, 8'h11: return 4;
+      8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h11: return 4;
       8'h12:               return 12;
       8'h13, 8'h14:        return 28;
       default:             return 0;
@@ -151,6 +151,21 @@ module tb_ingress;
       else covered.push_back(f[i]);
     end
     return crc32(covered);
+  endfunction
+
+  // The team's reference model parses every frame too, so the two readings of the interface document agree
+  logic [162:0] model_desc;
+
+  function automatic void cross_check(frame_c fr, qpc_model_pkg::frame_class_t expected_class);
+    qpc_model_pkg::bytes_t       copy = fr.bytes;
+    qpc_model_pkg::desc_t        d;
+    qpc_model_pkg::frame_class_t model_class = qpc_model_pkg::parse_frame(copy, mtu_code, d);
+    if (model_class != expected_class) begin
+      $error("testbench and reference model differ on a frame: %s against %s", expected_class.name(),
+             model_class.name());
+      errors++;
+    end
+    model_desc = {1'b0, d.bucket, d.addr, d.qp, d.opcode, d.psn, d.length, d.imm, d.has_imm, d.icrc_ok};
   endfunction
 
   // Build a frame and queue what the ingress must make of it
@@ -246,8 +261,10 @@ module tb_ingress;
     flen = fr.bytes.size();
 
     // Outcome
-    roce      = p.non_roce == NR_NONE && handled(p.opcode) && flen >= l2 + 30;
+    roce      = p.non_roce == NR_NONE && handled(p.opcode) && flen >= l2 + 40;
     malformed = claimed < 44 + ext + p.pad || l2 + claimed > flen;
+    cross_check(fr, roce ? (malformed ? qpc_model_pkg::FRAME_MALFORMED : qpc_model_pkg::FRAME_ROCE)
+                         : qpc_model_pkg::FRAME_NON_ROCE);
     if (!roce) begin
       expected_non_roce++;
     end else if (malformed) begin
@@ -275,6 +292,10 @@ module tb_ingress;
       e.desc[DESC_HAS_IMM]            = has_imm(p.opcode);
       e.desc[DESC_ICRC_OK]            = icrc_good;
       e.slice = index[9:8];
+      if (model_desc != e.desc) begin
+        $error("testbench and reference model differ on a descriptor: %h against %h", e.desc, model_desc);
+        errors++;
+      end
       expected.push_back(e);
     end
     return fr;
@@ -549,15 +570,17 @@ module tb_ingress;
       p = good_params(8'($urandom), 1'($urandom));
       send_frame(p, 0);
     end
-    for (int len = 40; len < 64; len++) begin
-      p = good_params(8'h04, len >= 50);
-      p.payload_len = 16;
-      p.cut_to      = len;
-      send_frame(p, 0);
+    for (int v = 0; v < 2; v++) begin
+      for (int len = 50 + 4 * v; len < 58 + 4 * v; len++) begin
+        p = good_params(8'h04, 1'(v));
+        p.payload_len = 16;
+        p.cut_to      = len;
+        send_frame(p, 0);
+      end
     end
     for (int k = 0; k < 20; k++) begin
       automatic frame_c fr = new();
-      put_random(fr.bytes, $urandom_range(1, 43));
+      put_random(fr.bytes, $urandom_range(1, 53));
       expected_non_roce++;
       send_beats(fr, 0, (fr.bytes.size() + 31) / 32, 0, 1'b0);
     end
