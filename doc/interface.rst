@@ -517,10 +517,18 @@ The nodes lie in ring order: the top (hop 0), slice 0 (hop 1), slice 1, 2 and
 3 (hops 2 to 4). A node that receives a frame with command bit 7 clear and hop
 count 0 answers it. It takes the whole frame, performs the access in the core
 domain, and sends the frame on with bit 7 set, the status, and the read data
-(or the written data). Any other frame leaves the node with its hop count
-decremented by one, one cycle after it arrived. The ring master sends one frame
-at a time and waits for its return before the next. A frame that arrives while
-a node still holds one is dropped by that node.
+(or the written data) and its hop count still 0. A write answer carries the
+written data whatever its status; a read answer carries data only with status
+0, and 0 otherwise. Command bits [6:1] are returned as they came. Any other
+frame leaves the node with its hop count decremented by one, one cycle after
+it arrived, except a frame that arrives answered with hop count 0, which leaves
+two cycles after it arrived (bit 7 lies in its second byte). An answer from
+node *k* therefore returns to the master with hop count *k* - 4 modulo 256. A
+frame cut short is abandoned by the node it addresses and passed on as it is
+by the others. The ring master sends one frame
+at a time and waits for its return before the next. A node holds a frame from its first byte until its answer has been sent and
+the handshake has returned to idle, and drops any frame, passing or addressed,
+that arrives in that time.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~

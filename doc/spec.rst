@@ -247,10 +247,14 @@ duplicate changes nothing.
 
 Beyond the window (*d* >= 32) the flow raises ``GAP``. The first missing PSN is
 the expected PSN, the count of missing PSNs is *d* less the bits set in the
-bitmap, and the flow restarts at the packet: expected PSN = PSN + span, empty
-bitmap, offset 0, ``lost_cur`` set unless the packet is FIRST or ONLY, message
-state normal. An open message is dropped (flag ``open_dropped``). The packet's
-own bytes and immediate are not counted. A pending immediate stays pending.
+bitmap (modulo 2\ :sup:`24`), and the flow restarts at the packet: expected
+PSN = PSN + span, empty bitmap, message state normal, ``lost_next`` clear. The
+packet's own bytes and immediate are not counted, so ``lost_cur`` is set when
+the packet is FIRST or MIDDLE (its message goes on without them) and cleared
+when it is LAST or ONLY. A pending immediate stays pending with its length;
+otherwise the offset clears. The record carries ``open_dropped`` when a message
+was open: bytes counted with no immediate pending, ``lost_cur`` set, or a LAST
+seen ahead.
 
 Otherwise (*d* = 0, or *d* from 1 to 31 with its bit clear) the packet is
 accepted:
@@ -280,13 +284,34 @@ accepted:
    0 otherwise, and ``lost_next`` clears.
 
 A counted FIRST or MIDDLE leaves the state at normal. An RDMA READ request and
-atomic requests count no payload.
+an atomic request count as ONLY for every rule above, with no payload, so they
+too release a pending immediate. Closing happens only on a packet at *d* = 0.
+A LAST is passed when the advance exceeds its distance (its recorded PSN bits
+less the old expected PSN's low 5 bits, modulo 32), and the expected PSN moved
+beyond it when the new expected PSN lies past LAST + 1. A counted early LAST
+replaces a LAST recorded further ahead.
+
+An allocating packet always leaves the flow fresh, even a LAST or ONLY that
+closes at once. Fresh ends at the first accepted packet, or ``GAP``, after it;
+silent and duplicate packets leave it fresh. "Behind" is measured from the
+expected PSN after the allocating packet's span, so a fresh flow's packet 32 or
+more behind is a ``DUPLICATE``.
+
+An ``OVERRUN`` carries ``length_invalid`` = ``pend_invalid`` of the released
+message, whether a request or a datagram released it; ``pend_invalid`` clears
+on release and on ``MATCH``. A datagram with immediate that allocates starts
+its context as a request would, then replaces the offset with its length
+without ``open_dropped``. A packet with a bad ICRC pulses no counter of the
+slice. An opcode that the slice does not handle raises nothing and changes
+nothing. The immediate class comes from the opcode, not from the descriptor's
+immediate bit.
 
 Completions
 ~~~~~~~~~~~
 
-A completion that hits a flow with an immediate pending and equal immediate
-raises ``MATCH`` with the pending length and the completion's byte count,
+A completion that hits a flow with an immediate pending and an equal 32-bit
+immediate raises ``MATCH`` (the completion opcode, 1 or 2, is not compared with
+the message type) with the pending length and the completion's byte count,
 flag ``length_invalid`` = ``pend_invalid``, and clears the pending immediate
 and the offset. Any other completion raises ``UNMATCHED`` and changes nothing.
 

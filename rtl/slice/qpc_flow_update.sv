@@ -345,7 +345,7 @@ module qpc_flow_update
         next_bitmap    = '0;
         next_offset    = pending ? offset : 32'd0;
         next_msg_state = MSG_NORMAL;
-        next_lost_cur  = !(op_first || op_only);
+        next_lost_cur  = !(op_last || op_only);
         next_lost_next = 1'b0;
         evt_code       = EVT_GAP;
         evt_body       = {expected, psn, gap_count, 8'd0};

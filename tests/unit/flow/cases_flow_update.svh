@@ -285,7 +285,7 @@
     packet(SEND_FIRST, 24'h002020, 32'd256);
     expect_event(EVT_GAP, 4'b0000, {24'h002000, 24'h002020, 24'd32, 8'd0}, 1'b1, "gap at FIRST, d 32");
     expect_psn(24'h002021, '0, "gap at FIRST, d 32");
-    expect_message(32'd0, MSG_NORMAL, 1'b0, 1'b0, "gap at FIRST, d 32");
+    expect_message(32'd0, MSG_NORMAL, 1'b1, 1'b0, "gap at FIRST, d 32");
 
     flow = quiet_flow(24'h002000);
     packet(SEND_ONLY, 24'h002030, 32'd256);
@@ -296,7 +296,7 @@
     flow.lost_next = 1'b1;
     packet(SEND_LAST, 24'h002030, 32'd256);
     expect_event(EVT_GAP, 4'b0000, {24'h002000, 24'h002030, 24'd48, 8'd0}, 1'b1, "gap at LAST");
-    expect_message(32'd0, MSG_NORMAL, 1'b1, 1'b0, "gap at LAST");
+    expect_message(32'd0, MSG_NORMAL, 1'b0, 1'b0, "gap at LAST");
 
     flow = quiet_flow(24'h003000);
     flow.pending      = 1'b1;
@@ -319,7 +319,7 @@
     flow.bitmap[3] = 1'b1;
     packet(SEND_FIRST, 24'h005100, 32'd256);
     expect_event(EVT_GAP, 4'b0010, {24'h005000, 24'h005100, 24'h0000FF, 8'd0}, 1'b1, "gap, LAST seen ahead");
-    expect_message(32'd0, MSG_NORMAL, 1'b0, 1'b0, "gap, LAST seen ahead");
+    expect_message(32'd0, MSG_NORMAL, 1'b1, 1'b0, "gap, LAST seen ahead");
 
     flow = quiet_flow(24'h000010);
     flow.bitmap[1]  = 1'b1;
