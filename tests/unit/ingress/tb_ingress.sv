@@ -153,7 +153,7 @@ module tb_ingress;
     return crc32(covered);
   endfunction
 
-  // The team's reference model parses every frame too, so the two readings of the interface document agree
+  // The reference model parses every frame too, so both readings of the interface document must agree
   logic [162:0] model_desc;
 
   function automatic void cross_check(frame_c fr, qpc_model_pkg::frame_class_t expected_class);
