@@ -128,14 +128,18 @@ module qpc_slice
   assign issue = !clearing && !phase && queue_ready && evt_credits != '0;
 
   // An issue takes an event credit at once. An operation that ends without
-  // a record gives it back, so the count never promises a record twice.
+  // a record gives it back a cycle later, off the per-flow machine's path.
+  logic credit_back;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       evt_credit_in <= 1'b0;
+      credit_back   <= 1'b0;
       evt_credits   <= 3'(EVT_CREDITS);
     end else begin
       evt_credit_in <= evt_credit;
-      evt_credits   <= evt_credits - 3'(issue) + 3'(evt_credit_in) + 3'(update_valid && !raise);
+      credit_back   <= update_valid && !raise;
+      evt_credits   <= evt_credits - 3'(issue) + 3'(evt_credit_in) + 3'(credit_back);
     end
   end
 
