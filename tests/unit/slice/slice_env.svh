@@ -3,7 +3,7 @@
 
 import qpc_pkg::*;
 
-localparam int DESC_DEPTH = 4;
+parameter int DESC_DEPTH = 4;
 
 logic clk = 1'b0;
 logic ring_clk = 1'b0;

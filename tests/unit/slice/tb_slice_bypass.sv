@@ -51,6 +51,10 @@ module tb;
   endtask
 
   initial begin
+    // The credit round trip is five cycles, so back-to-back issue needs three entries
+    if (DESC_DEPTH < 3)
+      $fatal(1, "FAIL tb_slice_bypass: DESC_DEPTH %0d cannot issue back to back", DESC_DEPTH);
+
     qp_f = qp_at(addr_f, 14'h0011, BUCKET);
     qp_g = qp_at(addr_g, 14'h0022, BUCKET);
     qp_m = qp_at(addr_m, 14'h0033, OTHER_BUCKET);
