@@ -1,6 +1,7 @@
 # Synthesis of one level with gatesyn. The make rules pass the settings in
 # the environment: SYNTH_TOP, SYNTH_FILES, SYNTH_SDC, SYNTH_OUT, SYNTH_LIBS,
-# SYNTH_LEFS, SYNTH_DONT_USE, SYNTH_THREADS, and SIGNOFF_DIR for the SDC.
+# SYNTH_LEFS, SYNTH_DONT_USE, SYNTH_THREADS, SIGNOFF_DIR for the SDC, and
+# SYNTH_BLACKBOXES, the hardened blocks, if any.
 
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
@@ -23,7 +24,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Sources
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+# Hardened blocks stay instances, timed by their Liberty views.
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach box $::env(SYNTH_BLACKBOXES) { lappend boxes -blackbox $box }
+}
+read_rtl -top $top {*}$boxes {*}$::env(SYNTH_FILES)
 link_design $top
 
 # The instantiated clock gates stay, also one whose enable is constant.
