@@ -1,0 +1,57 @@
+# Make rules of the top's flow: slice views, synthesis, floorplan and placement
+
+TOP := build/qpc_top
+TOP_SDC := constraints/qpc_top.func.sdc
+ABSTRACT := $(TOP)/abstract
+
+# Slice views
+# The LEF and the SS view come from one session, the FF view from another.
+SLICE_LEF := $(ABSTRACT)/qpc_slice.lef
+SLICE_LIB_SS := $(ABSTRACT)/qpc_slice_ss.lib
+SLICE_LIB_FF := $(ABSTRACT)/qpc_slice_ff.lib
+ABSTRACT_ENV = FLOW_DESIGN=qpc_slice PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LEFS="$(LEFS)" \
+	ABSTRACT_DB=$(SLICE)/placed.odb ABSTRACT_SDC=$(ABSTRACT)/qpc_slice.sdc
+
+$(TOP)/stamps/abstract.sha: $(SLICE)/placed.odb FORCE
+	$(call stamp,$(SLICE)/placed.odb $(SLICE_SDC) flow/abstract.tcl,$(ABSTRACT_ENV))
+
+$(SLICE_LIB_SS): $(TOP)/stamps/abstract.sha
+	@mkdir -p $(ABSTRACT)
+	grep -v '^set_driving_cell' $(SLICE_SDC) > $(ABSTRACT)/qpc_slice.sdc
+	$(ABSTRACT_ENV) FLOW_LIBS="$(LIBS_SS)" ABSTRACT_LIBRARY=qpc_slice_ss ABSTRACT_LIB=$@ \
+		ABSTRACT_LEF=$(SLICE_LEF) $(PNR) -log $(ABSTRACT)/ss.log flow/abstract.tcl > /dev/null \
+		|| { tail -20 $(ABSTRACT)/ss.log; exit 1; }
+
+$(SLICE_LEF): $(SLICE_LIB_SS)
+
+$(SLICE_LIB_FF): $(SLICE_LIB_SS)
+	$(ABSTRACT_ENV) FLOW_LIBS="$(LIBS_FF)" ABSTRACT_LIBRARY=qpc_slice_ff ABSTRACT_LIB=$@ \
+		$(PNR) -log $(ABSTRACT)/ff.log flow/abstract.tcl > /dev/null \
+		|| { tail -20 $(ABSTRACT)/ff.log; exit 1; }
+
+.PHONY: abstract-slice
+abstract-slice: $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+
+# Sources: the file list of designs/qpc_top.json, the slice's RTL among them
+TOP_JSON := designs/qpc_top.json
+TOP_RTL := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
+TOP_LIBS_SS := $(LIBS_SS) $(SLICE_LIB_SS)
+TOP_LIBS_FF := $(LIBS_FF) $(SLICE_LIB_FF)
+TOP_LEFS := $(LEFS) $(SLICE_LEF)
+
+# Synthesis
+# The slices stay one hardened block, timed by their SS view.
+TOP_SYNTH_ENV = SYNTH_TOP=qpc_top SYNTH_OUT=$(TOP)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SIGNOFF_DIR=$(SIGNOFF_DIR) SYNTH_BLACKBOXES=qpc_slice \
+	SYNTH_LIBS="$(TOP_LIBS_SS)" SYNTH_LEFS="$(TOP_LEFS)" SYNTH_DONT_USE="$(DONT_USE)"
+
+$(TOP)/stamps/synth.sha: $(SLICE_LIB_SS) FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_JSON) $(TOP_SDC) tools/synth.tcl $(SLICE_LIB_SS) $(SLICE_LEF),$(TOP_SYNTH_ENV))
+
+$(TOP)/synth.v: $(TOP)/stamps/synth.sha
+	@mkdir -p $(TOP)/synth
+	$(TOP_SYNTH_ENV) $(SYNTHESIZE) > $(TOP)/synth/synth.log 2>&1 || { tail -20 $(TOP)/synth/synth.log; exit 1; }
+	cp $(TOP)/synth/synth.v $@
+
+.PHONY: synth-top
+synth-top: $(TOP)/synth.v
