@@ -42,7 +42,7 @@ module qpc_secded_dec #(
   end
 
   assign odd     = ^word;
-  assign outside = int'(syndrome) > WORD_W - 1;
+  assign outside = {1'b0, syndrome} > (CHECK_W + 1)'(WORD_W - 1);
 
   // Odd parity with a zero syndrome is an error in the parity bit itself
   assign single_error = odd && !outside;
