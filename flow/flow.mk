@@ -69,8 +69,114 @@ $(SLICE)/synth.v: $(SLICE)/stamps/synth.sha
 	@mkdir -p $(SLICE)/synth
 	$(SYNTH_ENV) $(SYNTHESIZE) > $(SLICE)/synth/synth.log 2>&1 || { tail -20 $(SLICE)/synth/synth.log; exit 1; }
 	cp $(SLICE)/synth/synth.v $@
-	@grep -h "FLOW-040\|PROOF-001" $(SLICE)/synth/synth.log
 
 .PHONY: synth-slice
 synth-slice: $(SLICE)/synth.v
 
+# Layout stages share these settings
+SLICE_FLOW_ENV = FLOW_DESIGN=qpc_slice FLOW_OUT=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_SETTINGS=flow/qpc_slice/settings.tcl FLOW_SDC=$(SLICE_SDC) \
+	FLOW_LEFS="$(LEFS)" FLOW_LIBS="$(LIBS_SS)"
+FLOW_SCRIPTS := flow/qpc_slice/settings.tcl flow/qpc_slice/pdn.tcl
+
+# Floorplan
+$(SLICE)/stamps/floorplan.sha: $(SLICE)/synth.v FORCE
+	$(call stamp,$(SLICE)/synth.v $(SLICE_SDC) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl,$(SLICE_FLOW_ENV))
+
+$(SLICE)/floorplan.odb: $(SLICE)/stamps/floorplan.sha
+	$(SLICE_FLOW_ENV) FLOW_NETLIST=$(SLICE)/synth.v FLOW_DONT_USE="$(DONT_USE)" $(PNR) -log $(SLICE)/floorplan.log flow/floorplan.tcl > /dev/null \
+		|| { tail -20 $(SLICE)/floorplan.log; exit 1; }
+
+.PHONY: floorplan-slice
+floorplan-slice: $(SLICE)/floorplan.odb
+
+# Placement
+$(SLICE)/stamps/place.sha: $(SLICE)/floorplan.odb FORCE
+	$(call stamp,$(SLICE)/floorplan.odb $(SLICE_SDC) $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl,$(SLICE_FLOW_ENV) $(DONT_USE))
+
+$(SLICE)/placed.odb: $(SLICE)/stamps/place.sha
+	$(SLICE_FLOW_ENV) FLOW_DONT_USE="$(DONT_USE)" $(PNR) -log $(SLICE)/place.log flow/place.tcl > /dev/null \
+		|| { tail -20 $(SLICE)/place.log; exit 1; }
+
+.PHONY: place-slice
+place-slice: $(SLICE)/placed.odb
+
+# CI: global placement only, then checks that fail the run
+$(SLICE)/stamps/ci.sha: $(SLICE)/floorplan.odb FORCE
+	$(call stamp,$(SLICE)/floorplan.odb $(SLICE_SDC) $(FLOW_SCRIPTS) flow/place_ci.tcl,$(SLICE_FLOW_ENV) $(DONT_USE))
+
+$(SLICE)/ci/checks.txt: $(SLICE)/stamps/ci.sha
+	@mkdir -p $(SLICE)/ci
+	$(SLICE_FLOW_ENV) FLOW_DONT_USE="$(DONT_USE)" $(PNR) -log $(SLICE)/ci/place.log flow/place_ci.tcl > /dev/null \
+		|| { grep -h "^FAIL\|^placement checks\|^Error" $(SLICE)/ci/place.log; exit 1; }
+	@grep -h "^placement checks\|^open scan" $(SLICE)/ci/place.log
+
+.PHONY: place-slice-ci
+place-slice-ci: $(SLICE)/ci/checks.txt
+
+# Self-test of the CI checks: each damage must be reported
+CI_SELFTEST := $(SLICE)/ci_selftest
+.PHONY: place-slice-ci-selftest
+place-slice-ci-selftest: $(SLICE)/floorplan.odb
+	@mkdir -p $(CI_SELFTEST)/ci
+	sh flow/selftest/bad_constraints.sh $(SLICE_SDC) $(CI_SELFTEST)/bad.sdc
+	$(SLICE_FLOW_ENV) FLOW_IN=$(SLICE) FLOW_OUT=$(CI_SELFTEST) $(PNR) -log $(CI_SELFTEST)/damage.log \
+		flow/selftest/damage_floorplan.tcl > /dev/null
+	! $(SLICE_FLOW_ENV) FLOW_OUT=$(CI_SELFTEST) FLOW_SDC=$(CI_SELFTEST)/bad.sdc FLOW_DONT_USE="$(DONT_USE)" \
+		$(PNR) -log $(CI_SELFTEST)/ci/place.log flow/place_ci.tcl > /dev/null
+	@for symptom in "constraint matches nothing: get_ports no_such_port" "unconstrained endpoint: op_credit" \
+		"lies outside the die" "overlap" "is not on VDD"; do \
+		grep -q "$$symptom" $(CI_SELFTEST)/ci/checks.txt || { echo "not reported: $$symptom"; exit 1; }; \
+		echo "reported: $$symptom"; \
+	done
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_WALL_S ?= 1800
+$(SLICE)/stamps/equiv.sha: $(SLICE)/placed.odb FORCE
+	$(call stamp,$(SLICE)/placed.odb $(SLICE)/synth.v $(SLICE_RTL) flow/equiv_netlist.tcl tools/equiv.sh,$(EQUIV_WALL_S))
+
+$(SLICE)/equiv/pass: $(SLICE)/stamps/equiv.sha
+	@rm -f $@
+	@mkdir -p $(SLICE)/equiv/in
+	$(SLICE_FLOW_ENV) EQUIV_NETLIST=$(SLICE)/equiv/in/netlist.v $(PNR) -log $(SLICE)/equiv/netlist.log \
+		flow/equiv_netlist.tcl > /dev/null || { tail -20 $(SLICE)/equiv/netlist.log; exit 1; }
+	EQUIV_DIR=$(SLICE)/equiv EQUIV_TOP=qpc_slice EQUIV_FILES="$(SLICE_RTL)" EQUIV_LIBS="$(LIBS_SS)" \
+		EQUIV_STAGES=$(SLICE)/synth/stages EQUIV_CLOCKS="clk ring_clk" EQUIV_REMOVED=scan_out \
+		EQUIV_HELD=scan_en EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_THREADS=$(PNR_THREADS) $(EQUIVALENCE)
+	@touch $@
+
+.PHONY: equiv-slice
+equiv-slice: $(SLICE)/equiv/pass
+
+# Picture of the placed slice
+$(SLICE)/stamps/picture.sha: $(SLICE)/placed.odb FORCE
+	$(call stamp,$(SLICE)/placed.def flow/picture.tcl,)
+
+$(SLICE)/placed.png: $(SLICE)/stamps/picture.sha
+	FLOW_LEFS="$(LEFS)" PICTURE_DEF=$(SLICE)/placed.def PICTURE_PNG=$@ $(DRAW) flow/picture.tcl \
+		> $(SLICE)/picture.log 2>&1 || { tail -20 $(SLICE)/picture.log; exit 1; }
+
+.PHONY: picture-slice
+picture-slice: $(SLICE)/placed.png
+
+# Floorplan and scan check of the placed slice
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --lef $(LEFS) --limits signoff/qpc_slice.limits.toml
+.PHONY: check-floorplan-slice check-floorplan-selftest
+check-floorplan-slice: $(SLICE)/placed.odb
+	$(CHECK_FLOORPLAN) --def $(SLICE)/placed.def --settings flow/qpc_slice/settings.tcl \
+		--top-settings flow/qpc_top/settings.tcl
+
+# The check must fail on damaged inputs, naming each damage
+FLOORPLAN_SELFTEST := $(SLICE)/check_selftest
+check-floorplan-selftest: $(SLICE)/placed.odb
+	@mkdir -p $(FLOORPLAN_SELFTEST)
+	$(PYTHON) flow/selftest/damage_check_inputs.py $(SLICE)/placed.def flow/qpc_slice/settings.tcl \
+		flow/qpc_top/settings.tcl $(FLOORPLAN_SELFTEST)
+	! $(CHECK_FLOORPLAN) --def $(FLOORPLAN_SELFTEST)/placed.def --settings $(FLOORPLAN_SELFTEST)/settings.tcl \
+		--top-settings $(FLOORPLAN_SELFTEST)/top_settings.tcl > $(FLOORPLAN_SELFTEST)/report.txt
+	@for symptom in "is turned N" "pin op_valid is not on the bottom edge" "feeds 0 scan inputs" \
+		"over the target of 40%" "the flow routes up to M7" "u_slice1 reaches into the keep-out" \
+		"between u_slice0 and u_slice1, over 12"; do \
+		grep -q "$$symptom" $(FLOORPLAN_SELFTEST)/report.txt || { echo "not reported: $$symptom"; exit 1; }; \
+		echo "reported: $$symptom"; \
+	done
