@@ -1,0 +1,22 @@
+include = "signoff/qpc_top.limits.toml"
+design = "designs/qpc_top.json"
+
+[files]
+synth = "build/qpc_top/synth.v"
+def = "build/qpc_top/placed.def"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qpc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qpc_top.shift.sdc"]
