@@ -26,6 +26,8 @@ global_placement -timing_driven -incremental -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Repair and legalization
+# Every port gets a buffer of its own, the scan outputs too.
+buffer_ports
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup

@@ -33,6 +33,29 @@ proc clock_root {iterm} {
   return ""
 }
 
+# The constant that drove a scan output, and its port buffer, once nothing
+# reads them
+proc remove_unread {net} {
+  if {[llength [$net getBTerms]]} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal]} return
+      lappend inputs $other
+    }
+    odb::dbInst_destroy $inst
+    foreach input [lsort -unique $inputs] { remove_unread $input }
+  }
+}
+
 proc location {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -143,12 +166,7 @@ dict for {clock entries} $chains_of {
     set old [$out_port getNet]
     if {$old ne "NULL"} {
       $out_port disconnect
-      set rest [$old getITerms]
-      if {[llength $rest] == 1 && [llength [$old getBTerms]] == 0
-          && [string match TIE* [[[[lindex $rest 0] getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [[lindex $rest 0] getInst]
-        odb::dbNet_destroy $old
-      }
+      remove_unread $old
     }
     $out_port connect $net
     puts "scan chain $index on $clock: [llength $order] flops"
