@@ -159,24 +159,31 @@ $(SLICE)/placed.png: $(SLICE)/stamps/picture.sha
 .PHONY: picture-slice
 picture-slice: $(SLICE)/placed.png
 
-# Floorplan and scan check of the placed slice
+# Floorplan and scan check of the placed slice, and with the top's floorplan
+# (made by the top's rules) of the slice rows and the keep-out too
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --lef $(LEFS) --limits signoff/qpc_slice.limits.toml
-.PHONY: check-floorplan-slice check-floorplan-selftest
+TOP_FLOORPLAN := build/qpc_top/floorplan.odb
+TOP_CHECK_ARGS = --top-lef build/qpc_top/abstract/qpc_slice.lef
+.PHONY: check-floorplan-slice check-floorplan-top check-floorplan-selftest
 check-floorplan-slice: $(SLICE)/placed.odb
+	$(CHECK_FLOORPLAN) --def $(SLICE)/placed.def --settings flow/qpc_slice/settings.tcl
+
+check-floorplan-top: $(SLICE)/placed.odb $(TOP_FLOORPLAN)
 	$(CHECK_FLOORPLAN) --def $(SLICE)/placed.def --settings flow/qpc_slice/settings.tcl \
-		--top-settings flow/qpc_top/settings.tcl
+		$(TOP_CHECK_ARGS) --top-def build/qpc_top/floorplan.def --top-settings flow/qpc_top/settings.tcl
 
 # The check must fail on damaged inputs, naming each damage
 FLOORPLAN_SELFTEST := $(SLICE)/check_selftest
-check-floorplan-selftest: $(SLICE)/placed.odb
+check-floorplan-selftest: $(SLICE)/placed.odb $(TOP_FLOORPLAN)
 	@mkdir -p $(FLOORPLAN_SELFTEST)
 	$(PYTHON) flow/selftest/damage_check_inputs.py $(SLICE)/placed.def flow/qpc_slice/settings.tcl \
-		flow/qpc_top/settings.tcl $(FLOORPLAN_SELFTEST)
+		build/qpc_top/floorplan.def flow/qpc_top/settings.tcl $(FLOORPLAN_SELFTEST)
 	! $(CHECK_FLOORPLAN) --def $(FLOORPLAN_SELFTEST)/placed.def --settings $(FLOORPLAN_SELFTEST)/settings.tcl \
-		--top-settings $(FLOORPLAN_SELFTEST)/top_settings.tcl > $(FLOORPLAN_SELFTEST)/report.txt
+		$(TOP_CHECK_ARGS) --top-def $(FLOORPLAN_SELFTEST)/top.def --top-settings $(FLOORPLAN_SELFTEST)/top_settings.tcl \
+		> $(FLOORPLAN_SELFTEST)/report.txt
 	@for symptom in "is turned N" "pin op_valid is not on the bottom edge" "feeds 0 scan inputs" \
-		"over the target of 40%" "the flow routes up to M7" "u_slice1 reaches into the keep-out" \
-		"between u_slice0 and u_slice1, over 12"; do \
+		"over the target of 40%" "the flow routes up to M7" "u_slice1 lies in the keep-out" \
+		"between u_slice0 and u_slice1, over 14" "over the planned 12 um"; do \
 		grep -q "$$symptom" $(FLOORPLAN_SELFTEST)/report.txt || { echo "not reported: $$symptom"; exit 1; }; \
 		echo "reported: $$symptom"; \
 	done

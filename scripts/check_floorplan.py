@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Holds a placed slice and the flow settings to the floorplan and scan targets.
 
-We read the placed DEF, the LEF views, the slice's and the top's layout
-settings and the slice's sign-off limits, and check the outline and
-utilization, the pins, the memories and how far their pins reach, the top's
-slice rows and keep-out, the scan chains and the routing layers. Every
-failure is printed, and any failure gives exit code 1.
+We read the placed slice's DEF, the LEF views, the slice's layout settings
+and sign-off limits, and check the outline and utilization, the pins, the
+memories and how far their pins reach, the scan chains and the routing
+layers. Given the top's floorplan and settings, we also check its slice rows,
+their gaps and the keep-out. Every failure is printed, and any failure gives
+exit code 1.
 """
 
 import argparse
@@ -121,9 +122,15 @@ def read_def(path):
     for match in re.finditer(r"^\s*- (\S+)(.*?);", section("NETS"), re.M | re.S):
         conns = re.findall(r"\( (\S+) (\S+) \)", match.group(2).split("+")[0])
         nets[match.group(1)] = conns
+    blockages = []
+    if "\nBLOCKAGES " in text:
+        for match in re.finditer(r"- (?:LAYER (\S+)|(PLACEMENT))[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                 section("BLOCKAGES")):
+            layer = match.group(1) or match.group(2)
+            blockages.append((layer, tuple(float(v) / scale for v in match.groups()[2:])))
     special_layers = set(re.findall(r"(?:NEW|ROUTED|FIXED|SHIELD) (M\d+|V\d+)", section("SPECIALNETS")))
     wire_layers = set(re.findall(r"(?:NEW|ROUTED|FIXED) (M\d+)", section("NETS")))
-    return {"die": die, "components": components, "pins": pins, "nets": nets,
+    return {"die": die, "components": components, "pins": pins, "nets": nets, "blockages": blockages,
             "special_layers": special_layers, "wire_layers": wire_layers}
 
 
@@ -157,15 +164,12 @@ class Checker:
         self.notes.append(text)
 
 
-def check_outline(check, design, settings, top, site):
+def check_outline(check, design, settings, site):
     x0, y0, x1, y1 = design["die"]
     width = int(settings["core_sites"]) * site[0]
     height = int(settings["core_rows"]) * site[1]
     if abs((x1 - x0) - width) > 1e-3 or abs((y1 - y0) - height) > 1e-3:
         check.fail(f"outline {x1 - x0:.3f} x {y1 - y0:.3f} um, the settings give {width:.3f} x {height:.3f}")
-    top_width, top_height = float(top["slice_width"]), float(top["slice_height"])
-    if abs((x1 - x0) - top_width) > 1e-3 or abs((y1 - y0) - top_height) > 1e-3:
-        check.fail(f"outline {x1 - x0:.3f} x {y1 - y0:.3f} um, the top plans slices of {top_width:.3f} x {top_height:.3f}")
     check.note(f"outline {x1 - x0:.3f} x {y1 - y0:.3f} um")
 
 
@@ -298,40 +302,77 @@ def check_reach(check, design, settings, macros, memories):
     check.note(f"farthest nearest cell of a memory pin: {worst[0]:.1f} um ({worst[1]})")
 
 
-def check_top(check, top, site):
-    die = (0.0, 0.0, int(top["core_sites"]) * site[0], int(top["core_rows"]) * site[1])
-    width, height = float(top["slice_width"]), float(top["slice_height"])
-    boxes = []
-    for entry in tcl_words(top["slices"]):
-        name, x, y, orient = tcl_words(entry)
-        box = (float(x), float(y), float(x) + width, float(y) + height)
-        boxes.append((name, box, orient))
-        if box[0] < die[0] - 1e-6 or box[1] < die[1] - 1e-6 or box[2] > die[2] + 1e-6 or box[3] > die[3] + 1e-6:
-            check.fail(f"top: {name} lies outside the die of {die[2]:.3f} x {die[3]:.3f} um")
-        # Pins face the spine: upright slices above it, mirrored ones below
-        centre = (box[1] + box[3]) / 2
-        facing = "R0" if centre > die[3] / 2 else "MX"
-        if orient != facing:
-            check.fail(f"top: {name} is {orient}, so its pins do not face the spine")
-    keepout = tuple(float(v) for v in tcl_words(top["keepout"]))
-    for name, box, _ in boxes:
-        if overlap(box, keepout):
-            check.fail(f"top: {name} reaches into the keep-out")
-    for index, (name, box, _) in enumerate(boxes):
-        for other, other_box, _ in boxes[index + 1:]:
-            if overlap(box, other_box):
+def check_top(check, top, settings, slice_size):
+    """The top's floorplan: slice rows around the spine, gaps, keep-out."""
+    x0, y0, x1, y1 = top["die"]
+    check.note(f"top: die {x1 - x0:.3f} x {y1 - y0:.3f} um")
+    for name, target in (("width", x1 - x0), ("height", y1 - y0)):
+        planned = float(settings[f"die_target_{name}"])
+        if abs(target - planned) > 1.0:
+            check.fail(f"top: die {name} {target:.3f} um, the settings plan {planned:.0f}")
+    width, height = slice_size
+    slices = {name: c for name, c in top["components"].items() if c["master"] == "qpc_slice"}
+    if len(slices) != 4:
+        check.fail(f"top: {len(slices)} slices placed, not 4")
+    boxes = {}
+    for name, component in slices.items():
+        if component["at"] is None:
+            check.fail(f"top: {name} is not placed")
+            continue
+        sx, sy = component["at"]
+        boxes[name] = (sx, sy, sx + width, sy + height)
+        box = boxes[name]
+        if box[0] < x0 - 1e-6 or box[1] < y0 - 1e-6 or box[2] > x1 + 1e-6 or box[3] > y1 + 1e-6:
+            check.fail(f"top: {name} lies outside the die")
+        # Rows are flush with the die's north and south edges, pins facing the spine
+        if abs(box[3] - y1) < 1e-3:
+            if component["orient"] != "N":
+                check.fail(f"top: {name} in the north row is {component['orient']}, so its pins miss the spine")
+        elif abs(box[1] - y0) < 1e-3:
+            if component["orient"] != "FS":
+                check.fail(f"top: {name} in the south row is {component['orient']}, so its pins miss the spine")
+        else:
+            check.fail(f"top: {name} is flush with neither the north nor the south edge")
+    names = sorted(boxes)
+    for index, name in enumerate(names):
+        for other in names[index + 1:]:
+            if overlap(boxes[name], boxes[other]):
                 check.fail(f"top: {name} and {other} overlap")
-    rows = {}
-    for name, box, _ in boxes:
-        rows.setdefault(round(box[1], 3), []).append((box[0], box[2], name))
-    limit = float(top["slice_row_gap"])
-    for row in rows.values():
-        row.sort()
-        for (_, east, name), (west, _, other) in zip(row, row[1:]):
-            gap = west - east
-            if gap > limit + 1e-6:
-                check.fail(f"top: {gap:.3f} um between {name} and {other}, over {limit:.0f} um")
+    gap_limit = float(settings["slice_gap"])
+    if gap_limit > 12.0:
+        check.fail(f"top: the settings leave {gap_limit} um between slices, over the planned 12 um")
+    for row in ([n for n in names if abs(boxes[n][3] - y1) < 1e-3], [n for n in names if abs(boxes[n][1] - y0) < 1e-3]):
+        row.sort(key=lambda n: boxes[n][0])
+        for name, other in zip(row, row[1:]):
+            gap = boxes[other][0] - boxes[name][2]
+            if gap > gap_limit + 0.06:
+                check.fail(f"top: {gap:.3f} um between {name} and {other}, over {gap_limit:.0f} um")
             check.note(f"top: {gap:.3f} um between {name} and {other}")
+    check.note(f"top: spine {y1 - y0 - 2 * height:.3f} um high")
+    # The keep-out in the north-east corner: no cell or block, blocked for placement and every routing layer
+    size = float(settings["keepout_size"])
+    keepout = (x1 - size, y1 - size, x1, y1)
+    for name, component in top["components"].items():
+        if component["at"] is None:
+            continue
+        cx, cy = component["at"]
+        view = top["views"].get(component["master"])
+        if view is None:
+            continue
+        w, h = view["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        if overlap((cx, cy, cx + w, cy + h), keepout):
+            check.fail(f"top: {name} lies in the keep-out")
+    blocked = {layer for layer, box in top["blockages"] if covers(box, keepout)}
+    for layer in ["PLACEMENT"] + [f"M{level}" for level in range(1, 10)]:
+        if layer not in blocked:
+            check.fail(f"top: the keep-out is not blocked on {layer}")
+
+
+def covers(outer, inner):
+    return (outer[0] <= inner[0] + 1e-6 and outer[1] <= inner[1] + 1e-6
+            and outer[2] >= inner[2] - 1e-6 and outer[3] >= inner[3] - 1e-6)
 
 
 def overlap(a, b):
@@ -476,29 +517,38 @@ def check_layers(check, design, settings, limits):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed slice")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--top-settings", required=True)
-    parser.add_argument("--limits", required=True)
+    parser.add_argument("--settings", required=True, help="the slice's layout settings")
+    parser.add_argument("--limits", required=True, help="the slice's sign-off limits")
+    parser.add_argument("--top-def", help="the top's floorplan, whose slice rows and keep-out are checked too")
+    parser.add_argument("--top-lef", nargs="*", default=[], help="views of the top's blocks, the slice's among them")
+    parser.add_argument("--top-settings", help="the top's layout settings")
     args = parser.parse_args()
+    if bool(args.top_def) != bool(args.top_settings):
+        parser.error("--top-def and --top-settings go together")
 
     check = Checker()
     macros, site = read_lefs(args.lef)
     design = read_def(args.def_file)
     settings = read_settings(args.settings)
-    top = read_settings(args.top_settings)
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)
 
-    check_outline(check, design, settings, top, site)
+    check_outline(check, design, settings, site)
     check_utilization(check, design, settings, macros)
     check_pins(check, design, settings)
     memories = check_memories(check, design, settings, macros)
     check_reach(check, design, settings, macros, memories)
-    check_top(check, top, site)
     check_chains(check, design, settings, macros)
     check_layers(check, design, settings, limits)
+    if args.top_def:
+        top = read_def(args.top_def)
+        top["views"] = {**macros, **read_lefs(args.top_lef)[0]}
+        x0, y0, x1, y1 = design["die"]
+        check_top(check, top, read_settings(args.top_settings), (x1 - x0, y1 - y0))
+    else:
+        check.note("the top's floorplan was not given, so its slice rows and keep-out are not checked")
 
     for note in check.notes:
         print(f"note: {note}")

@@ -7,13 +7,15 @@ report:
   - one scan flop taken off its chain (its SI left open)
   - the utilization target lowered to 40%
   - the routing layers raised to M7
-  - u_slice1 moved 20 um east, into the keep-out and 32 um from u_slice0
+  - u_slice1 moved 20 um east in the top's floorplan, into the keep-out and
+    32 um from u_slice0
+  - the top's slice gap raised to 14 um
 """
 
 import re
 import sys
 
-def_in, settings_in, top_in, out = sys.argv[1:5]
+def_in, settings_in, top_def_in, top_settings_in, out = sys.argv[1:6]
 
 text = open(def_in).read()
 scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -38,6 +40,12 @@ settings = re.sub(r"set utilization_target \S+", "set utilization_target 0.40", 
 settings = re.sub(r"set top_routing_layer \S+", "set top_routing_layer M7", settings)
 open(f"{out}/settings.tcl", "w").write(settings)
 
-top = open(top_in).read()
-top = re.sub(r"\{u_slice1 ([\d.]+) ", lambda m: "{u_slice1 %.3f " % (float(m.group(1)) + 20), top)
-open(f"{out}/top_settings.tcl", "w").write(top)
+top = open(top_def_in).read()
+top_scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", top).group(1))
+top = re.sub(r"(- u_slice1 qpc_slice \+ (?:FIXED|FIRM|PLACED) \( )(-?\d+)",
+             lambda m: m.group(1) + str(int(m.group(2)) + 20 * top_scale), top)
+open(f"{out}/top.def", "w").write(top)
+
+top_settings = open(top_settings_in).read()
+top_settings = re.sub(r"set slice_gap \S+", "set slice_gap 14.0", top_settings)
+open(f"{out}/top_settings.tcl", "w").write(top_settings)
