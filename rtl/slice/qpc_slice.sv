@@ -209,6 +209,17 @@ module qpc_slice
       inject_pattern[b] = (inject_first_bit == 7'(b)) || (inject_second && inject_second_bit == 7'(b));
   end
 
+  // The bypass hands on the flags that the injected word will show when read,
+  // so a back-to-back operation sees the error as a later one would
+  logic [1:0] tag_flips;
+  logic [1:0] ctx_flips;
+  logic       second_apart;
+
+  assign second_apart = inject_second && inject_second_bit != inject_first_bit;
+  assign tag_flips = 2'(inject_first_bit < 7'(TAG_WORD_W))
+                   + 2'(second_apart && inject_second_bit < 7'(TAG_WORD_W));
+  assign ctx_flips = 2'd1 + 2'(second_apart);
+
   logic             lookup_gclk;
   logic [TAG_W-1:0] way_tag        [WAYS];
   logic [CTX_W-1:0] way_ctx        [WAYS];
@@ -300,11 +311,21 @@ module qpc_slice
       .double_error (ctx_double)
     );
 
+    logic tag_injected;
+    logic ctx_injected;
+    logic tag_seen_single;
+    logic ctx_seen_single;
+
+    assign tag_injected = inject_armed && inject_target == 3'(w);
+    assign ctx_injected = inject_armed && inject_target == 3'(w + 4);
+
     assign bypass          = write_way[w] && write_bucket == op_bucket;
     assign tag_seen        = bypass ? write_tag[w] : tag_read;
     assign ctx_seen        = bypass ? write_ctx[w] : ctx_read;
-    assign tag_seen_double = tag_double && !bypass;
-    assign ctx_seen_double = ctx_double && !bypass;
+    assign tag_seen_single = bypass ? tag_injected && tag_flips == 2'd1 : tag_single;
+    assign tag_seen_double = bypass ? tag_injected && tag_flips == 2'd2 : tag_double;
+    assign ctx_seen_single = bypass ? ctx_injected && ctx_flips == 2'd1 : ctx_single;
+    assign ctx_seen_double = bypass ? ctx_injected && ctx_flips == 2'd2 : ctx_double;
     assign hit = tag_seen[TAG_VALID] && !tag_seen_double && !ctx_seen_double
               && tag_seen[TAG_KEY_LSB +: TAG_KEY_W] == op_key;
 
@@ -320,9 +341,9 @@ module qpc_slice
       end else begin
         way_tag[w]        <= tag_seen;
         way_ctx[w]        <= ctx_seen;
-        way_tag_single[w] <= tag_single && !bypass;
+        way_tag_single[w] <= tag_seen_single;
         way_tag_double[w] <= tag_seen_double;
-        way_ctx_single[w] <= ctx_single && !bypass;
+        way_ctx_single[w] <= ctx_seen_single;
         way_ctx_double[w] <= ctx_seen_double;
         way_hit[w]        <= hit;
       end

@@ -1,5 +1,5 @@
 // Back-to-back operations on one bucket through the bypass, eviction, and
-// injected single- and double-bit errors
+// injected single- and double-bit errors, also read back through the bypass
 module tb;
 
   `include "slice_env.svh"
@@ -26,6 +26,8 @@ module tb;
   logic [31:0] addr_f = 32'hC0A8_0001;
   logic [31:0] addr_g = 32'hC0A8_0002;
   logic [31:0] addr_m = 32'hC0A8_0003;
+  logic [31:0] addr_h = 32'hC0A8_0004;
+  logic [23:0] qp_h;
   logic [23:0] qp_f;
   logic [23:0] qp_g;
   logic [23:0] qp_m;
@@ -58,6 +60,7 @@ module tb;
     qp_f = qp_at(addr_f, 14'h0011, BUCKET);
     qp_g = qp_at(addr_g, 14'h0022, BUCKET);
     qp_m = qp_at(addr_m, 14'h0033, OTHER_BUCKET);
+    qp_h = qp_at(addr_h, 14'h0044, BUCKET);
     for (int i = 0; i < 5; i++) begin
       addr_e[i] = 32'h0B00_0000 + 32'(i);
       qp_e[i]   = qp_at(addr_e[i], 14'(16'h100 + i), FULL_BUCKET);
@@ -171,6 +174,30 @@ module tb;
                   {24'd47, 24'd100, 24'd53, 8'd0}, ANY_FLAGS);
     expect_register(8'h04, 32'd2);
     expect_register(8'h03, 32'd2);
+
+    // an injected write read back to back through the bypass shows its error
+    arm(3'd6, 7'd3, 1'b1, 7'd77);
+    issue_cycles.delete();
+    send(packet(addr_h, qp_h, SEND_ONLY, 24'd10));
+    send(packet(addr_f, qp_f, SEND_ONLY, 24'd402));
+    drain();
+    check(issue_cycles.size() == 2 && issue_cycles[1] - issue_cycles[0] == 2, "injected pair not back to back");
+    expect_record("double-bit error through the bypass", EVT_ECC, 2'd0, BUCKET, 4'd0, 4'b0100, qp_f, 80'd0,
+                  ANY_FLAGS);
+    expect_register(8'h04, 32'd3);
+
+    arm(3'd2, 7'd9);
+    issue_cycles.delete();
+    send(packet(addr_h, qp_h, SEND_ONLY, 24'd20));
+    send(packet(addr_f, qp_f, SEND_ONLY, 24'd403));
+    drain();
+    check(issue_cycles.size() == 2 && issue_cycles[1] - issue_cycles[0] == 2, "injected pair not back to back");
+    expect_no_record("single-bit error through the bypass");
+    expect_register(8'h03, 32'd3);
+    send_alone(packet(addr_h, qp_h, SEND_ONLY, 24'd100));
+    expect_record("corrected flow", EVT_GAP, 2'd2, BUCKET, ANY_FLAGS, 4'd0, qp_h,
+                  {24'd21, 24'd100, 24'd79, 8'd0}, ANY_FLAGS);
+    expect_register(8'h03, 32'd3);
 
     finish_bench("tb_slice_bypass", 40);
   end
