@@ -35,9 +35,12 @@ LEFS := $(TECH_LEF) \
 
 # Cells kept out of synthesis and repair: the kit's weakest sizes, scan
 # flops (swapped in after the floorplan), DFFHQx4 (no scan twin), clock
-# gates other than those instantiated, RVT, and SLVT registers and latches.
+# gates other than those instantiated, RVT, SLVT registers and latches, and
+# FAx1. Built into the syndrome trees, FAx1 took up to 190 ps a stage and
+# left the decode cycle 28 ps short after placement; without it that cycle
+# meets with 18 ps to spare, for 1% more area.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* ICG* DHL* DLL* *_ASAP7_75t_R \
-	DFF*_ASAP7_75t_SL
+	DFF*_ASAP7_75t_SL FAx1*
 
 # Sources: the file list of designs/qpc_slice.json, else rtl/ with the package first
 SLICE_JSON := designs/qpc_slice.json
