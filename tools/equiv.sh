@@ -11,6 +11,7 @@
 #   EQUIV_HELD     inputs held at 0, as NAME NAME ..
 #   EQUIV_WALL_S   time budget in seconds
 #   EQUIV_THREADS  threads
+# GATESYN and EQCHECK name the commands.
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one folder below. Only exit 0 is a
 # pass.
@@ -38,7 +39,7 @@ rm -rf "$work/in/stages"
 cp -r "$EQUIV_STAGES" "$work/in/stages"
 
 cd "$work"
-gatesyn ref --top "$EQUIV_TOP" $lib_args $removed --findings in/ref.findings -o in/ref.v $files \
+"${GATESYN:-gatesyn}" ref --top "$EQUIV_TOP" $lib_args $removed --findings in/ref.findings -o in/ref.v $files \
   > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
 
 cat > job.yaml <<JOB
@@ -62,6 +63,6 @@ log_file: eqcheck.log
 JOB
 
 status=0
-eqcheck --config job.yaml > run.log 2>&1 || status=$?
+"${EQCHECK:-eqcheck}" --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
 exit $status

@@ -16,7 +16,7 @@ PNR = $(LAYPNR) -no_splash -exit -threads $(PNR_THREADS)
 DRAW = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
 
 # Equivalence: reference, job file and check in one script
-EQUIVALENCE = sh tools/equiv.sh
+EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) sh tools/equiv.sh
 
 # Unit benches: file list, top module and seed; exits non-zero on a failed check
 SIMULATE_UNIT = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
