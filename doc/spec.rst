@@ -101,7 +101,10 @@ issues in cycle 2 of the one before it, so it reads its bucket one edge before
 the previous operation's write lands. In its decode cycle it compares bucket
 numbers and, for every way that the previous operation writes, takes the
 registered write data (before encoding) in place of the decoded word and
-clears that way's error flags. Nothing older than the previous operation can
+clears that way's error flags. When that write carries an armed error
+injection, the bypass passes on instead the flags that the stored word will
+show, so a back-to-back operation sees the injected error exactly as a later
+one would. Nothing older than the previous operation can
 be in flight, so the bypass is one 2:1 multiplexer per way behind the
 decoders.
 
@@ -112,8 +115,13 @@ in the tag or in the context of a valid way. Each error is therefore counted
 and reported once. A context error of a way whose tag is invalid is ignored.
 
 A packet that misses allocates the first invalid way, or, when all four are
-valid, evicts the way that a free-running 16-bit LFSR names (polynomial
-x^16 + x^14 + x^13 + x^11 + 1, two low bits) and raises ``EVICT``. A
+valid, evicts the way that a free-running 16-bit LFSR names and raises
+``EVICT``. The LFSR (polynomial x^16 + x^14 + x^13 + x^11 + 1) shifts left
+every cycle with feedback q15 ^ q13 ^ q12 ^ q10, starts at 0x0001 when the core
+reset ends, and names the way by its bits [1:0] in the update cycle. The
+record's way field holds the hit, allocated or evicted way (0 when there is
+none). The slice has no slice number, so it rebuilds the evicted flow's
+QP[9:0] as the descriptor's QP[9:0] XOR the hash folds of both quotients. A
 completion that misses allocates nothing. Responses never allocate.
 
 After a core reset each slice writes all 256 buckets of its eight macros to
