@@ -95,11 +95,14 @@ floorplan-slice: $(SLICE)/floorplan.odb
 
 # Placement
 $(SLICE)/stamps/place.sha: $(SLICE)/floorplan.odb FORCE
-	$(call stamp,$(SLICE)/floorplan.odb $(SLICE_SDC) $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl,$(SLICE_FLOW_ENV) $(DONT_USE))
+	$(call stamp,$(SLICE)/floorplan.odb $(SLICE_SDC) constraints/qpc_slice.shift.sdc $(FLOW_SCRIPTS) flow/place.tcl \
+		flow/scan_stitch.tcl flow/report_shift.tcl,$(SLICE_FLOW_ENV) $(DONT_USE))
 
 $(SLICE)/placed.odb: $(SLICE)/stamps/place.sha
 	$(SLICE_FLOW_ENV) FLOW_DONT_USE="$(DONT_USE)" $(PNR) -log $(SLICE)/place.log flow/place.tcl > /dev/null \
 		|| { tail -20 $(SLICE)/place.log; exit 1; }
+	$(SLICE_FLOW_ENV) FLOW_SHIFT_SDC=constraints/qpc_slice.shift.sdc $(PNR) -log $(SLICE)/place_shift.log \
+		flow/report_shift.tcl > /dev/null || { tail -20 $(SLICE)/place_shift.log; exit 1; }
 
 .PHONY: place-slice
 place-slice: $(SLICE)/placed.odb
@@ -185,6 +188,7 @@ check-floorplan-selftest: $(SLICE)/placed.odb $(TOP_FLOORPLAN)
 		$(TOP_CHECK_ARGS) --top-def $(FLOORPLAN_SELFTEST)/top.def --top-settings $(FLOORPLAN_SELFTEST)/top_settings.tcl \
 		> $(FLOORPLAN_SELFTEST)/report.txt
 	@for symptom in "is turned N" "pin op_valid is not on the bottom edge" "feeds 0 scan inputs" \
+		"do not take scan_en" \
 		"over the target of 40%" "the flow routes up to M7" "u_slice1 lies in the keep-out" \
 		"between u_slice0 and u_slice1, over 14" "over the planned 12 um"; do \
 		grep -q "$$symptom" $(FLOORPLAN_SELFTEST)/report.txt || { echo "not reported: $$symptom"; exit 1; }; \

@@ -438,6 +438,32 @@ def check_chains(check, design, settings, macros):
                         queue.append(out)
         return found
 
+    # Test enables: every scan flop and clock gate takes the scan enable port,
+    # through buffers and pairs of inverters
+    enable_port = settings["scan_enable"]
+    enabled, inverted = set(), set()
+    queue, seen = [(port_net.get(enable_port), 0)], set()
+    while queue:
+        current, parity = queue.pop()
+        if current is None or (current, parity) in seen:
+            continue
+        seen.add((current, parity))
+        for inst, pin in nets.get(current, []):
+            if inst == "PIN":
+                continue
+            master = components[inst]["master"]
+            if pin == "SE":
+                (inverted if parity else enabled).add(inst)
+            elif re.match(r"(BUF|HB|INV)", master) and pin == "A":
+                queue.append((net_of.get((inst, "Y")), parity ^ master.startswith("INV")))
+    gated = [name for name, c in components.items()
+             if re.match(r"(SDFH|ICG)", c["master"]) and name not in enabled]
+    if inverted:
+        check.fail(f"{len(inverted)} test enables take {enable_port} inverted, such as {sorted(inverted)[0]}")
+    if gated:
+        check.fail(f"{len(gated)} scan flops or clock gates do not take {enable_port}, such as {gated[0]}")
+    check.note(f"{enable_port} reaches {len(enabled)} test enables")
+
     flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
     first_stage, second_stage = settings["sync_first_stage"], settings["sync_second_stage"]
     visited = {}

@@ -5,6 +5,7 @@ report:
   - the first memory turned R0 in place of R180
   - one signal pin moved onto the north edge
   - one scan flop taken off its chain (its SI left open)
+  - one test enable left open
   - the utilization target lowered to 40%
   - the routing layers raised to M7
   - u_slice1 moved 20 um east in the top's floorplan, into the keep-out and
@@ -32,6 +33,10 @@ text = text[:match.start(2)] + str(die_top) + text[match.end(2):]
 # A scan flop off its chain
 nets = text.index("\nNETS ")
 match = re.compile(r" \( \S+ SI \)").search(text, nets)
+text = text[:match.start()] + text[match.end():]
+
+# A test enable open
+match = re.compile(r" \( \S+ SE \)").search(text, nets)
 text = text[:match.start()] + text[match.end():]
 open(f"{out}/placed.def", "w").write(text)
 
