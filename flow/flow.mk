@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 SIGNOFF_DIR ?= /opt/signoff
 PYTHON ?= python3
 SYNTH_THREADS ?= 8
