@@ -55,3 +55,41 @@ $(TOP)/synth.v: $(TOP)/stamps/synth.sha
 
 .PHONY: synth-top
 synth-top: $(TOP)/synth.v
+
+# Layout stages share these settings
+TOP_FLOW_ENV = FLOW_DESIGN=qpc_top FLOW_OUT=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_SETTINGS=flow/qpc_top/settings.tcl FLOW_SDC=$(TOP_SDC) \
+	FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(TOP_LIBS_SS)"
+TOP_FLOW_SCRIPTS := flow/qpc_top/settings.tcl flow/qpc_top/pdn.tcl
+
+# Floorplan
+$(TOP)/stamps/floorplan.sha: $(TOP)/synth.v FORCE
+	$(call stamp,$(TOP)/synth.v $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_SS) $(TOP_FLOW_SCRIPTS) \
+		flow/qpc_top/floorplan.tcl flow/qpc_top/pins.tcl flow/scan_swap.tcl,$(TOP_FLOW_ENV))
+
+$(TOP)/floorplan.odb: $(TOP)/stamps/floorplan.sha
+	$(TOP_FLOW_ENV) FLOW_NETLIST=$(TOP)/synth.v $(PNR) -log $(TOP)/floorplan.log flow/qpc_top/floorplan.tcl > /dev/null \
+		|| { tail -20 $(TOP)/floorplan.log; exit 1; }
+
+.PHONY: floorplan-top
+floorplan-top: $(TOP)/floorplan.odb
+
+# Placement
+$(TOP)/stamps/place.sha: $(TOP)/floorplan.odb FORCE
+	$(call stamp,$(TOP)/floorplan.odb $(TOP_SDC) $(TOP_FLOW_SCRIPTS) flow/qpc_top/pins.tcl \
+		flow/qpc_top/place.tcl flow/scan_stitch.tcl,$(TOP_FLOW_ENV) $(DONT_USE))
+
+$(TOP)/placed.odb: $(TOP)/stamps/place.sha
+	$(TOP_FLOW_ENV) FLOW_DONT_USE="$(DONT_USE)" $(PNR) -log $(TOP)/place.log flow/qpc_top/place.tcl > /dev/null \
+		|| { tail -20 $(TOP)/place.log; exit 1; }
+
+.PHONY: place-top
+place-top: $(TOP)/placed.odb
+
+# Picture of the placed top
+$(TOP)/placed.png: $(TOP)/placed.odb flow/picture.tcl
+	FLOW_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$@ $(DRAW) flow/picture.tcl \
+		> $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
+
+.PHONY: picture-top
+picture-top: $(TOP)/placed.png
