@@ -76,12 +76,14 @@ floorplan-top: $(TOP)/floorplan.odb
 
 # Placement
 $(TOP)/stamps/place.sha: $(TOP)/floorplan.odb FORCE
-	$(call stamp,$(TOP)/floorplan.odb $(TOP_SDC) $(TOP_FLOW_SCRIPTS) flow/qpc_top/pins.tcl \
-		flow/qpc_top/place.tcl flow/scan_stitch.tcl,$(TOP_FLOW_ENV) $(DONT_USE))
+	$(call stamp,$(TOP)/floorplan.odb $(TOP_SDC) constraints/qpc_top.shift.sdc $(TOP_FLOW_SCRIPTS) \
+		flow/qpc_top/place.tcl flow/scan_stitch.tcl flow/report_shift.tcl,$(TOP_FLOW_ENV) $(DONT_USE))
 
 $(TOP)/placed.odb: $(TOP)/stamps/place.sha
 	$(TOP_FLOW_ENV) FLOW_DONT_USE="$(DONT_USE)" $(PNR) -log $(TOP)/place.log flow/qpc_top/place.tcl > /dev/null \
 		|| { tail -20 $(TOP)/place.log; exit 1; }
+	$(TOP_FLOW_ENV) FLOW_SHIFT_SDC=constraints/qpc_top.shift.sdc $(PNR) -log $(TOP)/place_shift.log \
+		flow/report_shift.tcl > /dev/null || { tail -20 $(TOP)/place_shift.log; exit 1; }
 
 .PHONY: place-top
 place-top: $(TOP)/placed.odb

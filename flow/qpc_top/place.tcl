@@ -24,8 +24,13 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 global_placement -timing_driven -incremental -density $place_density
 
 # Repair and legalization
+# Every port gets a buffer of its own. buffer_ports leaves out inputs under
+# case analysis, so the scan enable gets its buffer by hand.
+buffer_ports
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $scan_enable -buffer_name ${scan_enable}_port \
+  -net_name ${scan_enable}_buffered
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup
 detailed_placement
 check_placement -verbose

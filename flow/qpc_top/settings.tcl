@@ -66,6 +66,7 @@ set top_routing_layer M7
 # Placement
 set place_density 0.55
 set max_fanout 24
+set max_wire_length 80
 
 # Scan chains of the top's own flops: ports scan_in[i] and scan_out[i], by
 # clock. Chains 0 to 15 are the slices', four a slice in instance order.
