@@ -43,7 +43,8 @@ Targets
    * - Static IR drop
      - 0.5% in a slice and 2.0% at the top, of each rail
    * - Size
-     - 24,000 cells per slice and 16,000 at the top as placed (planned)
+     - 24,000 cells per slice and 16,000 at the top as placed (planned);
+       see "Sizes" for the figures of the first placement
 
 Data flow
 ---------
@@ -375,3 +376,33 @@ floorplan, with each chain on one clock. A slice has four chains (three on
 ``clk``, one on ``ring_clk``), and the top four of its own. Clock gates take
 ``scan_en`` on their test enable. No chain ends on a synchronizer's first
 stage.
+
+Sizes
+-----
+
+Cells are counted as placed: every standard-cell instance of the placed
+database except taps, end caps and the memories, so scan flops, port buffers
+and repair buffers count. The slice descriptor queue depth ``DESC_DEPTH`` moves
+the slice's size most. The first placement of the slice (ideal clocks, SS)
+gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DESC_DEPTH``
+     - Cells as placed
+     - Utilization
+     - Setup WNS
+   * - 4
+     - 18,611
+     - 52.6%
+     - 0 ps
+   * - 8
+     - 19,621
+     - 53.9%
+     - 0 ps
+
+``DESC_DEPTH`` is therefore 8, the depth within the accepted 3 to 8 that comes
+nearest the planned 24,000 cells. It also gives the slice its full issue rate
+with room beyond the 7-cycle credit loop. The slice's planned size is
+corrected to about 19,600 cells; the logic is not padded to reach 24,000.

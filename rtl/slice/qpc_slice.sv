@@ -9,7 +9,7 @@
 module qpc_slice
   import qpc_pkg::*;
 #(
-  parameter int DESC_DEPTH = 4
+  parameter int DESC_DEPTH = 8
 ) (
   input  logic                   clk,
   input  logic                   ring_clk,
