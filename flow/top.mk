@@ -5,10 +5,13 @@ TOP_SDC := constraints/qpc_top.func.sdc
 ABSTRACT := $(TOP)/abstract
 
 # Slice views
-# The LEF and the SS view come from one session, the FF view from another.
+# The LEF and the SS view come from one session, the FF and TT views from
+# one each. Sign-off times the top at SS and FF and takes its power at TT.
 SLICE_LEF := $(ABSTRACT)/qpc_slice.lef
 SLICE_LIB_SS := $(ABSTRACT)/qpc_slice_ss.lib
 SLICE_LIB_FF := $(ABSTRACT)/qpc_slice_ff.lib
+SLICE_LIB_TT := $(ABSTRACT)/qpc_slice_tt.lib
+LIBS_TT := $(call libs,TT)
 ABSTRACT_ENV = FLOW_DESIGN=qpc_slice PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LEFS="$(LEFS)" \
 	ABSTRACT_DB=$(SLICE)/placed.odb ABSTRACT_SDC=$(ABSTRACT)/qpc_slice.sdc
 
@@ -29,8 +32,13 @@ $(SLICE_LIB_FF): $(SLICE_LIB_SS)
 		$(PNR) -log $(ABSTRACT)/ff.log flow/abstract.tcl > /dev/null \
 		|| { tail -20 $(ABSTRACT)/ff.log; exit 1; }
 
+$(SLICE_LIB_TT): $(SLICE_LIB_SS)
+	$(ABSTRACT_ENV) FLOW_LIBS="$(LIBS_TT)" ABSTRACT_LIBRARY=qpc_slice_tt ABSTRACT_LIB=$@ \
+		$(PNR) -log $(ABSTRACT)/tt.log flow/abstract.tcl > /dev/null \
+		|| { tail -20 $(ABSTRACT)/tt.log; exit 1; }
+
 .PHONY: abstract-slice
-abstract-slice: $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+abstract-slice: $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF) $(SLICE_LIB_TT)
 
 # Sources: the file list of designs/qpc_top.json, the slice's RTL among them
 TOP_JSON := designs/qpc_top.json
