@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
+include flow/top.mk
 -include murphi/model.mk
 
 SIGNOFF ?= signoff
@@ -32,12 +33,24 @@ unit:
 # Sign-off groups that need only the sources, at each level
 .PHONY: bench
 bench:
+	@mkdir -p build
 	@fail=0; for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench \
 	    > build/signoff-$$level.bench.log 2>&1; rc=$$?; tail -4 build/signoff-$$level.bench.log; \
 	  test $$rc -eq 0 || fail=1; \
 	done; test $$fail -eq 0
 
+# Constraints and taps of each level before routing, on its placed layout
+.PHONY: early
+early: place-slice place-top
+	@mkdir -p build
+	@fail=0; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --early build/$$level/placed.def \
+	    > build/signoff-$$level.early.log 2>&1; rc=$$?; tail -3 build/signoff-$$level.early.log; \
+	  test $$rc -eq 0 || fail=1; \
+	done; test $$fail -eq 0
+
 # What CI runs on every landing
 .PHONY: ci
-ci: unit bench place-slice-ci
+ci: unit bench place-slice-ci place-slice-ci-selftest equiv-slice \
+	check-floorplan-slice check-floorplan-top check-floorplan-selftest early

@@ -20,3 +20,8 @@ sdc = ["constraints/qpc_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/qpc_top.shift.sdc"]
+
+[[macro]]
+name = "qpc_slice"
+lef = "build/qpc_top/abstract/qpc_slice.lef"
+lib = { slow = "build/qpc_top/abstract/qpc_slice_ss.lib", typical = "build/qpc_top/abstract/qpc_slice_tt.lib", fast = "build/qpc_top/abstract/qpc_slice_ff.lib" }
