@@ -9,6 +9,7 @@ module qpc_cpl_intake
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              enable,
 
   input  logic [127:0]      cpl_data,
@@ -49,10 +50,17 @@ module qpc_cpl_intake
       in_valid <= take;
   end
 
-  always_ff @(posedge clk) begin
-    if (take)
-      in_data <= cpl_data;
-  end
+  logic in_clk;
+
+  qpc_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (take || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (in_clk)
+  );
+
+  always_ff @(posedge in_clk)
+    in_data <= cpl_data;
 
   // Filter and hash
   logic       accept;
@@ -111,9 +119,21 @@ module qpc_cpl_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push)
-      queue[wr_ptr] <= entry;
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue
+    logic       slot_clk;
+    cpl_entry_t slot_q;
+
+    qpc_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      ((push && wr_ptr == 1'(slot)) || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk)
+      slot_q <= entry;
+
+    assign queue[slot] = slot_q;
   end
 
   // Completion descriptor

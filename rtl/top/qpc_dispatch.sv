@@ -3,12 +3,14 @@
 // A packet and a completion for the same slice never go together: the
 // packet is sent and the completion waits. The slice's op_credit pulses are
 // registered before they reach the counters, and op_valid/op_data leave
-// straight from flops.
+// straight from flops. A slice counts as up once its first burst of credits
+// after the table clear has ended, whatever its queue depth.
 module qpc_dispatch
   import qpc_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    pkt_valid,
   output logic                    pkt_ready,
@@ -30,12 +32,13 @@ module qpc_dispatch
   output logic                    cnt_completions
 );
 
-  // Equal to the slice's default descriptor depth
-  localparam int SLICE_DESC_DEPTH = 4;
+  // Wide enough for a slice queue of up to 15 entries
+  localparam int CREDIT_W = 4;
 
-  logic [3:0]      credit_in;
-  logic [3:0][2:0] credit;
-  logic [3:0]      slice_up;
+  logic [3:0]               credit_in;
+  logic [3:0][CREDIT_W-1:0] credit;
+  logic [3:0]               credit_seen;
+  logic [3:0]               slice_up;
   logic [3:0]      has_credit;
   logic            pkt_go;
   logic            cpl_go;
@@ -44,7 +47,7 @@ module qpc_dispatch
 
   always_comb begin
     for (int s = 0; s < 4; s++)
-      has_credit[s] = (credit[s] != 3'd0);
+      has_credit[s] = (credit[s] != '0);
   end
 
   // Ready does not wait for valid, so there is no loop through the ingress
@@ -65,14 +68,15 @@ module qpc_dispatch
     if (!rst_n) begin
       credit_in    <= '0;
       credit       <= '0;
+      credit_seen  <= '0;
       slice_up     <= '0;
       slices_ready <= 1'b0;
     end else begin
-      credit_in <= op_credit;
-      for (int s = 0; s < 4; s++) begin
-        credit[s]   <= credit[s] + 3'(credit_in[s]) - 3'(send_pkt[s] | send_cpl[s]);
-        slice_up[s] <= slice_up[s] | (credit[s] == 3'(SLICE_DESC_DEPTH));
-      end
+      credit_in   <= op_credit;
+      credit_seen <= credit_seen | credit_in;
+      slice_up    <= slice_up | (credit_seen & ~credit_in);
+      for (int s = 0; s < 4; s++)
+        credit[s] <= credit[s] + CREDIT_W'(credit_in[s]) - CREDIT_W'(send_pkt[s] | send_cpl[s]);
       slices_ready <= &slice_up;
     end
   end
@@ -85,13 +89,21 @@ module qpc_dispatch
       op_valid <= send_pkt | send_cpl;
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (send_pkt[s])
-        op_data[s] <= pkt_desc;
-      else if (send_cpl[s])
-        op_data[s] <= cpl_desc;
-    end
+  for (genvar s = 0; s < 4; s++) begin : g_op
+    logic              op_clk;
+    logic [DESC_W-1:0] op_data_q;
+
+    qpc_clock_gate u_op_gate (
+      .clk         (clk),
+      .enable      (send_pkt[s] || send_cpl[s] || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (op_clk)
+    );
+
+    always_ff @(posedge op_clk)
+      op_data_q <= send_pkt[s] ? pkt_desc : cpl_desc;
+
+    assign op_data[s] = op_data_q;
   end
 
   // Counter strobes

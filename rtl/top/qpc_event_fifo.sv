@@ -12,6 +12,7 @@ module qpc_event_fifo
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   input  logic [EVT_W-1:0] in_data,
@@ -93,12 +94,34 @@ module qpc_event_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_take)
-      stage_data[stage_slot] <= in_data;
-    if (pass_take)
-      pass_data <= in_data;
+  logic [1:0] stage_clk;
+  logic       pass_clk;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_stage
+    qpc_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      ((stage_take && stage_slot == 1'(slot)) || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (stage_clk[slot])
+    );
+
+    logic [EVT_W-1:0] stage_q;
+
+    always_ff @(posedge stage_clk[slot])
+      stage_q <= in_data;
+
+    assign stage_data[slot] = stage_q;
   end
+
+  qpc_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_take || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk)
+    pass_data <= in_data;
 
   // Reads
   logic [1:0] read_count;
@@ -224,29 +247,60 @@ module qpc_event_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_from_buf)
-      evt_tdata <= buf_data[buf_head];
-    else if (out_from_push)
-      evt_tdata <= push_first;
-    if (buf_writes != 2'd0)
-      buf_data[buf_tail] <= buf_write_first;
-    if (buf_writes == 2'd2)
-      buf_data[buf_next(buf_tail)] <= push_second;
+  logic             out_clk;
+  logic [EVT_W-1:0] buf_head_data;
+
+  always_comb begin
+    case (buf_head)
+      2'd0:    buf_head_data = buf_data[0];
+      2'd1:    buf_head_data = buf_data[1];
+      default: buf_head_data = buf_data[2];
+    endcase
+  end
+
+  qpc_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_from_buf || out_from_push || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk)
+    evt_tdata <= out_from_buf ? buf_head_data : push_first;
+
+  for (genvar entry = 0; entry < BUF_DEPTH; entry++) begin : g_buf
+    logic             buf_clk;
+    logic             write_first;
+    logic             write_second;
+    logic [EVT_W-1:0] buf_q;
+
+    assign write_first  = (buf_writes != 2'd0) && buf_tail == 2'(entry);
+    assign write_second = (buf_writes == 2'd2) && buf_next(buf_tail) == 2'(entry);
+
+    qpc_clock_gate u_buf_gate (
+      .clk         (clk),
+      .enable      (write_first || write_second || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (buf_clk)
+    );
+
+    always_ff @(posedge buf_clk)
+      buf_q <= write_first ? buf_write_first : push_second;
+
+    assign buf_data[entry] = buf_q;
   end
 
   assign cnt_events = pop;
 
-  // Space for one more record in the memory and staging next cycle
-  logic [9:0] held_next;
-
-  assign held_next = mem_count + 10'(stage_count) + 10'(stage_take) - 10'(read_count);
-
+  // Room in the memory and staging
+  // At most one record is taken in this cycle and one in the next, so ready
+  // stays high only while two more fit. The last two places of the memory
+  // may stay unused, since the pass stage and the output queue hold five.
   always_ff @(posedge clk) begin
     if (!rst_n)
       in_ready <= 1'b0;
     else
-      in_ready <= (held_next < 10'(DEPTH));
+      in_ready <= (mem_count + 10'(stage_count)) < 10'(DEPTH - 1);
   end
 
 endmodule

@@ -9,6 +9,7 @@ module qpc_event_merge
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic [3:0]                   evt_valid,
   input  logic [3:0][SLICE_EVT_W-1:0]  evt_data,
@@ -19,17 +20,29 @@ module qpc_event_merge
   input  logic                         rec_ready
 );
 
-  // Record entries
+  // Record entries, one clock gate each
   logic [SLICE_EVT_W-1:0] entry [4][4];
   logic [3:0][1:0]        wr_ptr;
   logic [3:0][1:0]        rd_ptr;
   logic [3:0][2:0]        count;
   logic [3:0]             pending;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (evt_valid[s])
-        entry[s][wr_ptr[s]] <= evt_data[s];
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    for (genvar e = 0; e < 4; e++) begin : g_entry
+      logic                   entry_clk;
+      logic [SLICE_EVT_W-1:0] entry_q;
+
+      qpc_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      ((evt_valid[s] && wr_ptr[s] == 2'(e)) || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk)
+        entry_q <= evt_data[s];
+
+      assign entry[s][e] = entry_q;
     end
   end
 
@@ -86,12 +99,18 @@ module qpc_event_merge
 
   // Output register
   logic [SLICE_EVT_W-1:0] head;
+  logic                   rec_clk;
 
   assign head = entry[grant_slice][rd_ptr[grant_slice]];
 
-  always_ff @(posedge clk) begin
-    if (advance && grant_any)
-      rec_data <= {head[SLICE_EVT_W-1:EVT_SLICE_LSB], grant_slice, head[EVT_SLICE_LSB-1:0]};
-  end
+  qpc_clock_gate u_rec_gate (
+    .clk         (clk),
+    .enable      ((advance && grant_any) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (rec_clk)
+  );
+
+  always_ff @(posedge rec_clk)
+    rec_data <= {head[SLICE_EVT_W-1:EVT_SLICE_LSB], grant_slice, head[EVT_SLICE_LSB-1:0]};
 
 endmodule

@@ -94,6 +94,7 @@ module qpc_top
   qpc_cpl_intake u_cpl_intake (
     .clk         (clk),
     .rst_n       (core_rst_stage2_n),
+    .scan_en     (scan_en),
     .enable      (ingress_enable),
     .cpl_data    (cpl_data),
     .cpl_valid   (cpl_valid),
@@ -116,6 +117,7 @@ module qpc_top
   qpc_dispatch u_dispatch (
     .clk             (clk),
     .rst_n           (core_rst_stage2_n),
+    .scan_en         (scan_en),
     .pkt_valid       (pkt_desc_valid),
     .pkt_ready       (pkt_desc_ready),
     .pkt_desc        (pkt_desc_data),
@@ -232,6 +234,7 @@ module qpc_top
   qpc_event_merge u_event_merge (
     .clk        (clk),
     .rst_n      (core_rst_stage2_n),
+    .scan_en    (scan_en),
     .evt_valid  (slice_evt_valid),
     .evt_data   (slice_evt_data),
     .evt_credit (slice_evt_credit),
@@ -243,6 +246,7 @@ module qpc_top
   qpc_event_fifo u_event_fifo (
     .clk        (clk),
     .rst_n      (core_rst_stage2_n),
+    .scan_en    (scan_en),
     .in_valid   (merge_valid),
     .in_data    (merge_data),
     .in_ready   (merge_ready),

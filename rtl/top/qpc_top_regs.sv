@@ -74,12 +74,14 @@ module qpc_top_regs (
   always_comb begin
     reg_rdata  = '0;
     reg_status = RING_DONE;
-    if (reg_addr == ADDR_CONTROL)
-      reg_rdata = {29'b0, mtu_code};
-    else if (reg_addr <= ADDR_LAST)
-      reg_rdata = count[reg_addr[2:0] - 3'd1];
-    else
+    if (reg_addr > ADDR_LAST)
       reg_status = RING_NO_REG;
+    else if (reg_addr == ADDR_CONTROL)
+      reg_rdata = {29'b0, mtu_code};
+    else
+      for (int i = 0; i < COUNTERS; i++)
+        if (reg_addr[2:0] == 3'(i + 1))
+          reg_rdata = count[i];
   end
 
 endmodule

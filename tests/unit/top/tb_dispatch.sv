@@ -25,6 +25,8 @@ module tb_dispatch;
   logic                   cnt_icrc_fail;
   logic                   cnt_completions;
 
+  logic scan_en = 1'b0;
+
   qpc_dispatch dut (.*);
 
   task automatic check(input bit ok, input string what);
@@ -45,6 +47,7 @@ module tb_dispatch;
 
   // Slice models: credits after a table clear, then one back per issue
   int               clear_cycles [4];
+  int               slice_depth;
   int               issue_pct;
   logic [DESC_W-1:0] slice_queue [4][$];
   int               credits_due [4];
@@ -56,7 +59,7 @@ module tb_dispatch;
       since_reset <= 0;
       for (int s = 0; s < 4; s++) begin
         slice_queue[s].delete();
-        credits_due[s] = 4;
+        credits_due[s] = slice_depth;
       end
     end else begin
       since_reset <= since_reset + 1;
@@ -127,11 +130,12 @@ module tb_dispatch;
           end else begin
             check(op_data[s] === expected[s].pop_front(), $sformatf("slice %0d descriptor mismatch", s));
             slice_queue[s].push_back(op_data[s]);
-            check(slice_queue[s].size() <= 4, $sformatf("slice %0d queue overflow", s));
+            check(slice_queue[s].size() <= slice_depth, $sformatf("slice %0d queue overflow", s));
           end
         end
         credit_model[s] = credit_model[s] + credit_in_model[s] - sent_now[s];
-        check(credit_model[s] >= 0 && credit_model[s] <= 4, $sformatf("slice %0d credit model out of range", s));
+        check(credit_model[s] >= 0 && credit_model[s] <= slice_depth,
+              $sformatf("slice %0d credit model out of range", s));
       end
       sent_last       <= sent_now;
       credit_in_model <= op_credit;
@@ -226,6 +230,7 @@ module tb_dispatch;
 
     // All to one slice: packets win every meeting
     clear_cycles = '{20, 25, 30, 35};
+    slice_depth = 8;
     issue_pct = 50;
     pkt_gap_pct = 0;
     cpl_gap_pct = 0;
@@ -234,14 +239,16 @@ module tb_dispatch;
     check(same_slice_meets > 100, "packets and completions rarely met on one slice");
     check(completions > 0, "completions starved");
 
-    // Two slices, slow issue, so credits run out
+    // Two slices, slow issue, so credits run out, at another queue depth
     clear_cycles = '{60, 10, 300, 40};
+    slice_depth = 4;
     issue_pct = 20;
     slice_span = 2;
     run(3000);
 
     // All four slices, fast issue: both sources go in one cycle
     clear_cycles = '{256, 256, 256, 256};
+    slice_depth = 8;
     issue_pct = 90;
     pkt_gap_pct = 20;
     cpl_gap_pct = 20;

@@ -1,5 +1,7 @@
 rtl/common/qpc_pkg.sv
 rtl/common/sram_256x64.sv
 tb/models/fakeram_256x64.sv
+rtl/common/qpc_clock_gate.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
 rtl/top/qpc_event_fifo.sv
 tests/unit/top/tb_event_fifo.sv
