@@ -266,15 +266,33 @@ module qpc_top
   logic [7:0]  node_ring_out_data;
   logic        node_ring_out_valid;
 
+  // Ring input delay
+  // The node leaves ring reset four cycles after ring_rst_n rises, so the
+  // port is delayed by three registers without reset, and a frame sent in the
+  // first cycle after the release still reaches the node whole.
+  logic [2:0][7:0] ring_in_delay_data;
+  logic [2:0]      ring_in_delay_valid;
+
+  always_ff @(posedge ring_clk) begin
+    ring_in_delay_data  <= {ring_in_delay_data[1:0], ring_in_data};
+    ring_in_delay_valid <= {ring_in_delay_valid[1:0], ring_in_valid};
+  end
+
+  // The top answers status 2 until the slices have cleared their tables,
+  // since its own registers were cleared by the same reset.
+  logic core_busy;
+
+  assign core_busy = !core_rst_stage2_n || !ingress_enable;
+
   qpc_ring_node u_ring_node (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_stage2_n),
-    .ring_in_data   (ring_in_data),
-    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_delay_data[2]),
+    .ring_in_valid  (ring_in_delay_valid[2]),
     .ring_out_data  (node_ring_out_data),
     .ring_out_valid (node_ring_out_valid),
     .clk            (clk),
-    .core_busy      (!core_rst_stage2_n),
+    .core_busy      (core_busy),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
