@@ -59,8 +59,12 @@ module qpc_cpl_intake
     .gclk        (in_clk)
   );
 
-  always_ff @(posedge in_clk)
-    in_data <= cpl_data;
+  always_ff @(posedge in_clk) begin
+    if (!rst_n)
+      in_data <= '0;
+    else
+      in_data <= cpl_data;
+  end
 
   // Filter and hash
   logic       accept;
@@ -130,8 +134,12 @@ module qpc_cpl_intake
       .gclk        (slot_clk)
     );
 
-    always_ff @(posedge slot_clk)
-      slot_q <= entry;
+    always_ff @(posedge slot_clk) begin
+      if (!rst_n)
+        slot_q <= '0;
+      else
+        slot_q <= entry;
+    end
 
     assign queue[slot] = slot_q;
   end

@@ -100,8 +100,12 @@ module qpc_dispatch
       .gclk        (op_clk)
     );
 
-    always_ff @(posedge op_clk)
-      op_data_q <= send_pkt[s] ? pkt_desc : cpl_desc;
+    always_ff @(posedge op_clk) begin
+      if (!rst_n)
+        op_data_q <= '0;
+      else
+        op_data_q <= send_pkt[s] ? pkt_desc : cpl_desc;
+    end
 
     assign op_data[s] = op_data_q;
   end

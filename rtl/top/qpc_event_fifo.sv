@@ -107,8 +107,12 @@ module qpc_event_fifo
 
     logic [EVT_W-1:0] stage_q;
 
-    always_ff @(posedge stage_clk[slot])
-      stage_q <= in_data;
+    always_ff @(posedge stage_clk[slot]) begin
+      if (!rst_n)
+        stage_q <= '0;
+      else
+        stage_q <= in_data;
+    end
 
     assign stage_data[slot] = stage_q;
   end
@@ -120,8 +124,12 @@ module qpc_event_fifo
     .gclk        (pass_clk)
   );
 
-  always_ff @(posedge pass_clk)
-    pass_data <= in_data;
+  always_ff @(posedge pass_clk) begin
+    if (!rst_n)
+      pass_data <= '0;
+    else
+      pass_data <= in_data;
+  end
 
   // Reads
   logic [1:0] read_count;
@@ -265,8 +273,12 @@ module qpc_event_fifo
     .gclk        (out_clk)
   );
 
-  always_ff @(posedge out_clk)
-    evt_tdata <= out_from_buf ? buf_head_data : push_first;
+  always_ff @(posedge out_clk) begin
+    if (!rst_n)
+      evt_tdata <= '0;
+    else
+      evt_tdata <= out_from_buf ? buf_head_data : push_first;
+  end
 
   for (genvar entry = 0; entry < BUF_DEPTH; entry++) begin : g_buf
     logic             buf_clk;
@@ -284,8 +296,12 @@ module qpc_event_fifo
       .gclk        (buf_clk)
     );
 
-    always_ff @(posedge buf_clk)
-      buf_q <= write_first ? buf_write_first : push_second;
+    always_ff @(posedge buf_clk) begin
+      if (!rst_n)
+        buf_q <= '0;
+      else
+        buf_q <= write_first ? buf_write_first : push_second;
+    end
 
     assign buf_data[entry] = buf_q;
   end

@@ -39,8 +39,12 @@ module qpc_event_merge
         .gclk        (entry_clk)
       );
 
-      always_ff @(posedge entry_clk)
-        entry_q <= evt_data[s];
+      always_ff @(posedge entry_clk) begin
+        if (!rst_n)
+          entry_q <= '0;
+        else
+          entry_q <= evt_data[s];
+      end
 
       assign entry[s][e] = entry_q;
     end
@@ -110,7 +114,11 @@ module qpc_event_merge
     .gclk        (rec_clk)
   );
 
-  always_ff @(posedge rec_clk)
-    rec_data <= {head[SLICE_EVT_W-1:EVT_SLICE_LSB], grant_slice, head[EVT_SLICE_LSB-1:0]};
+  always_ff @(posedge rec_clk) begin
+    if (!rst_n)
+      rec_data <= '0;
+    else
+      rec_data <= {head[SLICE_EVT_W-1:EVT_SLICE_LSB], grant_slice, head[EVT_SLICE_LSB-1:0]};
+  end
 
 endmodule
