@@ -32,7 +32,6 @@ typedef struct {
 } expect_t;
 
 localparam bit [127:0] RECORD_ALL = '1;
-localparam bit [127:0] RECORD_NO_WAY = ~(128'h3 << EVT_WAY_LSB);
 
 function automatic bit [127:0] make_record(bit [3:0] code, bit [1:0] slice, bit [1:0] way, bit [7:0] bucket,
                                            bit [3:0] flags, bit [3:0] dbe, bit [23:0] qp, bit [79:0] body);
@@ -98,6 +97,7 @@ function automatic step_t flow_step(flow_t f, desc_t d, bit allocate);
       s.body = {f.offset, d.length, d.imm[15:0]};
       s.flags[FLAG_LENGTH_INVALID] = f.pend_invalid;
       s.flow.pending = 0;
+      s.flow.pend_invalid = 0;
       s.flow.offset = 0;
     end else begin
       s.code = EVT_UNMATCHED;
@@ -164,14 +164,14 @@ function automatic step_t flow_step(flow_t f, desc_t d, bit allocate);
   if (ahead >= 32) begin
     s.code = EVT_GAP;
     s.body = {s.flow.epsn, d.psn, 24'(ahead - popcount31(s.flow.bitmap)), 8'b0};
-    open = s.flow.msg == MSG_LAST || s.flow.msg == MSG_LAST_IMM ||
-           (!s.flow.pending && (s.flow.offset != 0 || s.flow.lost_cur));
+    open = s.flow.msg == MSG_LAST || s.flow.msg == MSG_LAST_IMM || s.flow.lost_cur ||
+           (!s.flow.pending && s.flow.offset != 0);
     s.flags[FLAG_OPEN_DROPPED] = open;
     s.flow.epsn = d.psn + 24'(span);
     s.flow.bitmap = 0;
     if (!s.flow.pending)
       s.flow.offset = 0;
-    s.flow.lost_cur = !(op_is_first(d.opcode) || op_is_only(d.opcode));
+    s.flow.lost_cur = op_is_first(d.opcode) || op_is_middle(d.opcode);
     s.flow.lost_next = 0;
     s.flow.msg = MSG_NORMAL;
     return s;
@@ -195,6 +195,7 @@ function automatic step_t flow_step(flow_t f, desc_t d, bit allocate);
       s.flags[FLAG_LENGTH_INVALID] = s.flow.pend_invalid;
       s.flow.offset = 0;
       s.flow.pending = 0;
+      s.flow.pend_invalid = 0;
     end
     if (!op_no_payload(d.opcode))
       s.flow.offset += d.length;
@@ -364,7 +365,6 @@ class slice_model;
     step_t s;
     bit [3:0] code;
     bit [1:0] record_way = 0;
-    bit way_known = 0;
     bit [79:0] body;
     bit [23:0] record_qp;
 
@@ -419,7 +419,6 @@ class slice_model;
     if (way >= 0) begin
       old_flow = table_[d.bucket][way];
       record_way = 2'(way);
-      way_known = 1;
     end else begin
       old_flow = '0;
     end
@@ -456,7 +455,7 @@ class slice_model;
       return 0;
     events++;
     e.value = make_record(code, 2'(id), record_way, d.bucket, s.flags, dbe, record_qp, body);
-    e.mask = way_known ? RECORD_ALL : RECORD_NO_WAY;
+    e.mask = RECORD_ALL;
     e.what = desc_text(d);
     return 1;
   endfunction

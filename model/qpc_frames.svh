@@ -78,9 +78,10 @@ function automatic bit op_is_last(bit [7:0] op);
   return b == 8'h02 || b == 8'h03 || b == 8'h08 || b == 8'h09;
 endfunction
 
+// READ and atomic requests count as ONLY, with no payload
 function automatic bit op_is_only(bit [7:0] op);
   bit [7:0] b = op_base(op);
-  return b == 8'h04 || b == 8'h05 || b == 8'h0A || b == 8'h0B || op == 8'h13 || op == 8'h14;
+  return b == 8'h04 || b == 8'h05 || b == 8'h0A || b == 8'h0B || op == 8'h0C || op == 8'h13 || op == 8'h14;
 endfunction
 
 function automatic bit op_has_imm(bit [7:0] op);

@@ -3,7 +3,7 @@
 package qpc_model_pkg;
   import qpc_pkg::*;
 
-  `include "frames.svh"
-  `include "flow_table.svh"
-  `include "correlator.svh"
+  `include "qpc_frames.svh"
+  `include "qpc_flow_table.svh"
+  `include "qpc_correlator.svh"
 endpackage

@@ -243,6 +243,16 @@ module qpc_model_selftest;
               "gap of 48 less 2 received");
     expect_op(m, packet(8'h04, 24'h000023, 32'd1), EVT_NONE, 0, 0, "after the gap");
 
+    // A gap at a LAST leaves the next message whole, one at a FIRST flags it
+    m = new();
+    expect_op(m, packet(8'h04, 24'd0, 32'd1), EVT_NONE, 0, 0, "allocate");
+    expect_op(m, packet(8'h02, 24'd40, 32'd9), EVT_GAP, 0, {24'd1, 24'd40, 24'd39, 8'b0}, "LAST far ahead");
+    expect_op(m, packet(8'h05, 24'd41, 32'd9, 32'h5), EVT_NONE, 0, 0, "next message");
+    expect_op(m, completion(32'd9, 32'h5), EVT_MATCH, 0, {32'd9, 32'd9, 16'h0005}, "whole");
+    expect_op(m, packet(8'h00, 24'd90, 32'd9), EVT_GAP, 0, {24'd42, 24'd90, 24'd48, 8'b0}, "FIRST far ahead");
+    expect_op(m, packet(8'h03, 24'd91, 32'd9, 32'h6), EVT_NONE, 0, 0, "its LAST");
+    expect_op(m, completion(32'd9, 32'h6), EVT_MATCH, 4'b0100, {32'd9, 32'd9, 16'h0006}, "missing its FIRST");
+
     // An open message dropped by a gap, then the MIDDLE that restarts sets lost_cur
     m = new();
     expect_op(m, packet(8'h04, 24'd100, 32'd1), EVT_NONE, 0, 0, "allocate");
@@ -257,8 +267,8 @@ module qpc_model_selftest;
     m = new();
     expect_op(m, packet(8'h04, 24'd50, 32'd1), EVT_NONE, 0, 0, "allocate");
     expect_op(m, packet(8'h04, 24'd51, 32'd1), EVT_NONE, 0, 0, "51");
-    expect_op(m, packet(8'h0C, 24'd53, 32'd3), EVT_NONE, 0, 0, "READ 53 to 55, early");
-    expect_op(m, packet(8'h04, 24'd52, 32'd1), EVT_NONE, 0, 0, "52 moves past the READ");
+    expect_op(m, packet(8'h0C, 24'd53, 32'd3), EVT_NONE, 0, 0, "READ 53 to 55, early, a later message");
+    expect_op(m, packet(8'h04, 24'd52, 32'd1), EVT_REASM, 4'b1000, 0, "52 moves past the READ");
     expect_op(m, packet(8'h04, 24'd56, 32'd1), EVT_NONE, 0, 0, "56 in order");
     expect_op(m, packet(8'h0C, 24'd57, 32'd40), EVT_NONE, 0, 0, "READ of 40 responses in order");
     expect_op(m, packet(8'h04, 24'd97, 32'd1), EVT_NONE, 0, 0, "97 in order");

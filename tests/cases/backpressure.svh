@@ -1,0 +1,83 @@
+// backpressure: evt_tready low at every point of a short burst, random toggling, and a full FIFO
+
+// Five duplicates back to back, each two beats long, from one slice or spread over all four
+task automatic duplicate_burst(bit [31:0] addr, bit [23:0] qp[4], int records, bit spread);
+  for (int i = 0; i < records; i++)
+    send(rc(addr, qp[spread ? i % 4 : 0], 8'h04, 24'd0, 0));
+endtask
+
+task automatic test_backpressure();
+  bit [31:0] addr = 32'h0A06_0001;
+  bit [23:0] qp[4];
+  longint    start;
+  int        first_record;
+  int        bursts[5] = '{1, 3, 5, 7, 9};
+
+  watchdog_cycles = 120000;
+
+  for (int s = 0; s < 4; s++) begin
+    qp[s] = qp_at(addr, s, 80 + s);
+    send(rc(addr, qp[s], 8'h04, 24'd0, 0));
+    send(rc(addr, qp[s], 8'h04, 24'd1, 0));
+  end
+  settle();
+
+  // Where the first record of a burst appears with the FIFO empty
+  start = cycle;
+  duplicate_burst(addr, qp, 5, 0);
+  settle();
+  first_record = 0;
+  note($sformatf("burst of five: last record %0d cycles after the first frame was queued",
+                 record_last_cycle - start));
+
+  // The case r0 to r4: evt_tready low for four cycles, starting at every cycle around the first record
+  for (int spread = 0; spread < 2; spread++)
+    for (int offset = 0; offset < 24; offset++) begin
+      int waited = 0;
+      start = cycle;
+      evt_ready_manual = 1;
+      duplicate_burst(addr, qp, 5, spread[0]);
+      while (cycle < start + longint'(offset) && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      evt_tready <= 1'b0;
+      repeat (4) @(posedge clk);
+      evt_tready <= 1'b1;
+      evt_ready_manual = 0;
+      settle();
+    end
+
+  // Random toggling with bursts of odd length, packets and completions in all slices
+  for (int round = 0; round < 30; round++) begin
+    evt_ready_percent = (round % 3 == 0) ? 20 : ((round % 3 == 1) ? 50 : 85);
+    for (int i = 0; i < bursts[round % 5]; i++) begin
+      int s = random.range(0, 3);
+      if (random.chance(25))
+        send_cpl(cpl(addr, qp[s], 32'd1, 32'(round)), random.range(0, 2));
+      else
+        send(rc(addr, qp[s], 8'h04, 24'd0, random.range(0, 40)), random.range(0, 2));
+    end
+    settle();
+  end
+  evt_ready_percent = 100;
+
+  // A long stop: the FIFO, the merge entries and the descriptor queues fill, and nothing is lost
+  evt_ready_manual = 1;
+  evt_tready <= 1'b0;
+  for (int i = 0; i < 700; i++)
+    send(rc(addr, qp[i % 4], 8'h04, 24'd0, 0));
+  repeat (3000) @(posedge clk);
+  if (pkt_queue.size() == 0)
+    fail("the packet input kept taking frames with every record held back");
+  evt_tready <= 1'b1;
+  evt_ready_manual = 0;
+  settle(50000);
+
+  // Slow drain: one cycle in four
+  evt_ready_percent = 25;
+  for (int i = 0; i < 200; i++)
+    send(rc(addr, qp[i % 4], 8'h04, 24'd0, 0));
+  settle(50000);
+  evt_ready_percent = 100;
+endtask

@@ -1,0 +1,140 @@
+// ecc: single- and double-bit errors through SLICE_INJECT in hit and other ways, tags and contexts
+
+// A bucket with flows in ways 0 to 3 (or 0 to ways-1), each at PSN 0 and then 1
+task automatic ecc_bucket(bit [31:0] addr, int slice, int bucket, int ways, output bit [23:0] qp[4]);
+  for (int w = 0; w < 4; w++)
+    qp[w] = qp_at(addr, slice, bucket, 11 + w);
+  for (int w = 0; w < ways; w++) begin
+    send(rc(addr, qp[w], 8'h04, 24'd0, 4));
+    send(rc(addr, qp[w], 8'h04, 24'd1, 4));
+  end
+endtask
+
+// The injection is taken by the next write of its macro, and its armed bit clears
+task automatic check_disarmed(int slice);
+  settle();
+  check_reg(slice + 1, 8'h00, "SLICE_INJECT after its write");
+endtask
+
+task automatic test_ecc();
+  bit [31:0] addr = 32'h0A05_0001;
+  bit [23:0] qp[4];
+  bit [23:0] next[4];
+  int        bucket;
+  int        s;
+
+  watchdog_cycles = 150000;
+  bucket = 100;
+
+  // Single-bit errors: tag and context, read by the hit way's flow and by another flow
+  for (int target = 0; target < 8; target++) begin
+    s = target % 4;
+    ecc_bucket(addr, s, bucket, 4, qp);
+    next = '{24'd2, 24'd2, 24'd2, 24'd2};
+    // The carrier is an in-order packet of the target way's flow, which rewrites that way
+    arm_injection(s, target, target * 9 % 64);
+    send(rc(addr, qp[target % 4], 8'h04, next[target % 4], 4));
+    next[target % 4] += 1;
+    check_disarmed(s);
+    if (target < 4) begin
+      send(rc(addr, qp[target % 4], 8'h04, next[target % 4], 4));
+      next[target % 4] += 1;
+    end else begin
+      send(rc(addr, qp[(target + 1) % 4], 8'h04, next[(target + 1) % 4], 4));
+      next[(target + 1) % 4] += 1;
+    end
+    // The corrected word was written back: nothing is counted again
+    for (int w = 0; w < 4; w++)
+      send(rc(addr, qp[w], 8'h04, next[w], 4));
+    bucket++;
+  end
+
+  // Parity bit, first code position, and a second bit beyond the word
+  foreach (qp[i])
+    qp[i] = 0;
+  for (int i = 0; i < 4; i++) begin
+    s = i;
+    ecc_bucket(addr, s, bucket, 4, qp);
+    case (i)
+      0: arm_injection(s, 1, 0);
+      1: arm_injection(s, 1, 63);
+      2: arm_injection(s, 5, 127);
+      default: arm_injection(s, 1, 12, 100);
+    endcase
+    send(rc(addr, qp[1], 8'h04, 24'd2, 4));
+    check_disarmed(s);
+    send(rc(addr, qp[0], 8'h04, 24'd2, 4));
+    bucket++;
+  end
+
+  // A bit beyond the word flips nothing
+  ecc_bucket(addr, 0, bucket, 4, qp);
+  arm_injection(0, 2, 64);
+  send(rc(addr, qp[2], 8'h04, 24'd2, 4));
+  check_disarmed(0);
+  send(rc(addr, qp[0], 8'h04, 24'd2, 4));
+  bucket++;
+
+  // Double-bit errors in the hit way: the flow misses and starts again in the freed way
+  for (int target = 0; target < 8; target++) begin
+    s = (target + 1) % 4;
+    ecc_bucket(addr, s, bucket, 4, qp);
+    arm_injection(s, target, 3 + target, 40 + target);
+    send(rc(addr, qp[target % 4], 8'h04, 24'd2, 4));
+    check_disarmed(s);
+    send(rc(addr, qp[target % 4], 8'h04, 24'd50, 4));
+    send(rc(addr, qp[target % 4], 8'h04, 24'd51, 4));
+    send(rc(addr, qp[(target + 2) % 4], 8'h04, 24'd2, 4));
+    bucket++;
+  end
+
+  // Double-bit errors in another way, found by a packet, a duplicate, a completion, a response and a bad ICRC
+  for (int kind = 0; kind < 5; kind++)
+    for (int half = 0; half < 2; half++) begin
+      frame_t f;
+      s = (kind + half) % 4;
+      ecc_bucket(addr, s, bucket, 4, qp);
+      arm_injection(s, half * 4 + 3, 20, 21);
+      send(rc(addr, qp[3], 8'h04, 24'd2, 4));
+      check_disarmed(s);
+      case (kind)
+        0: send(rc(addr, qp[0], 8'h04, 24'd2, 4));
+        1: send(rc(addr, qp[0], 8'h04, 24'd0, 4));
+        2: send_cpl(cpl(addr, qp[0], 32'd4, 32'd4));
+        3: send(rc(addr, qp[0], 8'h11, 24'd77, 0));
+        default: begin
+          f = rc(addr, qp[0], 8'h04, 24'd2, 4);
+          f.icrc_xor = 32'h4;
+          send(f);
+        end
+      endcase
+      send(rc(addr, qp[3], 8'h04, 24'd3, 4));
+      send(rc(addr, qp[3], 8'h04, 24'd4, 4));
+      bucket++;
+    end
+
+  // Back-to-back operations on one bucket: each error is reported and counted once
+  for (int i = 0; i < 8; i++) begin
+    int target = i < 4 ? i * 2 % 8 : i;
+    s = i % 4;
+    ecc_bucket(addr, s, bucket, 4, qp);
+    if (i < 4)
+      arm_injection(s, target, 30 + i);
+    else
+      arm_injection(s, target, 30 + i, 60);
+    send(rc(addr, qp[target % 4], 8'h04, 24'd2, 4));
+    check_disarmed(s);
+    for (int k = 0; k < 8; k++)
+      send(rc(addr, qp[(k + i) % 4], 8'h04, 24'd2 + 24'(k / 4), 4));
+    bucket++;
+  end
+
+  // An error in an empty bucket's way after a new flow lands there, with other ways empty
+  ecc_bucket(addr, 3, bucket, 1, qp);
+  arm_injection(3, 1, 5, 6);
+  send(rc(addr, qp[1], 8'h04, 24'd0, 4));
+  check_disarmed(3);
+  send(rc(addr, qp[2], 8'h04, 24'd0, 4));
+  send(rc(addr, qp[1], 8'h04, 24'd1, 4));
+  bucket++;
+endtask

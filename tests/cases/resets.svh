@@ -1,0 +1,174 @@
+// resets: rst_n, ring_rst_n and both, at their minimum lengths, in mid-traffic and in every cycle of an access
+
+// Traffic that keeps every slice busy and raises records: in-order packets and duplicates
+task automatic queue_traffic(bit [31:0] addr, int frames);
+  for (int i = 0; i < frames; i++) begin
+    int s = i % 4;
+    bit [23:0] qp = qp_at(addr, s, 90 + (i / 4) % 8);
+    bit [23:0] psn = 24'(i / 32);
+    if (psn > 1 && random.chance(20))
+      psn -= 2;
+    send(rc(addr, qp, 8'h04, psn, random.range(0, 64)), random.range(0, 1));
+  end
+endtask
+
+// An access right after a reset: a slice still clearing answers 2, the top answers or says 2
+task automatic access_after_reset(int node, bit [7:0] addr, bit core_was_reset);
+  bit [1:0] status;
+  bit [31:0] data;
+  bit [1:0] want_status;
+  bit [31:0] want;
+  ring_transfer(node, 0, addr, 32'h0, status, data);
+  want = model.read_reg(node, addr, want_status);
+  if (core_was_reset && node != 0) begin
+    if (status != RING_IN_RESET)
+      fail($sformatf("slice node %0d answered status %0d data %08h while clearing its table", node, status, data));
+  end else if (core_was_reset && status == RING_IN_RESET) begin
+    note($sformatf("node %0d answered status 2 just after the reset", node));
+  end else if (status != want_status || data != want) begin
+    fail($sformatf("node %0d address %02h right after the reset: status %0d data %08h, expected %0d and %08h",
+                   node, addr, status, data, want_status, want));
+  end
+endtask
+
+// Keeps the test's configuration in place after a core reset cleared it
+task automatic configure(bit [31:0] control, bit [31:0] inject);
+  write_reg(0, 8'h00, control);
+  write_reg(1, 8'h00, inject);
+endtask
+
+// rst_n falls a chosen number of clk cycles after a ring read starts; the read must come back either
+// with status 2 or with status 0 and the value from before the reset
+task automatic reset_during_read(int node, bit [7:0] addr, bit [31:0] held, int delay, output int duration);
+  bit        returned;
+  bit [63:0] reply;
+  longint    start = cycle;
+  fork
+    ring_access(node, 0, addr, 32'h0, returned, reply);
+    begin
+      repeat (delay) @(posedge clk);
+      core_reset(8);
+    end
+  join
+  duration = int'(cycle - start);
+  if (!returned)
+    fail($sformatf("read of node %0d lost when rst_n fell %0d cycles into it", node, delay));
+  else if (reply[25:24] == RING_DONE && reply[63:32] != held)
+    fail($sformatf("read of node %0d with rst_n %0d cycles in: status 0 with %08h, held %08h", node, delay,
+                   reply[63:32], held));
+  else if (reply[25:24] == RING_IN_RESET && reply[63:32] != 0)
+    fail($sformatf("read of node %0d with rst_n %0d cycles in: status 2 with data %08h", node, delay,
+                   reply[63:32]));
+  else if (reply[25:24] != RING_DONE && reply[25:24] != RING_IN_RESET)
+    fail($sformatf("read of node %0d with rst_n %0d cycles in: status %0d", node, delay, reply[25:24]));
+  wait_ready();
+endtask
+
+task automatic test_resets();
+  bit [31:0] addr = 32'h0A07_0001;
+  bit [31:0] inject_setting = 32'h0005_0A0E;
+  bit        returned;
+  bit [63:0] reply;
+  int        duration;
+  int        sweep_step;
+  int        longest;
+
+  watchdog_cycles = 400000;
+  sweep_step = 1;
+  void'($value$plusargs("sweep_step=%d", sweep_step));
+
+  // rst_n alone in mid-traffic, then an access in the first ring cycle after it
+  configure(32'd3, inject_setting);
+  queue_traffic(addr, 300);
+  repeat (150 + random.range(0, 200)) @(posedge clk);
+  core_reset(8);
+  access_after_reset(1, 8'h01, 1);
+  access_after_reset(0, 8'h00, 1);
+  wait_ready();
+  check_counters();
+  queue_traffic(addr, 80);
+  settle();
+  check_counters();
+
+  // ring_rst_n alone in mid-traffic: registers, counters and flows are kept
+  configure(32'd4, inject_setting);
+  queue_traffic(addr + 1, 300);
+  repeat (100 + random.range(0, 200)) @(posedge clk);
+  ring_reset(8);
+  access_after_reset(0, 8'h00, 0);
+  access_after_reset(1, 8'h00, 0);
+  settle();
+  check_counters();
+
+  // ring_rst_n during an access: the frame is lost or already back, and the ring works afterwards
+  for (int delay = 1; delay < 40; delay += 3) begin
+    bit [31:0] value = 32'(delay % 5);
+    fork
+      ring_access(0, 1, 8'h00, value, returned, reply, 80);
+      begin
+        repeat (delay) @(posedge ring_clk);
+        ring_reset(8);
+      end
+    join
+    if (returned && (reply[25:24] != RING_DONE || reply[63:32] != value))
+      fail($sformatf("write cut by ring_rst_n %0d cycles in came back with status %0d data %08h", delay,
+                     reply[25:24], reply[63:32]));
+    begin
+      bit [1:0] status;
+      bit [31:0] data;
+      ring_transfer(0, 0, 8'h00, 32'h0, status, data);
+      if (status != RING_DONE || (data != value && data != {29'b0, model.mtu_code}))
+        fail($sformatf("TOP_CONTROL after a write cut by ring_rst_n: status %0d data %08h", status, data));
+      else
+        model.mtu_code = data[2:0];
+    end
+  end
+  write_reg(0, 8'h00, 32'd2);
+
+  // Both resets at once in mid-traffic
+  configure(32'd1, inject_setting);
+  queue_traffic(addr + 2, 300);
+  repeat (100 + random.range(0, 200)) @(posedge clk);
+  fork
+    core_reset(8);
+    ring_reset(8);
+  join
+  access_after_reset(2, 8'h06, 1);
+  access_after_reset(0, 8'h07, 1);
+  wait_ready();
+  check_counters();
+
+  // An armed injection does not survive rst_n, so the table clear writes clean words
+  for (int s = 0; s < 4; s++)
+    write_reg(s + 1, 8'h00, 32'h0021_2011);
+  core_reset(8);
+  wait_ready();
+  check_counters();
+  for (int b = 0; b < 4; b++)
+    for (int s = 0; s < 4; s++) begin
+      send(rc(addr, qp_at(addr, s, b, 1), 8'h04, 24'd0, 0));
+      send(rc(addr, qp_at(addr, s, b, 2), 8'h04, 24'd0, 0));
+    end
+  for (int b = 0; b < 4; b++)
+    for (int s = 0; s < 4; s++)
+      send(rc(addr, qp_at(addr, s, b, 1), 8'h04, 24'd1, 0));
+  settle();
+  check_counters();
+
+  // rst_n in every clk cycle of a ring read, of the top and of a slice
+  configure(32'd3, inject_setting);
+  duration = int'(cycle);
+  ring_access(0, 0, 8'h00, 32'h0, returned, reply);
+  longest = int'(cycle) - duration;
+  note($sformatf("a ring read of the top takes %0d clk cycles", longest));
+  for (int delay = 0; delay <= longest + 2; delay += sweep_step) begin
+    configure(32'd3, inject_setting);
+    reset_during_read(0, 8'h00, 32'd3, delay, duration);
+  end
+  for (int delay = 0; delay <= longest + 2; delay += sweep_step) begin
+    configure(32'd3, inject_setting);
+    reset_during_read(1, 8'h00, inject_setting, delay, duration);
+  end
+  configure(32'd2, 32'h0);
+  queue_traffic(addr + 3, 40);
+endtask

@@ -1,0 +1,76 @@
+// table: all 4,096 ways filled, then evictions by the LFSR, and the flows that survive keep their state
+
+task automatic test_table();
+  bit [31:0] base_addr = 32'h0B00_0000;
+  bit [31:0] addr;
+  bit [23:0] qp;
+  int        total;
+  int        least;
+
+  watchdog_cycles = 120000;
+
+  // Fill: way w of every bucket holds the flow of address base + w
+  for (int b = 0; b < 256; b++)
+    for (int w = 0; w < 4; w++)
+      for (int s = 0; s < 4; s++) begin
+        addr = base_addr + 32'(w << 8);
+        send(rc(addr, qp_at(addr, s, b, 5), 8'h04, 24'(b * 16 + w), 0));
+      end
+  settle();
+  for (int s = 0; s < 4; s++)
+    for (int b = 0; b < 256; b++)
+      for (int w = 0; w < 4; w++)
+        if (!model.slices[s].table_[b][w].valid)
+          fail($sformatf("model left slice %0d bucket %0d way %0d empty after the fill", s, b, w));
+
+  // A fifth flow in 96 buckets of each slice evicts one of the four
+  for (int b = 0; b < 96; b++)
+    for (int s = 0; s < 4; s++) begin
+      addr = base_addr + 32'h0001_0000;
+      send(rc(addr, qp_at(addr, s, b, 6), 8'h04, 24'h500000, 0));
+    end
+
+  // Every flow of the first 96 buckets comes back with a gap of 40: a survivor reports it, an evicted one
+  // allocates again and evicts in turn
+  for (int b = 0; b < 96; b += 3)
+    for (int w = 0; w < 4; w++)
+      for (int s = 0; s < 4; s++) begin
+        addr = base_addr + 32'(w << 8);
+        send(rc(addr, qp_at(addr, s, b, 5), 8'h04, 24'(b * 16 + w) + 24'd41, 0));
+      end
+
+  // Untouched buckets still hold their flows
+  for (int b = 200; b < 256; b += 5)
+    for (int s = 0; s < 4; s++) begin
+      addr = base_addr + 32'(3 << 8);
+      qp = qp_at(addr, s, b, 5);
+      send(rc(addr, qp, 8'h04, 24'(b * 16 + 3) - 24'd3, 0));
+      send(rc(addr, qp, 8'h04, 24'(b * 16 + 3) + 24'd1, 0));
+    end
+
+  // Completions never allocate, and a completion to a full bucket evicts nothing
+  for (int s = 0; s < 4; s++) begin
+    addr = base_addr + 32'h0002_0000;
+    send_cpl(cpl(addr, qp_at(addr, s, 250, 7), 32'd1, 32'd1));
+    send(rc(addr, qp_at(addr, s, 250, 8), 8'h11, 24'd1, 0));
+    send(rc(addr, qp_at(addr, s, 250, 8), 8'h64, 24'd1, 0));
+  end
+
+  // The LFSR spreads victims over all four ways
+  settle();
+  total = 0;
+  least = 1 << 30;
+  for (int w = 0; w < 4; w++) begin
+    int count = 0;
+    for (int s = 0; s < 4; s++)
+      count += model.slices[s].victims[w];
+    total += count;
+    if (count < least)
+      least = count;
+  end
+  note($sformatf("%0d evictions, fewest in one way %0d", total, least));
+  if (total < 384)
+    fail($sformatf("only %0d evictions", total));
+  if (least * 8 < total)
+    fail($sformatf("eviction victims are uneven: way with %0d of %0d", least, total));
+endtask
