@@ -1,9 +1,11 @@
 // Event merge.
-// Every slice has four record entries, written straight from its evt_valid
-// and evt_data ports; the slice's event credits keep them from overflowing.
-// One record a cycle is taken round-robin over the slices that hold one, gets
-// its slice number at bits [123:122] and waits in the output register for the
-// FIFO. Taking a record returns an event credit to its slice.
+// The slice ports land in plain registers, since the slice's budget leaves
+// the top no time for logic behind a far slice pin. From there each record is
+// written into one of its slice's four entries; the slice's event credits
+// keep them from overflowing. One record a cycle is taken round-robin over
+// the slices that hold one, gets its slice number at bits [123:122] and waits
+// in the output register for the FIFO. Taking a record returns an event
+// credit to its slice.
 module qpc_event_merge
   import qpc_pkg::*;
 (
@@ -20,6 +22,20 @@ module qpc_event_merge
   input  logic                         rec_ready
 );
 
+  // Port registers
+  logic [3:0]                  in_valid;
+  logic [3:0][SLICE_EVT_W-1:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= '0;
+      in_data  <= '0;
+    end else begin
+      in_valid <= evt_valid;
+      in_data  <= evt_data;
+    end
+  end
+
   // Record entries, one clock gate each
   logic [SLICE_EVT_W-1:0] entry [4][4];
   logic [3:0][1:0]        wr_ptr;
@@ -34,7 +50,7 @@ module qpc_event_merge
 
       qpc_clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      ((evt_valid[s] && wr_ptr[s] == 2'(e)) || !rst_n),
+        .enable      ((in_valid[s] && wr_ptr[s] == 2'(e)) || !rst_n),
         .test_enable (scan_en),
         .gclk        (entry_clk)
       );
@@ -43,7 +59,7 @@ module qpc_event_merge
         if (!rst_n)
           entry_q <= '0;
         else
-          entry_q <= evt_data[s];
+          entry_q <= in_data[s];
       end
 
       assign entry[s][e] = entry_q;
@@ -87,11 +103,11 @@ module qpc_event_merge
       rec_valid  <= 1'b0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (evt_valid[s])
+        if (in_valid[s])
           wr_ptr[s] <= wr_ptr[s] + 2'd1;
         if (grant[s])
           rd_ptr[s] <= rd_ptr[s] + 2'd1;
-        count[s] <= count[s] + 3'(evt_valid[s]) - 3'(grant[s]);
+        count[s] <= count[s] + 3'(in_valid[s]) - 3'(grant[s]);
       end
       if (advance && grant_any)
         last <= grant_slice;
