@@ -210,6 +210,9 @@ module qpc_event_fifo
   // Records arrive in order from the memory (one or two) or from the pass
   // stage (one), never both in one cycle. The evt_tdata register takes the
   // oldest of the buffer and the arrivals, and the buffer keeps the rest.
+  // evt_tready arrives late, so it steers only data multiplexers and
+  // pointers: the buffer's clock gates open for every arrival, and an entry
+  // written with a record that went to evt_tdata is simply not counted.
   logic             push_one;
   logic             push_two;
   logic [EVT_W-1:0] push_first;
@@ -255,7 +258,6 @@ module qpc_event_fifo
     end
   end
 
-  logic             out_clk;
   logic [EVT_W-1:0] buf_head_data;
 
   always_comb begin
@@ -266,32 +268,27 @@ module qpc_event_fifo
     endcase
   end
 
-  qpc_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_from_buf || out_from_push || !rst_n),
-    .test_enable (scan_en),
-    .gclk        (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
       evt_tdata <= '0;
-    else
-      evt_tdata <= out_from_buf ? buf_head_data : push_first;
+    else if (out_from_buf)
+      evt_tdata <= buf_head_data;
+    else if (out_from_push)
+      evt_tdata <= push_first;
   end
 
   for (genvar entry = 0; entry < BUF_DEPTH; entry++) begin : g_buf
     logic             buf_clk;
-    logic             write_first;
-    logic             write_second;
+    logic             at_tail;
+    logic             after_tail;
     logic [EVT_W-1:0] buf_q;
 
-    assign write_first  = (buf_writes != 2'd0) && buf_tail == 2'(entry);
-    assign write_second = (buf_writes == 2'd2) && buf_next(buf_tail) == 2'(entry);
+    assign at_tail    = buf_tail == 2'(entry);
+    assign after_tail = buf_next(buf_tail) == 2'(entry);
 
     qpc_clock_gate u_buf_gate (
       .clk         (clk),
-      .enable      (write_first || write_second || !rst_n),
+      .enable      ((push_one && at_tail) || (push_two && after_tail) || !rst_n),
       .test_enable (scan_en),
       .gclk        (buf_clk)
     );
@@ -300,7 +297,7 @@ module qpc_event_fifo
       if (!rst_n)
         buf_q <= '0;
       else
-        buf_q <= write_first ? buf_write_first : push_second;
+        buf_q <= at_tail ? buf_write_first : push_second;
     end
 
     assign buf_data[entry] = buf_q;

@@ -53,19 +53,27 @@ module qpc_top_regs (
   end
 
   // Counters, addresses 1 to 7
+  // Each counts in two halves. low_full tells ahead of time that the low
+  // half is all ones, so the carry into the high half needs no 32-bit chain.
   logic [COUNTERS-1:0]       strobe;
   logic [COUNTERS-1:0][31:0] count;
+  logic [COUNTERS-1:0]       low_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      strobe <= '0;
-      count  <= '0;
+      strobe   <= '0;
+      count    <= '0;
+      low_full <= '0;
     end else begin
       strobe <= {cnt_events, cnt_cpl_dropped, cnt_completions, cnt_icrc_fail,
                  cnt_malformed, cnt_non_roce, cnt_packets};
       for (int i = 0; i < COUNTERS; i++) begin
-        if (strobe[i])
-          count[i] <= count[i] + 32'd1;
+        if (strobe[i]) begin
+          count[i][15:0] <= count[i][15:0] + 16'd1;
+          if (low_full[i])
+            count[i][31:16] <= count[i][31:16] + 16'd1;
+        end
+        low_full[i] <= strobe[i] ? (count[i][15:0] == 16'hFFFE) : (count[i][15:0] == 16'hFFFF);
       end
     end
   end

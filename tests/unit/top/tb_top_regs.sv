@@ -126,6 +126,22 @@ module tb_top_regs;
       repeat ($urandom_range(3)) @(posedge clk);
     end
 
+    // Every counter through the carry from bit 15 to bit 16. From a reset and
+    // with a strobe every cycle all counters move together, so the one read
+    // in the cycle of the carry shows it.
+    strobe_pct = 100;
+    #1 rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    #1 rst_n = 1'b1;
+    for (int i = 0; i < 70000; i++) begin
+      int a;
+      a = $urandom_range(1, 7);
+      access(1'b0, 8'(a), '0, rdata, status);
+      check(rdata == seen_at_access[a - 1],
+            $sformatf("counter %0d reads %0h, bench %0h", a, rdata, seen_at_access[a - 1]));
+    end
+    check(seen_at_access[0] > 32'h1_0000, "counters never passed 65536");
+
     // A write to a counter is answered and changes nothing
     strobe_pct = 0;
     repeat (4) @(posedge clk);
