@@ -23,6 +23,8 @@ class correlator_model;
   function new();
     for (int s = 0; s < 4; s++)
       slices[s] = new(s);
+    records_checked = 0;
+    evictions = 0;
     reset_core();
   endfunction
 

@@ -75,6 +75,7 @@ endfunction
 
 // The per-flow machine of the specification, section "Per-flow machine"
 function automatic step_t flow_step(flow_t f, desc_t d, bit allocate);
+  /* verilator no_inline_task */
   step_t s;
   bit [23:0] ahead_psn;
   int ahead;
@@ -272,6 +273,7 @@ class slice_model;
 
   function new(int slice_id);
     id = slice_id;
+    victims = '{default: 0};
     reset();
   endfunction
 

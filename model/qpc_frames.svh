@@ -146,6 +146,7 @@ endfunction
 
 // Over 8 bytes of 0xFF and the IPv4 header onwards, invariant fields masked
 function automatic bit [31:0] icrc_of(const ref bytes_t frame, input int l3, input int covered);
+  /* verilator no_inline_task */
   bit [31:0] crc = 32'hFFFF_FFFF;
   int l4 = l3 + 20;
   for (int i = 0; i < 8; i++)
@@ -161,6 +162,7 @@ function automatic bit [31:0] icrc_of(const ref bytes_t frame, input int l3, inp
 endfunction
 
 function automatic bit [15:0] ipv4_checksum(const ref bytes_t frame, input int l3, input int length);
+  /* verilator no_inline_task */
   bit [31:0] sum = 0;
   for (int i = 0; i < length; i += 2)
     sum += {16'b0, frame[l3 + i], frame[l3 + i + 1]};
@@ -225,6 +227,7 @@ typedef struct {
 } frame_t;
 
 function automatic frame_t default_frame();
+  /* verilator no_inline_task */
   frame_t f;
   f.vlan = 0;
   f.vlan_tci = 16'h0064;
@@ -281,6 +284,7 @@ function automatic void push_be(ref bytes_t frame, input bit [63:0] value, input
 endfunction
 
 function automatic bytes_t build_frame(frame_t f, output offsets_t at);
+  /* verilator no_inline_task */
   bytes_t frame;
   int ext = ext_header_bytes(f.opcode);
   int options = (f.version_ihl[3:0] > 4'd5) ? 4 * (int'(f.version_ihl[3:0]) - 5) : 0;
@@ -412,6 +416,7 @@ endfunction
 // The ingress checks of the interface document, in order
 function automatic frame_class_t parse_frame(const ref bytes_t frame, input bit [2:0] mtu_code,
                                              output desc_t d);
+  /* verilator no_inline_task */
   int size = frame.size();
   int l3 = 14;
   int l4;
@@ -494,6 +499,7 @@ function automatic bit completion_dispatched(bit [127:0] c);
 endfunction
 
 function automatic desc_t completion_desc(bit [127:0] c);
+  /* verilator no_inline_task */
   desc_t d = '{default: 0};
   bit [9:0] index;
   d.completion = 1;

@@ -15,6 +15,29 @@ module qpc_tb;
     longint  last_cycle;
   endclass
 
+  // One item of a test's stimulus, taken in order by the stimulus process
+  class stimulus;
+    bit         completion;
+    bit         prebuilt;
+    frame_t     frame;
+    bytes_t     bytes;
+    bit [127:0] data;
+    int         idle;
+    int         bubble_percent;
+  endclass
+
+  // One access of the ring master
+  class ring_request;
+    int         hop;
+    bit         write;
+    bit [7:0]   addr;
+    bit [31:0]  wdata;
+    int         timeout_cycles;
+    bit         done;
+    bit         returned;
+    bit [63:0]  reply;
+  endclass
+
   class tx_completion;
     bit [127:0] data;
     int         idle_before;
@@ -81,6 +104,7 @@ module qpc_tb;
   longint          cycle;
   longint          watchdog_cycles;
   int              fail_count;
+  bit              verbose;
   bit              core_in_reset;
   bit              ring_in_reset;
   longint          core_release_cycle;
@@ -127,7 +151,12 @@ module qpc_tb;
   int           latency_now;
   bit           latency_enable;
 
+  // Stimulus waiting for its turn
+  stimulus      stimuli[$];
+  bit           stimulus_busy;
+
   // Ring master: frames are packed with byte i in bits [8i+7:8i]
+  ring_request  ring_requests[$];
   bit [7:0]     ring_rx[$];
   bit [63:0]    ring_frames[$];
   int           ring_reset_age;
@@ -305,6 +334,8 @@ module qpc_tb;
       record_last_cycle = cycle;
       if (latency_enable && latency_armed) begin
         latency_now = int'(cycle - latency_start);
+        if (verbose)
+          note($sformatf("latency %0d cycles: %s", latency_now, record_text(evt_tdata)));
         latency_samples++;
         if (latency_now > latency_max)
           latency_max = latency_now;
@@ -340,29 +371,53 @@ module qpc_tb;
   // One frame out and back. returned is 0 when nothing came back in time.
   task automatic ring_access(int hop, bit write, bit [7:0] addr, bit [31:0] wdata, output bit returned,
                              output bit [63:0] reply, input int timeout_cycles = 400);
-    bit [63:0] frame = {wdata, 8'h00, addr, {7'b0, write}, 8'(hop)};
-    ring_frames.delete();
-    for (int i = 0; i < 8; i++) begin
+    ring_request r = new();
+    r.hop = hop;
+    r.write = write;
+    r.addr = addr;
+    r.wdata = wdata;
+    r.timeout_cycles = timeout_cycles;
+    r.done = 0;
+    ring_requests.push_back(r);
+    while (!r.done)
       @(posedge ring_clk);
-      ring_in_valid <= !ring_in_reset;
-      ring_in_data <= frame[8*i +: 8];
-    end
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= 8'h00;
-    returned = 0;
-    reply = 0;
-    for (int i = 0; i < timeout_cycles; i++) begin
-      if (ring_frames.size() != 0) begin
-        reply = ring_frames.pop_front();
-        returned = 1;
-        break;
-      end
-      @(posedge ring_clk);
-    end
-    if (returned && ring_frames.size() != 0)
-      fail("more than one ring frame came back");
+    returned = r.returned;
+    reply = r.reply;
   endtask
+
+  initial begin : ring_master
+    ring_request r;
+    bit [63:0]   frame;
+    forever begin
+      @(posedge ring_clk);
+      if (ring_requests.size() == 0)
+        continue;
+      r = ring_requests.pop_front();
+      frame = {r.wdata, 8'h00, r.addr, {7'b0, r.write}, 8'(r.hop)};
+      ring_frames.delete();
+      for (int i = 0; i < 8; i++) begin
+        @(negedge ring_clk);
+        ring_in_valid = !ring_in_reset;
+        ring_in_data = frame[8*i +: 8];
+      end
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'h00;
+      r.returned = 0;
+      r.reply = 0;
+      for (int i = 0; i < r.timeout_cycles; i++) begin
+        if (ring_frames.size() != 0) begin
+          r.reply = ring_frames.pop_front();
+          r.returned = 1;
+          break;
+        end
+        @(posedge ring_clk);
+      end
+      if (r.returned && ring_frames.size() != 0)
+        fail("more than one ring frame came back");
+      r.done = 1;
+    end
+  end
 
   // An access that must be answered by its node: checks the echo and returns status and data
   task automatic ring_transfer(int node, bit write, bit [7:0] addr, bit [31:0] wdata, output bit [1:0] status,
@@ -449,10 +504,12 @@ module qpc_tb;
     pkt_queue.push_front(t);
   endtask
 
+  // Inputs that tasks drive change on the falling edge, away from the design's sampling edge
   task automatic core_reset_begin();
-    @(posedge clk);
-    rst_n <= 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
     core_in_reset = 1;
+    stimuli.delete();
     pkt_queue.delete();
     cpl_queue.delete();
     feed_packets.delete();
@@ -460,7 +517,8 @@ module qpc_tb;
   endtask
 
   task automatic core_reset_end();
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
     model.reset_core();
     core_in_reset = 0;
     core_release_cycle = cycle;
@@ -476,22 +534,24 @@ module qpc_tb;
   endtask
 
   task automatic ring_reset(int cycles = 8);
-    @(posedge ring_clk);
-    ring_rst_n <= 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
     ring_in_reset = 1;
-    ring_in_valid <= 1'b0;
+    ring_in_valid = 1'b0;
     repeat (cycles) @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
     ring_in_reset = 0;
   endtask
 
   // Ordering between packets and completions of one slice: the bench lets the design go quiet
   // before it changes from one to the other, since their paths to the slice differ in length.
 
-  task automatic settle(int limit = 20000);
+  task automatic wait_quiet(int limit);
     int waited = 0;
     while (pkt_queue.size() != 0 || pkt_current != null || cpl_queue.size() != 0 || cpl_current != null ||
-           feed_packets.size() != 0 || feed_completions.size() != 0 || !model.idle() || cycle < pkt_last_cycle + settle_quiet || cycle < cpl_last_cycle + settle_quiet) begin
+           feed_packets.size() != 0 || feed_completions.size() != 0 || !model.idle() ||
+           cycle < pkt_last_cycle + longint'(settle_quiet) || cycle < cpl_last_cycle + longint'(settle_quiet)) begin
       @(posedge clk);
       if (++waited > limit) begin
         fail($sformatf("design did not go quiet: %0d records outstanding", model.outstanding()));
@@ -501,6 +561,16 @@ module qpc_tb;
     since_settle = '{default: 0};
   endtask
 
+  // Waits until every stimulus so far has gone in and the design is quiet
+  task automatic settle(int limit = 20000);
+    int waited = 0;
+    while ((stimuli.size() != 0 || stimulus_busy) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_quiet(limit);
+  endtask
+
   function automatic int slice_of_frame(const ref bytes_t bytes);
     desc_t d;
     if (parse_frame(bytes, model.mtu_code, d) != FRAME_ROCE)
@@ -508,44 +578,87 @@ module qpc_tb;
     return int'(d.slice);
   endfunction
 
-  task automatic send_bytes(bytes_t bytes, int idle = 0, int bubble_percent = 0, bit hot = 0);
-    tx_frame t = new();
-    int s = slice_of_frame(bytes);
-    if (s >= 0) begin
-      if (since_settle[s][1])
-        settle();
-      since_settle[s][0] = 1;
-    end
-    t.bytes = bytes;
-    t.idle_before = idle;
-    t.bubble_percent = bubble_percent;
-    t.flush = 0;
-    t.hot = hot;
-    pkt_queue.push_back(t);
+  task automatic send_bytes(bytes_t bytes, int idle = 0, int bubble_percent = 0);
+    stimulus st = new();
+    st.completion = 0;
+    st.prebuilt = 1;
+    st.bytes = bytes;
+    st.idle = idle;
+    st.bubble_percent = bubble_percent;
+    stimuli.push_back(st);
   endtask
 
   task automatic send(frame_t f, int idle = 0, int bubble_percent = 0);
-    offsets_t at;
-    send_bytes(build_frame(f, at), idle, bubble_percent);
+    stimulus st = new();
+    st.completion = 0;
+    st.prebuilt = 0;
+    st.frame = f;
+    st.idle = idle;
+    st.bubble_percent = bubble_percent;
+    stimuli.push_back(st);
   endtask
 
   task automatic send_cpl(bit [127:0] data, int idle = 0);
-    tx_completion c = new();
-    if (completion_dispatched(data)) begin
-      int s = int'(completion_desc(data).slice);
-      if (since_settle[s][0])
-        settle();
-      since_settle[s][1] = 1;
-    end
-    c.data = data;
-    c.idle_before = idle;
-    c.not_before = 0;
-    cpl_queue.push_back(c);
+    stimulus st = new();
+    st.completion = 1;
+    st.data = data;
+    st.idle = idle;
+    stimuli.push_back(st);
   endtask
+
+  // Takes the tests' stimulus in order into the sources, letting the design go quiet where needed
+  initial begin : stimulus_process
+    stimulus      st;
+    tx_frame      t;
+    tx_completion c;
+    offsets_t     at;
+    int           s;
+    forever begin
+      @(posedge clk);
+      while (stimuli.size() != 0 && !core_in_reset) begin
+        stimulus_busy = 1;
+        st = stimuli[0];
+        if (st.completion) begin
+          s = completion_dispatched(st.data) ? int'(completion_desc(st.data).slice) : -1;
+          if (s >= 0 && since_settle[s][0])
+            wait_quiet(20000);
+          if (stimuli.size() == 0 || stimuli[0] != st)
+            continue;
+          if (s >= 0)
+            since_settle[s][1] = 1;
+          c = new();
+          c.data = st.data;
+          c.idle_before = st.idle;
+          c.not_before = 0;
+          cpl_queue.push_back(c);
+        end else begin
+          if (!st.prebuilt)
+            st.bytes = build_frame(st.frame, at);
+          s = slice_of_frame(st.bytes);
+          if (s >= 0 && since_settle[s][1])
+            wait_quiet(20000);
+          if (stimuli.size() == 0 || stimuli[0] != st)
+            continue;
+          if (s >= 0)
+            since_settle[s][0] = 1;
+          t = new();
+          t.bytes = st.bytes;
+          t.idle_before = st.idle;
+          t.bubble_percent = st.bubble_percent;
+          t.flush = 0;
+          t.hot = 0;
+          pkt_queue.push_back(t);
+        end
+        void'(stimuli.pop_front());
+      end
+      stimulus_busy = 0;
+    end
+  end
 
   // Frames of one flow
   function automatic frame_t rc(bit [31:0] addr, bit [23:0] qp, bit [7:0] opcode, bit [23:0] psn,
                                 int payload = 16, bit [31:0] imm = 0);
+    /* verilator no_inline_task */
     frame_t f = default_frame();
     f.dst_addr = addr;
     f.qp = qp;
@@ -560,6 +673,8 @@ module qpc_tb;
   endfunction
 
   function automatic frame_t read_request(bit [31:0] addr, bit [23:0] qp, bit [23:0] psn, bit [31:0] length);
+
+    /* verilator no_inline_task */
     frame_t f = rc(addr, qp, 8'h0C, psn, 0);
     f.dma_length = length;
     return f;
@@ -567,23 +682,27 @@ module qpc_tb;
 
   function automatic bit [127:0] cpl(bit [31:0] addr, bit [23:0] qp, bit [31:0] bytes, bit [31:0] imm,
                                      bit [3:0] opcode = 4'd2, bit [3:0] status = 4'd0);
+
+    /* verilator no_inline_task */
     return make_completion(addr, qp, bytes, imm, opcode, status);
   endfunction
 
   // A QP whose flow lands in the given slice and bucket
   function automatic bit [23:0] qp_at(bit [31:0] addr, int slice, int bucket, int salt = 1);
+    /* verilator no_inline_task */
     return qp_for_index(addr, 14'(salt), {2'(slice), 8'(bucket)});
   endfunction
 
 
   function automatic void hot_frame_taken(desc_t d);
+
     tx_completion c;
     if (!hot_enable)
       return;
     c = new();
     c.data = cpl(d.addr, d.qp, d.length, d.imm, 4'd1);
     c.idle_before = 0;
-    c.not_before = cycle + longint'(hot_completion_delay < 1 ? 1 : hot_completion_delay);
+    c.not_before = cycle + ((hot_completion_delay < 1) ? longint'(1) : longint'(hot_completion_delay));
     cpl_queue.push_back(c);
   endfunction
 
@@ -672,10 +791,12 @@ module qpc_tb;
     since_settle = '{default: 0};
     settle_quiet = 32;
     hot_completion_delay = 0;
+    stimulus_busy = 0;
     packet_path_delay = 0;
     completion_path_delay = 0;
     hot_enable = 0;
 
+    verbose = $test$plusargs("verbose");
     test_name = "smoke";
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
@@ -691,7 +812,8 @@ module qpc_tb;
       end
       begin
         repeat (8) @(posedge ring_clk);
-        ring_rst_n <= 1'b1;
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
         ring_in_reset = 0;
       end
     join

@@ -41,9 +41,11 @@ task automatic test_backpressure();
         @(posedge clk);
         waited++;
       end
-      evt_tready <= 1'b0;
+      @(negedge clk);
+      evt_tready = 1'b0;
       repeat (4) @(posedge clk);
-      evt_tready <= 1'b1;
+      @(negedge clk);
+      evt_tready = 1'b1;
       evt_ready_manual = 0;
       settle();
     end
@@ -64,13 +66,15 @@ task automatic test_backpressure();
 
   // A long stop: the FIFO, the merge entries and the descriptor queues fill, and nothing is lost
   evt_ready_manual = 1;
-  evt_tready <= 1'b0;
+  @(negedge clk);
+  evt_tready = 1'b0;
   for (int i = 0; i < 700; i++)
     send(rc(addr, qp[i % 4], 8'h04, 24'd0, 0));
   repeat (3000) @(posedge clk);
   if (pkt_queue.size() == 0)
     fail("the packet input kept taking frames with every record held back");
-  evt_tready <= 1'b1;
+  @(negedge clk);
+  evt_tready = 1'b1;
   evt_ready_manual = 0;
   settle(50000);
 

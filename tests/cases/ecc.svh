@@ -129,6 +129,23 @@ task automatic test_ecc();
     bucket++;
   end
 
+  // The operation right behind the carrier sees the injected error through the bypass
+  for (int i = 0; i < 4; i++) begin
+    int targets[4] = '{0, 5, 6, 3};
+    int way = targets[i] % 4;
+    s = (i + 2) % 4;
+    ecc_bucket(addr, s, bucket, 4, qp);
+    if (i < 2)
+      arm_injection(s, targets[i], 10 + i);
+    else
+      arm_injection(s, targets[i], 10 + i, 70 + i);
+    send(rc(addr, qp[way], 8'h04, 24'd2, 4));
+    send(rc(addr, qp[(way + 1) % 4], 8'h04, 24'd2, 4));
+    send(rc(addr, qp[way], 8'h04, 24'd3, 4));
+    check_disarmed(s);
+    bucket++;
+  end
+
   // An error in an empty bucket's way after a new flow lands there, with other ways empty
   ecc_bucket(addr, 3, bucket, 1, qp);
   arm_injection(3, 1, 5, 6);

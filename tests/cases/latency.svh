@@ -1,12 +1,15 @@
 // latency: one packet at a time, from its last beat taken to its record, in every slice
 
-task automatic latency_probe(frame_t f, bit corrupt = 0);
+// The slice loop works in two-cycle steps, so a probe is sent on a chosen cycle parity
+task automatic latency_probe(frame_t f, bit corrupt = 0, int parity = 0);
   offsets_t at;
   bytes_t   bytes = build_frame(f, at);
   int       samples_start = latency_samples;
   if (corrupt)
     bytes[at.bth + 12] ^= 8'h01;
   settle();
+  while (cycle % 2 != longint'(parity))
+    @(posedge clk);
   latency_enable = 1;
   send_bytes(bytes);
   settle();
@@ -28,16 +31,18 @@ task automatic test_latency();
     send(rc(addr, qp, 8'h04, 24'd1, 8));
 
     // Duplicate, gap and bad ICRC, short and long, with and without VLAN, with every last-beat size
-    latency_probe(rc(addr, qp, 8'h04, 24'd0, 0));
-    f = rc(addr, qp, 8'h04, 24'd0, 16);
-    f.vlan = 1;
-    latency_probe(f);
-    latency_probe(rc(addr, qp, 8'h04, 24'd100, 8));
-    for (int length = 1024; length < 1024 + 32; length += 4 + s) begin
-      f = rc(addr, qp, 8'h07, 24'd0, length);
-      f.vlan = length[2];
-      latency_probe(f);
+    for (int parity = 0; parity < 2; parity++) begin
+      latency_probe(rc(addr, qp, 8'h04, 24'd0, 0), 0, parity);
+      f = rc(addr, qp, 8'h04, 24'd0, 16);
+      f.vlan = 1;
+      latency_probe(f, 0, parity);
+      for (int length = 1024; length < 1024 + 32; length += 4 + s) begin
+        f = rc(addr, qp, 8'h07, 24'd0, length);
+        f.vlan = length[2];
+        latency_probe(f, 0, parity);
+      end
     end
+    latency_probe(rc(addr, qp, 8'h04, 24'd100, 8));
     f = rc(addr, qp, 8'h04, 24'd101, 4000);
     f.icrc_xor = 32'h1;
     latency_probe(f);

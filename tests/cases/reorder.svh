@@ -18,6 +18,7 @@ endtask
 
 // Permutation number n of 0 .. count-1
 function automatic void permutation(int count, int n, output int order[$]);
+  /* verilator no_inline_task */
   int pool[$];
   order = {};
   for (int i = 0; i < count; i++)
@@ -31,6 +32,8 @@ function automatic void permutation(int count, int n, output int order[$]);
 endfunction
 
 function automatic int message_bytes(int count);
+
+  /* verilator no_inline_task */
   int total = 0;
   for (int k = 0; k < count; k++)
     total += 256 + 16 * k;
@@ -239,6 +242,7 @@ task automatic test_reorder();
 
   // READ requests in order and early, at several path MTUs
   qp = qp_at(addr, 0, 28);
+  settle();
   write_reg(0, 8'h00, 32'd0);
   send(rc(addr, qp, 8'h04, 24'd200, 8));
   send(rc(addr, qp, 8'h04, 24'd201, 8));
