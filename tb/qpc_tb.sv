@@ -108,6 +108,7 @@ module qpc_tb;
   bit              core_in_reset;
   bit              ring_in_reset;
   longint          core_release_cycle;
+  int              reset_low_cycles;
 
   // Packet source
   tx_frame pkt_queue[$];
@@ -313,6 +314,18 @@ module qpc_tb;
   end
 
 
+  // Ready stays low from the reset until the tables are clear, and no record leaves in that time
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      reset_low_cycles++;
+    else
+      reset_low_cycles = 0;
+    if ((reset_low_cycles > 5 || (!core_in_reset && cycle < core_release_cycle + 256)) &&
+        (pkt_tready !== 1'b0 || cpl_ready !== 1'b0 || evt_tvalid !== 1'b0))
+      fail($sformatf("pkt_tready %b, cpl_ready %b, evt_tvalid %b %0s", pkt_tready, cpl_ready, evt_tvalid,
+                     core_in_reset ? "in reset" : "while the tables clear"));
+  end
+
   // Record sink, with the AXI4-Stream hold rule and latency measurement
   always @(posedge clk) begin
     feed_model();
@@ -326,7 +339,7 @@ module qpc_tb;
     evt_was_stalled = evt_tvalid === 1'b1 && evt_tready === 1'b0 && !core_in_reset;
     evt_stalled_data = evt_tdata;
 
-    if (evt_tvalid === 1'b1 && evt_tready === 1'b1) begin
+    if (evt_tvalid === 1'b1 && evt_tready === 1'b1 && !core_in_reset) begin
       if ($isunknown(evt_tdata))
         fail("evt_tdata is unknown in a transfer");
       records_seen++;
@@ -761,6 +774,7 @@ module qpc_tb;
     core_in_reset = 1;
     ring_in_reset = 1;
     core_release_cycle = 0;
+    reset_low_cycles = 0;
     pkt_current = null;
     pkt_position = 0;
     pkt_idle = 0;

@@ -218,6 +218,34 @@ task automatic test_reorder();
   send(rc(addr, qp, 8'h04, 24'd102, 8));
   send(rc(addr, qp, 8'h04, 24'd100, 8));
 
+  // Fresh flows: an early packet or a gap ends fresh; silent packets and duplicates leave it fresh
+  qp = qp_at(addr, 2, 30);
+  send(rc(addr, qp, 8'h04, 24'd200, 8));
+  send(rc(addr, qp, 8'h04, 24'd203, 8));
+  send(rc(addr, qp, 8'h04, 24'd203, 8));
+  send(rc(addr, qp, 8'h04, 24'd199, 8));
+  send(rc(addr, qp, 8'h04, 24'd201, 8));
+  send(rc(addr, qp, 8'h04, 24'd202, 8));
+  send(rc(addr, qp, 8'h04, 24'd204, 8));
+  qp = qp_at(addr, 3, 31);
+  send(rc(addr, qp, 8'h04, 24'd500, 8));
+  send(rc(addr, qp, 8'h04, 24'd470, 8));
+  send(rc(addr, qp, 8'h04, 24'd469, 8));
+  send(rc(addr, qp, 8'h04, 24'd468, 8));
+  send(rc(addr, qp, 8'h04, 24'd499, 8));
+  send(rc(addr, qp, 8'h04, 24'd505, 8));
+  send(rc(addr, qp, 8'h04, 24'd470, 8));
+  send(rc(addr, qp, 8'h04, 24'd501, 8));
+  qp = qp_at(addr, 0, 32);
+  send(rc(addr, qp, 8'h00, 24'd700, 100));
+  send(rc(addr, qp, 8'h04, 24'd690, 8));
+  send(rc(addr, qp, 8'h02, 24'd800, 100));
+  send(rc(addr, qp, 8'h04, 24'd799, 8));
+  qp = qp_at(addr, 1, 33);
+  send(rc(addr, qp, 8'h09, 24'hFFFFFF, 100, 32'h99));
+  send(rc(addr, qp, 8'h08, 24'hFFFFFE, 100));
+  send_cpl(cpl(addr, qp, 32'd100, 32'h99, 4'd1));
+
   // Two UD senders on one QP
   qp = qp_at(addr, 2, 26);
   for (int i = 0; i < 8; i++) begin
