@@ -33,6 +33,9 @@ module qpc_tb;
     bit [7:0]   addr;
     bit [31:0]  wdata;
     int         timeout_cycles;
+    int         length;
+    bit         has_second;
+    bit [63:0]  second;
     bit         done;
     bit         returned;
     bit [63:0]  reply;
@@ -390,6 +393,9 @@ module qpc_tb;
     r.addr = addr;
     r.wdata = wdata;
     r.timeout_cycles = timeout_cycles;
+    r.length = 8;
+    r.has_second = 0;
+    r.second = 0;
     r.done = 0;
     ring_requests.push_back(r);
     while (!r.done)
@@ -408,10 +414,15 @@ module qpc_tb;
       r = ring_requests.pop_front();
       frame = {r.wdata, 8'h00, r.addr, {7'b0, r.write}, 8'(r.hop)};
       ring_frames.delete();
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < r.length; i++) begin
         @(negedge ring_clk);
         ring_in_valid = !ring_in_reset;
         ring_in_data = frame[8*i +: 8];
+      end
+      for (int i = 0; r.has_second && i < 8; i++) begin
+        @(negedge ring_clk);
+        ring_in_valid = !ring_in_reset;
+        ring_in_data = r.second[8*i +: 8];
       end
       @(negedge ring_clk);
       ring_in_valid = 1'b0;
@@ -431,6 +442,26 @@ module qpc_tb;
       r.done = 1;
     end
   end
+
+  // A frame cut after some bytes, or followed at once by a second frame, against the one-frame rule
+  task automatic ring_unusual(int hop, int length, bit has_second, bit [63:0] second, output bit returned,
+                              output bit [63:0] reply);
+    ring_request r = new();
+    r.hop = hop;
+    r.write = 0;
+    r.addr = 8'h00;
+    r.wdata = 32'h0;
+    r.timeout_cycles = 200;
+    r.length = length;
+    r.has_second = has_second;
+    r.second = second;
+    r.done = 0;
+    ring_requests.push_back(r);
+    while (!r.done)
+      @(posedge ring_clk);
+    returned = r.returned;
+    reply = r.reply;
+  endtask
 
   // An access that must be answered by its node: checks the echo and returns status and data
   task automatic ring_transfer(int node, bit write, bit [7:0] addr, bit [31:0] wdata, output bit [1:0] status,

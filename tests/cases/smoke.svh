@@ -39,6 +39,20 @@ task automatic test_smoke();
   if (!returned || reply != {32'hA5A5_0F0F, 8'h00, 8'h01, 8'h00, 8'h02})
     fail($sformatf("unanswered ring frame came back as %016h", reply));
 
+  // A frame that arrives while a node holds one is dropped; a frame cut short is abandoned by its node
+  for (int node = 0; node < 5; node++) begin
+    ring_unusual(node, 8, 1, {32'h0, 8'h00, 8'h07, 8'h00, 8'(node)}, returned, reply);
+    if (!returned || reply[15:8] != 8'h80 || reply[23:16] != 8'h00 || reply[31:24] != 8'h00)
+      fail($sformatf("node %0d answered %016h to the first of two frames", node, reply));
+    repeat (40) @(posedge ring_clk);
+    if (ring_frames.size() != 0)
+      fail($sformatf("node %0d passed on a frame that arrived while it held one", node));
+    ring_unusual(node, 5, 0, 64'h0, returned, reply);
+    if (returned)
+      fail($sformatf("node %0d answered a frame of five bytes: %016h", node, reply));
+  end
+  check_reg(4, 8'h06, "SLICE_EVENTS after the cut frames");
+
   // One flow in each slice; a message with immediate and its completion
   for (int s = 0; s < 4; s++) begin
     qp[s] = qp_at(addr, s, 10 + s);
