@@ -762,6 +762,10 @@ module qpc_tb;
   endtask
 
   function automatic void finish_run_now();
+    string codes = "";
+    for (int c = 1; c <= 9; c++)
+      codes = {codes, $sformatf(" %s %0d", code_name(4'(c)), codes_seen[c])};
+    $display("records:%s", codes);
     if (fail_count == 0) begin
       $display("run %s: %0d packets, %0d records checked, %0d cycles", test_name, packets_sent,
                model.records_checked, cycle);
@@ -783,6 +787,7 @@ module qpc_tb;
   `include "resets.svh"
   `include "latency.svh"
   `include "workload.svh"
+  `include "mixed.svh"
 
   initial begin
     rst_n = 1'b0;
@@ -875,6 +880,7 @@ module qpc_tb;
       "resets":       test_resets();
       "latency":      test_latency();
       "workload":     test_workload();
+      "mixed":        test_mixed();
       default:        fail($sformatf("no run named %s", test_name));
     endcase
 
