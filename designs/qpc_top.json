@@ -83,7 +83,8 @@
   "model": "model/qpc_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "qpc_slice"
   ],
   "platform": "asap7",
   "flow": {
