@@ -102,6 +102,8 @@ module qpc_tb;
   // Run state
   correlator_model model;
   rng              random;
+  rng              ready_random;
+  rng              bubble_random;
   string           test_name;
   int              seed;
   longint          cycle;
@@ -265,7 +267,7 @@ module qpc_tb;
         pkt_idle--;
         pkt_tvalid <= 1'b0;
       end else if (pkt_position > 0 && pkt_current.bubble_percent > 0 &&
-                   random.chance(pkt_current.bubble_percent)) begin
+                   bubble_random.chance(pkt_current.bubble_percent)) begin
         pkt_tvalid <= 1'b0;
       end else begin
         logic [255:0] data;
@@ -361,7 +363,7 @@ module qpc_tb;
     end
 
     if (!evt_ready_manual)
-      evt_tready <= (evt_ready_percent >= 100) || random.chance(evt_ready_percent);
+      evt_tready <= (evt_ready_percent >= 100) || ready_random.chance(evt_ready_percent);
   end
 
 
@@ -852,6 +854,8 @@ module qpc_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random = new(64'(seed) * 64'h1_0000_0001 + 64'd7);
+    ready_random = new(64'(seed) * 64'h1_0000_0001 + 64'd8);
+    bubble_random = new(64'(seed) * 64'h1_0000_0001 + 64'd9);
     model = new();
 
     // Both resets from the start, each at its minimum length

@@ -1,8 +1,7 @@
 // mixed: random traffic of every kind at once, with evt_tready toggling and counters read while it runs
 
-task automatic read_while_running(int node, bit [7:0] addr, inout bit [31:0] last);
+task automatic read_while_running(int node, bit [7:0] addr, input bit [31:0] last, output bit [31:0] data);
   bit [1:0]  status;
-  bit [31:0] data;
   bit [1:0]  want_status;
   bit [31:0] now;
   ring_transfer(node, 0, addr, 32'h0, status, data);
@@ -12,7 +11,6 @@ task automatic read_while_running(int node, bit [7:0] addr, inout bit [31:0] las
   if (status != RING_DONE || data < last || data > now)
     fail($sformatf("node %0d address %02h read %0d (status %0d) while running, after %0d, model at %0d", node, addr,
                    data, status, last, now));
-  last = data;
 endtask
 
 task automatic test_mixed();
@@ -109,7 +107,9 @@ task automatic test_mixed();
       send(rc(other, qp_at(other, i % 4, bucket[i], 1), 8'h04, 24'(random.next()), 0));
     end else if (kind < 97) begin
       int node = random.range(0, 4);
-      read_while_running(node, 8'h01, last_read[node]);
+      bit [31:0] value;
+      read_while_running(node, 8'h01, last_read[node], value);
+      last_read[node] = value;
     end else begin
       bit [31:0] length = 32'(random.range(0, 5000));
       send(read_request(addr, qp[i], psn[i], length));
