@@ -57,8 +57,10 @@ task automatic test_backpressure();
       int s = random.range(0, 3);
       if (random.chance(25))
         send_cpl(cpl(addr, qp[s], 32'd1, 32'(round)), random.range(0, 2));
-      else
-        send(rc(addr, qp[s], 8'h04, 24'd0, random.range(0, 40)), random.range(0, 2));
+      else begin
+        int length = random.range(0, 40);
+        send(rc(addr, qp[s], 8'h04, 24'd0, length), random.range(0, 2));
+      end
     end
     settle();
   end

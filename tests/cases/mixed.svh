@@ -71,18 +71,23 @@ task automatic test_mixed();
         block.insert(count - 1, rc(addr, qp[i], 8'h05, psn[i] + 24'(count), random.range(1, 200), ~imm));
         count++;
       end
-      foreach (block[k])
-        send(block[k], random.range(0, 1), random.chance(10) ? 20 : 0);
+      foreach (block[k]) begin
+        int idle = random.range(0, 1);
+        send(block[k], idle, random.chance(10) ? 20 : 0);
+      end
       psn[i] += 24'(count);
       if (with_imm)
         pending_imm[i] = imm;
       if (with_imm && random.chance(50))
         send_cpl(cpl(addr, qp[i], 32'(random.range(0, 999)), imm, 4'd1));
     end else if (kind < 60) begin
-      send_cpl(cpl(addr, qp[i], 32'(random.range(0, 999)), random.chance(80) ? pending_imm[i] : random.next(),
-                   random.chance(50) ? 4'd1 : 4'd2, random.chance(95) ? 4'd0 : 4'd3));
+      bit [31:0] bytes = 32'(random.range(0, 999));
+      bit [31:0] imm = random.chance(80) ? pending_imm[i] : random.next();
+      bit [3:0]  opcode = random.chance(50) ? 4'd1 : 4'd2;
+      send_cpl(cpl(addr, qp[i], bytes, imm, opcode, random.chance(95) ? 4'd0 : 4'd3));
     end else if (kind < 68) begin
-      f = rc(addr, qp[i], 8'h04, psn[i] - 24'(random.range(0, 3)), random.range(0, 64));
+      int back = random.range(0, 3);
+      f = rc(addr, qp[i], 8'h04, psn[i] - 24'(back), random.range(0, 64));
       f.icrc_xor = random.chance(50) ? 32'h1 << random.range(0, 31) : 0;
       send(f);
     end else if (kind < 74) begin
@@ -97,9 +102,15 @@ task automatic test_mixed();
         f.dst_port = 16'(random.range(1, 4790));
       send(f);
     end else if (kind < 86) begin
-      send(rc(addr, qp[i], 8'h0D + 8'(random.range(0, 5)), 24'(random.next()), random.range(0, 64)));
-      send(rc(addr, qp[i], random.chance(50) ? 8'h64 : 8'h65, 24'(random.next()), random.range(0, 64),
-              random.next()));
+      bit [7:0]  opcode = 8'h0D + 8'(random.range(0, 5));
+      bit [23:0] psn_any = 24'(random.next());
+      send(rc(addr, qp[i], opcode, psn_any, random.range(0, 64)));
+      opcode = random.chance(50) ? 8'h64 : 8'h65;
+      psn_any = 24'(random.next());
+      begin
+        int length = random.range(0, 64);
+        send(rc(addr, qp[i], opcode, psn_any, length, random.next()));
+      end
       pending_imm[i] = 0;
     end else if (kind < 92) begin
       // A stranger flow in a crowded bucket

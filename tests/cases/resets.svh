@@ -6,9 +6,11 @@ task automatic queue_traffic(bit [31:0] addr, int frames);
     int s = i % 4;
     bit [23:0] qp = qp_at(addr, s, 90 + (i / 4) % 8);
     bit [23:0] psn = 24'(i / 32);
+    int length;
     if (psn > 1 && random.chance(20))
       psn -= 2;
-    send(rc(addr, qp, 8'h04, psn, random.range(0, 64)), random.range(0, 1));
+    length = random.range(0, 64);
+    send(rc(addr, qp, 8'h04, psn, length), random.range(0, 1));
   end
 endtask
 
