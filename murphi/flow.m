@@ -15,6 +15,7 @@ const
   MIRROR_SLOTS : 3;
   RETRANSMITS  : 1;
   CORRUPTIONS  : 1;
+  LOSSES       : 0;
 
   -- Rule changes, each false as the specification reads
   RULE_ALLOC_LOST    : false;  -- allocating on a LAST sets lost_cur
@@ -23,6 +24,7 @@ const
   RULE_READ_ONLY     : false;  -- a READ request is classed as an ONLY without payload
   RULE_LAST_REPLACED : false;  -- a nearer LAST replaces the recorded one, both lost flags set
   RULE_LOST_PASSED   : false;  -- a close with PSNs beyond the LAST keeps both lost flags
+  RULE_GAP_LOST_LAST : false;  -- GAP sets lost_cur unless the packet is LAST or ONLY
 
   -- Limits accepted, each false where the property is checked in full
   LIMIT_LATE_COLLISION : false;  -- a late completion may match a later equal immediate
@@ -96,6 +98,7 @@ var
   next_send        : PktCount;
   retransmits_left : 0..RETRANSMITS;
   corruptions_left : 0..CORRUPTIONS;
+  losses_left      : 0..LOSSES;
 
   -- receiving host
   rcv_next   : PktCount;
@@ -112,6 +115,8 @@ var
 
   -- observer
   seen_good     : array [PktId] of boolean;
+  gone          : array [PktId] of boolean;
+  damaged       : array [MsgId] of boolean;
   alloc_pkt     : PktId;
   outcome       : array [MsgId] of Outcome;
   last_closed   : MsgRef;
@@ -133,7 +138,7 @@ end;
 function frontier() : PktCount;
 begin
   for k : PktId do
-    if k < npkt & !seen_good[k] then
+    if k < npkt & !seen_good[k] & !gone[k] then
       return k;
     endif;
   end;
@@ -159,6 +164,22 @@ end;
 function prehistory(m : MsgId) : boolean;
 begin
   return !isundefined(alloc_pkt) & msgs[m].last < alloc_pkt;
+end;
+
+-- The flow still waits for a lost packet at or before the end of message m
+function blocked(m : MsgId) : boolean;
+begin
+  for j : PktId do
+    if j < npkt & j <= msgs[m].last & gone[j] & !seen_good[j] then
+      if !flow.valid then
+        return true;
+      endif;
+      if (psn_of(j) - flow.epsn + PSN_MOD) % PSN_MOD < PSN_MOD / 2 then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
 end;
 
 -- Bytes counted equal the payload packets of message m
@@ -224,6 +245,7 @@ var
   m          : MsgId;
   any_bit    : boolean;
   first_copy : boolean;
+  cause      : boolean;
 begin
   undefine event;
   event.code := E_NONE;
@@ -278,7 +300,7 @@ begin
   -- duplicates
   if d >= PSN_MOD / 2 | (d >= 1 & d <= WINDOW - 1 & flow.bitmap[d]) then
     event.code := E_DUPLICATE;
-    assert !first_copy
+    assert !first_copy | damaged[pkts[k].msg]
            | (LIMIT_FRESH_REORDER & k < alloc_pkt & flow.msg != M_FRESH)
            "DUPLICATE for the first copy of a packet";
     return;
@@ -286,9 +308,36 @@ begin
 
   -- beyond the window
   if d >= WINDOW then
-    -- nothing is lost in this model
     event.code := E_GAP;
-    error "GAP without a lost packet";
+    cause := false;
+    for j : PktId do
+      if j < npkt then
+        if (psn_of(j) - flow.epsn + PSN_MOD) % PSN_MOD < d then
+          cause := cause | (gone[j] & !seen_good[j]);
+          damaged[pkts[j].msg] := true;
+        endif;
+      endif;
+    end;
+    assert cause "GAP without a lost packet";
+    damaged[pkts[k].msg] := true;
+    if !flow.pending then
+      clear_offset();
+    endif;
+    flow.epsn := (p + pkts[k].span) % PSN_MOD;
+    for i : Bit do
+      flow.bitmap[i] := false;
+    end;
+    flow.msg := M_NORMAL;
+    undefine flow.last_low;
+    undefine flow.last_msg;
+    if RULE_GAP_LOST_LAST then
+      flow.lost_cur := !(pkts[k].class = C_LAST | pkts[k].class = C_ONLY
+                         | (RULE_READ_ONLY & pkts[k].class = C_READ));
+    else
+      flow.lost_cur := !(pkts[k].class = C_FIRST | pkts[k].class = C_ONLY);
+    endif;
+    flow.lost_next := false;
+    return;
   endif;
 
   -- marking
@@ -429,7 +478,7 @@ begin
     event.code := E_MATCH;
     event.length_invalid := flow.pend_invalid;
     assert flow.pend_msg = c
-           | (LIMIT_LATE_COLLISION & (outcome[c] != O_NONE | prehistory(c)))
+           | (LIMIT_LATE_COLLISION & (outcome[c] != O_NONE | prehistory(c) | damaged[c]))
            "MATCH pairs a completion with another message";
     assert flow.pend_invalid | length_exact(flow.pend_msg)
            "MATCH length wrong and not flagged";
@@ -440,16 +489,16 @@ begin
     clear_pending();
   else
     event.code := E_UNMATCHED;
-    assert outcome[c] = O_OVERRUN | prehistory(c)
+    assert outcome[c] = O_OVERRUN | prehistory(c) | damaged[c] | blocked(c)
            | (LIMIT_EARLY_DROP & outcome[c] = O_DROPPED)
            | (LIMIT_LATE_COLLISION & outcome[c] = O_MATCHED)
            "UNMATCHED completion of a message that never became pending";
   endif;
 end;
 
--- Start: every choice of three message kinds and immediates
+-- Start: every choice of message kinds and immediates (up to four messages)
 
-ruleset k0 : Kind; k1 : Kind; k2 : Kind; i0 : Imm; i1 : Imm; i2 : Imm do
+ruleset k0 : Kind; k1 : Kind; k2 : Kind; k3 : Kind; i0 : Imm; i1 : Imm; i2 : Imm; i3 : Imm do
 startstate "messages"
 var n : PktCount; pos : Pos; kind : Kind; imm : Imm; flip : boolean; seen_imm : boolean;
 begin
@@ -459,8 +508,8 @@ begin
   n := 0;
   pos := 0;
   for m : MsgId do
-    kind := (m = 0 ? k0 : (m = 1 ? k1 : k2));
-    imm := (m = 0 ? i0 : (m = 1 ? i1 : i2));
+    kind := (m = 0 ? k0 : (m = 1 ? k1 : (m = 2 ? k2 : k3)));
+    imm := (m = 0 ? i0 : (m = 1 ? i1 : (m = 2 ? i2 : i3)));
     msgs[m].kind := kind;
     if has_imm_kind(kind) then
       msgs[m].imm := imm;
@@ -509,16 +558,19 @@ begin
   next_send := 0;
   retransmits_left := RETRANSMITS;
   corruptions_left := CORRUPTIONS;
+  losses_left := LOSSES;
   rcv_next := 0;
   for m : MsgId do
     cpl_issued[m] := false;
     cpl_done[m] := false;
     outcome[m] := O_NONE;
+    damaged[m] := false;
   end;
   for k : PktId do
     held[k] := 0;
     held_bad[k] := false;
     seen_good[k] := false;
+    gone[k] := false;
   end;
   undefine flow;
   flow.valid := false;
@@ -589,6 +641,23 @@ begin
 end;
 end;
 
+-- The mirror loses a copy that the host received
+
+ruleset k : PktId do
+rule "mirror loses"
+  losses_left > 0 & k < npkt & held[k] > 0
+==>
+begin
+  held[k] := held[k] - 1;
+  losses_left := losses_left - 1;
+  if !seen_good[k] then
+    gone[k] := true;
+    damaged[pkts[k].msg] := true;
+  endif;
+  undefine event;
+end;
+end;
+
 -- Completions follow the host's order, after the mirror has delivered every
 -- packet up to the message's last.
 
@@ -620,7 +689,7 @@ invariant "one pending immediate"
 invariant "every message with immediate is matched, overrun or pending"
   (next_send = npkt & mirror_used() = 0 & rcv_next = npkt)
   -> forall m : MsgId do
-       (has_imm_kind(msgs[m].kind) & !prehistory(m))
+       (has_imm_kind(msgs[m].kind) & !prehistory(m) & !damaged[m] & !blocked(m))
        -> (outcome[m] != O_NONE & (LIMIT_EARLY_DROP | outcome[m] != O_DROPPED))
      end;
 
@@ -630,8 +699,9 @@ invariant "every dropped immediate is reported"
 
 liveness "flow reaches the end of the stream"
   next_send = npkt & mirror_used() = 0
-  & flow.valid & flow.epsn = (START_PSN + pkts[npkt - 1].pos + pkts[npkt - 1].span) % PSN_MOD
-  & (flow.msg = M_NORMAL | flow.msg = M_FRESH);
+  & ((flow.valid & flow.epsn = (START_PSN + pkts[npkt - 1].pos + pkts[npkt - 1].span) % PSN_MOD
+      & (flow.msg = M_NORMAL | flow.msg = M_FRESH))
+     | exists k : PktId do gone[k] end);
 
 -- Reached at least once
 
@@ -646,7 +716,9 @@ cover "UNMATCHED"
 cover "DUPLICATE"
   !isundefined(event.code) & event.code = E_DUPLICATE;
 cover "ICRC_FAIL"
-  !isundefined(event.code) & event.code = E_ICRC_FAIL;
+  CORRUPTIONS = 0 | (!isundefined(event.code) & event.code = E_ICRC_FAIL);
+cover "GAP"
+  LOSSES = 0 | (!isundefined(event.code) & event.code = E_GAP);
 cover "reasm_lost"
   !isundefined(event.reasm_lost) & event.reasm_lost;
 cover "three early PSNs held"

@@ -8,13 +8,15 @@ export MODEL_THREADS
 # Every rule change and accepted limit of the flow model switched on
 MODEL_FLOW_PROPOSED := RULE_ALLOC_LOST=true RULE_FRESH_KEPT=true \
 	RULE_FRESH_BEHIND=true RULE_READ_ONLY=true RULE_LAST_REPLACED=true \
-	RULE_LOST_PASSED=true LIMIT_LATE_COLLISION=true LIMIT_FRESH_REORDER=true \
-	LIMIT_EARLY_DROP=true LIMIT_SILENT_DROP=true LIMIT_READ_SPAN=true
+	RULE_LOST_PASSED=true RULE_GAP_LOST_LAST=true LIMIT_LATE_COLLISION=true \
+	LIMIT_FRESH_REORDER=true LIMIT_EARLY_DROP=true LIMIT_SILENT_DROP=true \
+	LIMIT_READ_SPAN=true
 
 # Run name, model and settings, one run a line
 define MODEL_RUNS
 flow-spec     flow.m
 flow-proposed flow.m $(MODEL_FLOW_PROPOSED)
+flow-loss     flow.m $(MODEL_FLOW_PROPOSED) MESSAGES=4 PACKETS=8 LOSSES=1 RETRANSMITS=0 CORRUPTIONS=0
 loop          loop.m
 loop-depth4   loop.m DESC_DEPTH=4 BIT_FLIPS=0 RESETS=0 FLOWS=2
 loop-depth7   loop.m DESC_DEPTH=7 BIT_FLIPS=0 RESETS=0 FLOWS=1
