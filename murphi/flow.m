@@ -1,7 +1,7 @@
 -- Per-flow machine of one RC or UC flow, against a mirror that reorders within
 -- the window, a peer that retransmits (go-back-N) and a host that completes
 -- messages with immediate. PSNs run modulo 16 with a window of 4. A stream
--- spans at most 7 PSNs, so no distance the model produces wraps into another
+-- spans at most 8 PSNs, so no distance the model produces wraps into another
 -- class (0 in order, 1..3 early, 4..7 beyond, 8..15 behind), as none does
 -- modulo 2^24 with a window of 32, and the recorded LAST keeps 2 low PSN bits
 -- where the design keeps 5.
