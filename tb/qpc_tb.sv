@@ -34,6 +34,7 @@ module qpc_tb;
     bit [31:0]  wdata;
     int         timeout_cycles;
     int         length;
+    bit [5:0]   command_bits;
     bit         has_second;
     bit [63:0]  second;
     bit         done;
@@ -396,6 +397,7 @@ module qpc_tb;
     r.wdata = wdata;
     r.timeout_cycles = timeout_cycles;
     r.length = 8;
+    r.command_bits = 0;
     r.has_second = 0;
     r.second = 0;
     r.done = 0;
@@ -414,7 +416,7 @@ module qpc_tb;
       if (ring_requests.size() == 0)
         continue;
       r = ring_requests.pop_front();
-      frame = {r.wdata, 8'h00, r.addr, {7'b0, r.write}, 8'(r.hop)};
+      frame = {r.wdata, 8'h00, r.addr, {1'b0, r.command_bits, r.write}, 8'(r.hop)};
       ring_frames.delete();
       for (int i = 0; i < r.length; i++) begin
         @(negedge ring_clk);
@@ -447,9 +449,10 @@ module qpc_tb;
 
   // A frame cut after some bytes, or followed at once by a second frame, against the one-frame rule
   task automatic ring_unusual(int hop, int length, bit has_second, bit [63:0] second, output bit returned,
-                              output bit [63:0] reply);
+                              output bit [63:0] reply, input bit [5:0] command_bits = 0);
     ring_request r = new();
     r.hop = hop;
+    r.command_bits = command_bits;
     r.write = 0;
     r.addr = 8'h00;
     r.wdata = 32'h0;

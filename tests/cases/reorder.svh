@@ -295,6 +295,15 @@ task automatic test_reorder();
   send(rc(addr, qp, 8'h14, 24'd262, 0));
   send(rc(addr, qp, 8'h04, 24'd263, 8));
   settle();
+  write_reg(0, 8'h00, 32'd1);
+  send(read_request(addr, qp, 24'd264, 32'd1025));
+  send(rc(addr, qp, 8'h04, 24'd267, 8));
+  settle();
+  write_reg(0, 8'h00, 32'd3);
+  send(read_request(addr, qp, 24'd268, 32'd2048));
+  send(read_request(addr, qp, 24'd269, 32'd2049));
+  send(rc(addr, qp, 8'h04, 24'd271, 8));
+  settle();
   write_reg(0, 8'h00, 32'd2);
 
   // A UC flow

@@ -53,6 +53,11 @@ task automatic test_smoke();
   end
   check_reg(4, 8'h06, "SLICE_EVENTS after the cut frames");
 
+  // Command bits 6 to 1 come back as they went
+  ring_unusual(3, 8, 0, 64'h0, returned, reply, 6'h2A);
+  if (!returned || reply[15:8] != 8'hD4 || reply[31:24] != 8'h00)
+    fail($sformatf("read with command bits 2A came back as %016h", reply));
+
   // One flow in each slice; a message with immediate and its completion
   for (int s = 0; s < 4; s++) begin
     qp[s] = qp_at(addr, s, 10 + s);
