@@ -115,6 +115,7 @@ module qpc_tb;
   bit              ring_in_reset;
   longint          core_release_cycle;
   int              reset_low_cycles;
+  int              flush_count;
 
   // Packet source
   tx_frame pkt_queue[$];
@@ -326,6 +327,7 @@ module qpc_tb;
       reset_low_cycles++;
     else
       reset_low_cycles = 0;
+    flush_count = 0;
     if ((reset_low_cycles > 5 || (!core_in_reset && cycle < core_release_cycle + 256)) &&
         (pkt_tready !== 1'b0 || cpl_ready !== 1'b0 || evt_tvalid !== 1'b0))
       fail($sformatf("pkt_tready %b, cpl_ready %b, evt_tvalid %b %0s", pkt_tready, cpl_ready, evt_tvalid,
@@ -542,10 +544,21 @@ module qpc_tb;
   endtask
 
   // The ingress drops beats up to the first pkt_tlast after a core reset
+  // The frame given for it alternates between zeros and a RoCEv2 frame with a bad ICRC, either of which
+  // would show in a counter or a record if the ingress took it
   task automatic push_flush();
-    tx_frame t = new();
-    for (int i = 0; i < 64; i++)
-      t.bytes.push_back(8'h00);
+    tx_frame  t = new();
+    frame_t   f;
+    offsets_t at;
+    flush_count++;
+    if (flush_count % 2 == 0) begin
+      f = rc(32'h0A0F_0001, 24'h000F00 + 24'(flush_count % 4), 8'h04, 24'(flush_count), 40);
+      f.icrc_xor = 32'h0000_0001;
+      t.bytes = build_frame(f, at);
+    end else begin
+      for (int i = 0; i < 64; i++)
+        t.bytes.push_back(8'h00);
+    end
     t.idle_before = 0;
     t.bubble_percent = 0;
     t.flush = 1;
