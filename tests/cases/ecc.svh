@@ -49,17 +49,19 @@ task automatic test_ecc();
     bucket++;
   end
 
-  // Parity bit, first code position, and a second bit beyond the word
+  // Parity bit, first and last code positions, and a second bit beyond the word
   foreach (qp[i])
     qp[i] = 0;
-  for (int i = 0; i < 4; i++) begin
-    s = i;
+  for (int i = 0; i < 6; i++) begin
+    s = i % 4;
     ecc_bucket(addr, s, bucket, 4, qp);
     case (i)
       0: arm_injection(s, 1, 0);
       1: arm_injection(s, 1, 63);
       2: arm_injection(s, 5, 127);
-      default: arm_injection(s, 1, 12, 100);
+      3: arm_injection(s, 1, 12, 100);
+      4: arm_injection(s, 1, 1);
+      default: arm_injection(s, 5, 1);
     endcase
     send(rc(addr, qp[1], 8'h04, 24'd2, 4));
     check_disarmed(s);

@@ -91,6 +91,19 @@ task automatic test_immediates();
   send(rc(addr, qp, 8'h05, 24'd202, 100, 32'h13));
   send_cpl(cpl(addr, qp, 32'd100, 32'h13));
 
+  // A flagged length released by a datagram, and one matched before a datagram: neither flag carries over
+  qp = qp_at(addr, 0, 52);
+  send(rc(addr, qp, 8'h04, 24'd0, 8));
+  send(rc(addr, qp, 8'h07, 24'd40, 100));
+  send(rc(addr, qp, 8'h09, 24'd41, 100, 32'h21));
+  send(rc(addr, qp, 8'h65, 24'd5, 30, 32'h22));
+  send_cpl(cpl(addr, qp, 32'd30, 32'h22));
+  send(rc(addr, qp, 8'h07, 24'd100, 100));
+  send(rc(addr, qp, 8'h09, 24'd101, 100, 32'h23));
+  send_cpl(cpl(addr, qp, 32'd100, 32'h23));
+  send(rc(addr, qp, 8'h65, 24'd6, 40, 32'h24));
+  send_cpl(cpl(addr, qp, 32'd40, 32'h24));
+
   // Datagrams with immediate, lagging completions
   qp = qp_at(addr, 3, 51);
   for (int i = 0; i < 5; i++)
