@@ -9,8 +9,10 @@ OPENROAD ?= openroad
 # Synthesis: the script reads its settings from the environment
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
 
-# Layout: plain OpenROAD scripts, one stage a session
+# Layout: plain OpenROAD scripts, one stage a session, and the tool's own
+# options and steps, which the stage scripts take from the hooks
 PNR = $(LAYPNR) -no_splash -exit -threads $(PNR_THREADS)
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Pictures: the open tool draws, the layout tool doesn't
 DRAW = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
