@@ -1,4 +1,5 @@
-# Make rules of the slice's flow: synthesis, floorplan and placement
+# Make rules of the slice's flow: synthesis, floorplan, placement, clock tree,
+# routing, GDS and sign-off views
 
 include tools/tools.mk
 
@@ -26,6 +27,10 @@ libs = $(call lib_vt,LVT,$(1)) $(call lib_vt,SLVT,$(1)) \
 	$(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 LIBS_SS := $(call libs,SS)
 LIBS_FF := $(call libs,FF)
+LIBS_TT := $(call libs,TT)
+CORNER_LIBS_ss = $(LIBS_SS)
+CORNER_LIBS_tt = $(LIBS_TT)
+CORNER_LIBS_ff = $(LIBS_FF)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 LEFS := $(TECH_LEF) \
 	$(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -106,6 +111,32 @@ $(SLICE)/placed.odb: $(SLICE)/stamps/place.sha
 
 .PHONY: place-slice
 place-slice: $(SLICE)/placed.odb
+
+# Clock tree, with repair at both corners
+$(SLICE)/stamps/cts.sha: $(SLICE)/placed.odb FORCE
+	$(call stamp,$(SLICE)/placed.odb $(SLICE_SDC) $(FLOW_SCRIPTS) $(PNR_HOOKS) flow/cts.tcl flow/scan_reorder.tcl,$(SLICE_FLOW_ENV) $(LIBS_FF) $(DONT_USE))
+
+$(SLICE)/cts.odb: $(SLICE)/stamps/cts.sha
+	$(SLICE_FLOW_ENV) FLOW_LIBS_FAST="$(LIBS_FF)" FLOW_DONT_USE="$(DONT_USE)" FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -log $(SLICE)/cts.log flow/cts.tcl > /dev/null \
+		|| { tail -20 $(SLICE)/cts.log; exit 1; }
+
+.PHONY: cts-slice
+cts-slice: $(SLICE)/cts.odb
+
+# Timing of a stage at each corner, a session a corner
+CORNERS := ss tt ff
+$(SLICE)/reports/%_summary.txt: flow/report_timing.tcl
+	@mkdir -p $(SLICE)/reports
+	$(SLICE_FLOW_ENV) FLOW_LIBS="$(CORNER_LIBS_$(lastword $(subst _, ,$*)))" REPORT_CORNER=$(lastword $(subst _, ,$*)) \
+		REPORT_DB=$(SLICE)/$(firstword $(subst _, ,$*)).odb REPORT_SDC=$(SLICE_SDC) REPORT_STEM=$(SLICE)/reports/$* \
+		$(if $(filter final_%,$*),REPORT_SPEF=$(SLICE)/final.spef) \
+		$(PNR) -log $(SLICE)/reports/$*.log flow/report_timing.tcl > /dev/null || { tail -20 $(SLICE)/reports/$*.log; exit 1; }
+	@cat $@
+
+$(foreach corner,$(CORNERS),$(SLICE)/reports/cts_$(corner)_summary.txt): $(SLICE)/cts.odb
+
+.PHONY: timing-cts-slice
+timing-cts-slice: $(foreach corner,$(CORNERS),$(SLICE)/reports/cts_$(corner)_summary.txt)
 
 # CI: global placement only, then checks that fail the run
 $(SLICE)/stamps/ci.sha: $(SLICE)/floorplan.odb FORCE
