@@ -243,12 +243,14 @@ Requests (RC and UC)
 
 Allocation sets the tag valid with the packet's quotient, and the context to
 expected PSN = PSN, an empty bitmap, zero offset, no immediate pending, and
-message state fresh. The packet is then handled as in order (*d* = 0).
+message state fresh. ``lost_cur`` is set when the allocating packet is a
+MIDDLE or LAST, since its message began before the flow was seen. The packet
+is then handled as in order (*d* = 0).
 
-In a fresh flow a packet 1 to 31 PSNs behind is taken silently: no event, no
-change. This keeps a swapped first pair (101, then 100) from being called a
-duplicate. Fresh ends with the first packet at *d* >= 0 after the allocating
-one.
+A fresh flow takes every packet behind it silently: no event, no change. This
+keeps a swapped first pair (101, then 100) from being called a duplicate, and
+also a packet older than an allocating READ request's whole span. Fresh ends
+with the first packet at *d* >= 0 after the allocating one.
 
 For *d* from 1 to 31, if bitmap bit *d* is set the packet is a
 ``DUPLICATE``. Behind the window (and not fresh) it is a ``DUPLICATE`` too. A
@@ -279,7 +281,10 @@ accepted:
    pending message is released first: ``OVERRUN`` with its immediate and
    length, offset cleared, pending cleared. The payload length is then added
    to the offset. A counted LAST or ONLY sets message state 1, or 2 with its
-   immediate stored, and records its PSN's low 5 bits.
+   immediate stored, and records its PSN's low 5 bits. If a LAST was already
+   recorded, the new one is nearer (a packet beyond the recorded LAST is never
+   counted), so the recorded one belonged to a later message: it is replaced,
+   its immediate is lost, and both ``lost_cur`` and ``lost_next`` are set.
 3. Advancing. When *d* = 0 the expected PSN moves past the packet's span and
    every received PSN that follows it. For a span of 32 or more the expected
    PSN moves by the span alone and the bitmap empties.
@@ -289,8 +294,11 @@ accepted:
    one the offset clears. The message state returns to normal. If the
    expected PSN moved beyond the LAST, the packets passed after it belonged to
    later messages: if ``lost_next`` is set the record carries ``reasm_lost``.
-   ``lost_cur`` then becomes ``lost_next`` if any bitmap bit is still set, and
-   0 otherwise, and ``lost_next`` clears.
+   When bitmap bits are still set after the advance, or the expected PSN moved
+   beyond the LAST, ``lost_cur`` becomes ``lost_cur`` OR ``lost_next``, since
+   an uncounted packet may belong to any later message; otherwise it clears.
+   ``lost_next`` clears. This flags some correct lengths as invalid after
+   reordering, never the reverse.
 
 A counted FIRST or MIDDLE leaves the state at normal. An RDMA READ request and
 an atomic request count as ONLY for every rule above, with no payload, so they
@@ -314,6 +322,28 @@ without ``open_dropped``. A packet with a bad ICRC pulses no counter of the
 slice. An opcode that the slice does not handle raises nothing and changes
 nothing. The immediate class comes from the opcode, not from the descriptor's
 immediate bit.
+
+Limits of the per-flow machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow model (murphi/, ``make model``) checks these rules against a mirror
+that reorders within the window, a peer that retransmits and a host that
+completes. It holds every reported length correct or flagged, every message
+with immediate matched, released or pending, no false ``GAP`` or
+``DUPLICATE``, closing in PSN order, and progress, with these limits
+accepted:
+
+* A completion whose message is no longer pending may match a later message
+  of the same flow with an equal immediate. The spare code 0xA is kept for a
+  check of the byte count against the length.
+* Once a flow is no longer fresh, a packet older than the allocating one is a
+  ``DUPLICATE``.
+* An early FIRST or ONLY with immediate that is not counted loses its
+  immediate; its completion is ``UNMATCHED``, and the loss shows only as
+  ``reasm_lost`` when the packet is passed over.
+* A replaced LAST loses its immediate without a record of its own.
+* The part of an early READ's span beyond the window is dropped, so a peer
+  whose READ span crosses the window can raise a false ``GAP``.
 
 Completions
 ~~~~~~~~~~~

@@ -76,6 +76,11 @@ module qpc_flow_update
     end
   end
 
+  // A flow that starts on a MIDDLE or LAST has missed its message's first bytes
+  logic joins_message;
+
+  assign joins_message = send_or_write && !op_first && !op_only;
+
   logic [31:0] payload;
   logic [31:0] span;
   logic        span_big;
@@ -103,7 +108,7 @@ module qpc_flow_update
   assign pending      = alloc ? 1'b0 : ctx[CTX_PENDING];
   assign msg_state    = alloc ? MSG_FRESH : tag_state[ST_MSG_LSB +: 2];
   assign last_psn     = alloc ? '0 : tag_state[ST_LAST_PSN_LSB +: 5];
-  assign lost_cur     = alloc ? 1'b0 : tag_state[ST_LOST_CUR];
+  assign lost_cur     = alloc ? joins_message : tag_state[ST_LOST_CUR];
   assign lost_next    = alloc ? 1'b0 : tag_state[ST_LOST_NEXT];
   assign pend_invalid = alloc ? 1'b0 : tag_state[ST_PEND_INVALID];
 
@@ -122,7 +127,6 @@ module qpc_flow_update
   logic        early;
   logic        behind;
   logic        beyond;
-  logic        near_behind;
   logic [31:0] window;
   logic        marked;
 
@@ -135,7 +139,6 @@ module qpc_flow_update
   assign early           = !alloc && in_window && (distance_low != '0);
   assign behind          = !alloc && distance[23];
   assign beyond          = !alloc && !distance[23] && !in_window;
-  assign near_behind     = (distance[23:5] == '1) && (distance_low != '0);
   assign window          = {bitmap, 1'b0};
   assign marked          = window[distance_low];
 
@@ -143,8 +146,8 @@ module qpc_flow_update
   logic duplicate;
   logic accepted;
 
-  // A fresh flow takes a packet up to 31 behind silently, so a swapped first pair is no duplicate
-  assign silent    = behind && fresh && near_behind;
+  // A fresh flow takes every packet behind it silently, so a swapped first pair is no duplicate
+  assign silent    = behind && fresh;
   assign duplicate = (early && marked) || (behind && !silent);
   assign accepted  = in_order || (early && !marked);
 
@@ -181,7 +184,13 @@ module qpc_flow_update
     end
   end
 
-  assign counted_lost_next = lost_next || later_message;
+  // A counted LAST nearer than the recorded one: the recorded LAST belongs to a later message
+  logic replaces_last;
+  logic cur_lost;
+
+  assign replaces_last     = counted_last && last_ahead;
+  assign cur_lost          = lost_cur || replaces_last;
+  assign counted_lost_next = lost_next || later_message || replaces_last;
 
   // Early marking, PSNs d to d + span - 1 cut at the window's end
   logic [5:0]  mark_end;
@@ -355,6 +364,7 @@ module qpc_flow_update
         next_msg_state = counted_state;
         next_last_psn  = counted_last_psn;
         next_imm       = counted_imm;
+        next_lost_cur  = cur_lost;
         next_lost_next = counted_lost_next;
         if (counted) begin
           next_offset  = offset_sum;
@@ -376,12 +386,12 @@ module qpc_flow_update
 
         if (closes) begin
           next_msg_state = MSG_NORMAL;
-          next_lost_cur  = left_over && counted_lost_next;
+          next_lost_cur  = (left_over || beyond_last) && (cur_lost || counted_lost_next);
           next_lost_next = 1'b0;
           reasm_lost     = beyond_last && counted_lost_next;
           if (closes_imm) begin
             next_pending      = 1'b1;
-            next_pend_invalid = lost_cur;
+            next_pend_invalid = cur_lost;
           end else begin
             next_offset = '0;
           end

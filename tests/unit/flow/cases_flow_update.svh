@@ -87,7 +87,7 @@
     first_packet(SEND_MIDDLE, 24'h000500, 32'd256);
     expect_quiet("allocating MIDDLE");
     expect_psn(24'h000501, '0, "allocating MIDDLE");
-    expect_message(32'd256, MSG_FRESH, 1'b0, 1'b0, "allocating MIDDLE");
+    expect_message(32'd256, MSG_FRESH, 1'b1, 1'b0, "allocating MIDDLE");
 
     first_packet(SEND_ONLY, 24'hFFFFFF, 32'd10);
     expect_quiet("allocating at the PSN wrap");
@@ -110,7 +110,10 @@
     check(flow.msg === MSG_FRESH, "fresh lost by a packet behind");
 
     packet(SEND_ONLY, 24'd70, 32'd64);
-    expect_event(EVT_DUPLICATE, 4'b0000, {24'd70, SEND_ONLY, 48'd0}, 1'b0, "fresh, 32 behind");
+    expect_nothing("fresh, 32 behind");
+    packet(SEND_ONLY, 24'h800066, 32'd64);
+    expect_nothing("fresh, farthest behind");
+    check(flow.msg === MSG_FRESH, "fresh lost by a packet far behind");
 
     packet(SEND_ONLY, 24'd102, 32'd64);
     expect_quiet("fresh, in order");
@@ -472,7 +475,7 @@
     packet(SEND_ONLY, 24'd200, 32'd64);
     expect_event(EVT_NONE, 4'b1000, '0, 1'b1, "ONLY passing the early READ");
     expect_psn(24'd204, '0, "ONLY passing the early READ");
-    expect_message(32'd0, MSG_NORMAL, 1'b0, 1'b0, "ONLY passing the early READ");
+    expect_message(32'd0, MSG_NORMAL, 1'b1, 1'b0, "ONLY passing the early READ");
 
     flow = quiet_flow(24'h000300);
     packet(READ_REQUEST, 24'h000314, 32'd20);
@@ -536,10 +539,29 @@
     expect_event(EVT_NONE, 4'b1000, '0, 1'b1, "closing past later packets");
     expect_psn(24'h000047, '0, "closing past later packets");
     expect_pending(1'b1, 32'h0000_00F1, 32'd190, 1'b0, "closing past later packets");
-    expect_message(32'd190, MSG_NORMAL, 1'b0, 1'b0, "closing past later packets");
+    expect_message(32'd190, MSG_NORMAL, 1'b1, 1'b0, "closing past later packets");
 
     completion(32'd190, 32'h0000_00F1);
     expect_event(EVT_MATCH, 4'b0000, {32'd190, 32'd190, 16'h00F1}, 1'b1, "match after later packets");
+
+    // A LAST of the next message counted into the open one, then replaced by the open one's own
+    flow = quiet_flow(24'h000100);
+    packet(SEND_LAST, 24'h000103, 32'd304);
+    expect_message(32'd304, MSG_LAST, 1'b0, 1'b0, "next message's LAST counted early");
+    packet(SEND_ONLY_IMM, 24'h000100, 32'd272, 32'h0000_0011);
+    expect_quiet("nearer ONLY replaces the recorded LAST");
+    expect_psn(24'h000101, 31'h0000_0002, "nearer ONLY replaces the recorded LAST");
+    expect_pending(1'b1, 32'h0000_0011, 32'd576, 1'b1, "nearer ONLY replaces the recorded LAST");
+    expect_message(32'd576, MSG_NORMAL, 1'b1, 1'b0, "nearer ONLY replaces the recorded LAST");
+    completion(32'd272, 32'h0000_0011);
+    expect_event(EVT_MATCH, 4'b0100, {32'd576, 32'd272, 16'h0011}, 1'b1, "match of a replaced LAST");
+
+    // A flow that starts on a LAST with immediate misses its message's first bytes
+    flow = quiet_flow(24'h000200);
+    first_packet(SEND_LAST_IMM, 24'h000301, 32'd272, 32'h0000_0022);
+    expect_pending(1'b1, 32'h0000_0022, 32'd272, 1'b1, "allocating LAST with immediate");
+    completion(32'd528, 32'h0000_0022);
+    expect_event(EVT_MATCH, 4'b0100, {32'd272, 32'd528, 16'h0022}, 1'b1, "match after allocating on a LAST");
 
     // Early bytes of the next message still waiting
     flow = quiet_flow(24'h000060);
@@ -624,7 +646,7 @@
     flow.lost_next = 1'b1;
     packet(SEND_MIDDLE, 24'h003000, 32'd12);
     expect_event(EVT_NONE, 4'b1000, '0, 1'b1, "closing before the window's last PSN");
-    expect_message(32'd0, MSG_NORMAL, 1'b0, 1'b0, "closing before the window's last PSN");
+    expect_message(32'd0, MSG_NORMAL, 1'b1, 1'b0, "closing before the window's last PSN");
   endtask
 
   // No flow, and opcodes that are not handled
