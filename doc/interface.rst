@@ -206,9 +206,11 @@ nothing but internal state. Every output is driven from a flop.
 
 Both slice interfaces are credit based, and every port is launched and
 captured by a flop at both ends. The slice holds ``DESC_DEPTH`` descriptor
-entries (parameter, default 4). After its table clear it pulses ``op_credit``
-once for each entry, one per cycle, and then once each time an entry is
-issued. The top may send a descriptor only while it holds a credit. The top
+entries (parameter ``DESC_DEPTH``, 8 in this design). The slice counts the
+credits it owes and returns them on ``op_credit`` at most one a cycle: one for
+each entry when its table clear ends, and one each time an entry is issued. A
+credit owed for an issue during the first burst is therefore returned after
+it, never lost. The top may send a descriptor only while it holds a credit. The top
 holds four event entries for each slice. The slice starts with four event
 credits after reset, uses one for each record it sends, and gets one back
 through ``evt_credit`` each time the top takes a record out of that slice's
