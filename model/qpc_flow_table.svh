@@ -120,6 +120,7 @@ function automatic step_t flow_step(flow_t f, desc_t d, bit allocate);
     s.flow.valid = 1;
     s.flow.key = flow_key(d.addr, d.qp);
     s.flow.epsn = d.psn;
+    s.flow.lost_cur = op_is_middle(d.opcode) || op_is_last(d.opcode);
   end
 
   // Responses and datagrams
@@ -149,10 +150,9 @@ function automatic step_t flow_step(flow_t f, desc_t d, bit allocate);
   ahead = int'(ahead_psn);
 
   if (!allocate && s.flow.msg == MSG_FRESH) begin
-    if (ahead >= (1 << 24) - 31)
+    if (ahead >= (1 << 23))
       return s;
-    if (ahead < (1 << 23))
-      s.flow.msg = MSG_NORMAL;
+    s.flow.msg = MSG_NORMAL;
   end
 
   if ((ahead >= 1 && ahead <= 31 && s.flow.bitmap[ahead]) || ahead >= (1 << 23)) begin
@@ -201,6 +201,11 @@ function automatic step_t flow_step(flow_t f, desc_t d, bit allocate);
     if (!op_no_payload(d.opcode))
       s.flow.offset += d.length;
     if (op_is_last(d.opcode) || op_is_only(d.opcode)) begin
+      // A LAST recorded further ahead belonged to a later message
+      if (s.flow.msg == MSG_LAST || s.flow.msg == MSG_LAST_IMM) begin
+        s.flow.lost_cur = 1;
+        s.flow.lost_next = 1;
+      end
       s.flow.msg = d.has_imm ? MSG_LAST_IMM : MSG_LAST;
       if (d.has_imm)
         s.flow.imm = d.imm;
@@ -232,7 +237,10 @@ function automatic step_t flow_step(flow_t f, desc_t d, bit allocate);
       s.flow.msg = MSG_NORMAL;
       if (advance > last_ahead + 1 && s.flow.lost_next)
         s.flags[FLAG_REASM_LOST] = 1;
-      s.flow.lost_cur = (s.flow.bitmap != 0) ? s.flow.lost_next : 1'b0;
+      if (s.flow.bitmap != 0 || advance > last_ahead + 1)
+        s.flow.lost_cur = s.flow.lost_cur | s.flow.lost_next;
+      else
+        s.flow.lost_cur = 0;
       s.flow.lost_next = 0;
     end
   end

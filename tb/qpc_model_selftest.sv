@@ -222,6 +222,25 @@ module qpc_model_selftest;
     expect_op(m, completion(32'd107, 32'hAA), EVT_MATCH, 0, {32'd107, 32'd107, 16'h00AA}, "a matches");
     expect_op(m, completion(32'd30, 32'hBB), EVT_UNMATCHED, 0, {32'hBB, 32'd30, 16'h0}, "b is lost");
 
+    // A flow first seen on its LAST has lost the message's head
+    m = new();
+    expect_op(m, packet(8'h03, 24'd30, 32'd10, 32'h31), EVT_NONE, 0, 0, "allocating LAST with immediate");
+    expect_op(m, completion(32'd10, 32'h31), EVT_MATCH, 4'b0100, {32'd10, 32'd10, 16'h0031}, "flagged");
+    expect_op(m, packet(8'h04, 24'd0, 32'd1), EVT_NONE, 0, 0, "far behind a fresh flow, silent");
+    expect_op(m, packet(8'h05, 24'd31, 32'd12, 32'h32), EVT_NONE, 0, 0, "next message ends fresh");
+    expect_op(m, completion(32'd12, 32'h32), EVT_MATCH, 0, {32'd12, 32'd12, 16'h0032}, "whole");
+    expect_op(m, packet(8'h04, 24'd0, 32'd1), EVT_DUPLICATE, 0, {24'd0, 8'h04, 48'b0}, "far behind, no longer fresh");
+
+    // A nearer LAST replaces one recorded further ahead
+    m = new();
+    expect_op(m, packet(8'h04, 24'd8, 32'd1), EVT_NONE, 0, 0, "allocate");
+    expect_op(m, packet(8'h04, 24'd9, 32'd1), EVT_NONE, 0, 0, "9");
+    expect_op(m, packet(8'h03, 24'd13, 32'd13, 32'hA), EVT_NONE, 0, 0, "LAST 13 early");
+    expect_op(m, packet(8'h03, 24'd11, 32'd11, 32'hB), EVT_NONE, 0, 0, "LAST 11 replaces it");
+    expect_op(m, packet(8'h00, 24'd10, 32'd10), EVT_NONE, 0, 0, "FIRST 10 closes at 11");
+    expect_op(m, completion(32'd1, 32'hB), EVT_MATCH, 4'b0100, {32'd34, 32'd1, 16'h000B}, "flagged");
+    expect_op(m, completion(32'd1, 32'hA), EVT_UNMATCHED, 0, {32'hA, 32'd1, 16'h0}, "13's immediate is lost");
+
     // Lagging completions
     m = new();
     expect_op(m, packet(8'h0B, 24'd0, 32'd10, 32'h1), EVT_NONE, 0, 0, "message 1");

@@ -246,6 +246,23 @@ task automatic test_reorder();
   send(rc(addr, qp, 8'h08, 24'hFFFFFE, 100));
   send_cpl(cpl(addr, qp, 32'd100, 32'h99, 4'd1));
 
+  // A flow first seen on a LAST or a MIDDLE, and a nearer LAST that replaces one recorded further ahead
+  qp = qp_at(addr, 2, 34);
+  send(rc(addr, qp, 8'h03, 24'd30, 10, 32'h31));
+  send_cpl(cpl(addr, qp, 32'd10, 32'h31));
+  send(rc(addr, qp, 8'h04, 24'd0, 4));
+  send(rc(addr, qp, 8'h04, 24'd31, 4));
+  send(rc(addr, qp, 8'h04, 24'd0, 4));
+  send(rc(addr, qp, 8'h03, 24'd35, 13, 32'hA));
+  send(rc(addr, qp, 8'h03, 24'd33, 11, 32'hB));
+  send(rc(addr, qp, 8'h00, 24'd32, 10));
+  send_cpl(cpl(addr, qp, 32'd34, 32'hB));
+  send_cpl(cpl(addr, qp, 32'd13, 32'hA));
+  qp = qp_at(addr, 3, 35);
+  send(rc(addr, qp, 8'h07, 24'd7, 100));
+  send(rc(addr, qp, 8'h09, 24'd8, 100, 32'h35));
+  send_cpl(cpl(addr, qp, 32'd200, 32'h35, 4'd1));
+
   // Two UD senders on one QP
   qp = qp_at(addr, 2, 26);
   for (int i = 0; i < 8; i++) begin
