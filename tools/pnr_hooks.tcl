@@ -7,3 +7,10 @@
 proc clock_tree_options {skew} {
   list -max_skew $skew -no_gate_clones
 }
+
+# Checks of a routed design beyond the router's own: opens, dead ends and
+# loops by metal alone
+proc routed_checks {reports} {
+  set faults [check_wiring -verbose]
+  puts "wiring faults: $faults"
+}
