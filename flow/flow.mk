@@ -123,6 +123,40 @@ $(SLICE)/cts.odb: $(SLICE)/stamps/cts.sha
 .PHONY: cts-slice
 cts-slice: $(SLICE)/cts.odb
 
+# Routing, with repair at both corners on the global routes
+$(SLICE)/stamps/route.sha: $(SLICE)/cts.odb FORCE
+	$(call stamp,$(SLICE)/cts.odb $(SLICE_SDC) $(FLOW_SCRIPTS) $(PNR_HOOKS) flow/route.tcl,$(SLICE_FLOW_ENV) $(LIBS_FF) $(DONT_USE))
+
+$(SLICE)/routed.odb: $(SLICE)/stamps/route.sha
+	$(SLICE_FLOW_ENV) FLOW_LIBS_FAST="$(LIBS_FF)" FLOW_DONT_USE="$(DONT_USE)" FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -log $(SLICE)/route.log flow/route.tcl > /dev/null \
+		|| { tail -20 $(SLICE)/route.log; exit 1; }
+
+.PHONY: route-slice
+route-slice: $(SLICE)/routed.odb
+
+# Fill, final database, DEF, netlist and parasitics
+$(SLICE)/stamps/finish.sha: $(SLICE)/routed.odb FORCE
+	$(call stamp,$(SLICE)/routed.odb $(SLICE_SDC) $(FLOW_SCRIPTS) $(PNR_HOOKS) flow/finish.tcl,$(SLICE_FLOW_ENV))
+
+$(SLICE)/final.odb: $(SLICE)/stamps/finish.sha
+	$(SLICE_FLOW_ENV) FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -log $(SLICE)/finish.log flow/finish.tcl > /dev/null \
+		|| { tail -20 $(SLICE)/finish.log; exit 1; }
+
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
+
+.PHONY: finish-slice
+finish-slice: $(SLICE)/final.odb
+
+# GDS: the final DEF with the cells' layouts, the memories left empty
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(SLICE)/final.gds: $(SLICE)/final.odb flow/gds.py
+	$(PYTHON) flow/gds.py --def $(SLICE)/final.def --top qpc_slice --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(LEFS) --gds $(CELL_GDS) --allow-empty 'fakeram_.*' --out $@ > $(SLICE)/gds.log 2>&1 \
+		|| { tail -20 $(SLICE)/gds.log; exit 1; }
+
+.PHONY: gds-slice
+gds-slice: $(SLICE)/final.gds
+
 # Timing of a stage at each corner, a session a corner
 CORNERS := ss tt ff
 $(SLICE)/reports/%_summary.txt: flow/report_timing.tcl
@@ -135,8 +169,11 @@ $(SLICE)/reports/%_summary.txt: flow/report_timing.tcl
 
 $(foreach corner,$(CORNERS),$(SLICE)/reports/cts_$(corner)_summary.txt): $(SLICE)/cts.odb
 
-.PHONY: timing-cts-slice
+$(foreach corner,$(CORNERS),$(SLICE)/reports/final_$(corner)_summary.txt): $(SLICE)/final.odb
+
+.PHONY: timing-cts-slice timing-final-slice
 timing-cts-slice: $(foreach corner,$(CORNERS),$(SLICE)/reports/cts_$(corner)_summary.txt)
+timing-final-slice: $(foreach corner,$(CORNERS),$(SLICE)/reports/final_$(corner)_summary.txt)
 
 # CI: global placement only, then checks that fail the run
 $(SLICE)/stamps/ci.sha: $(SLICE)/floorplan.odb FORCE
@@ -193,8 +230,13 @@ $(SLICE)/placed.png: $(SLICE)/stamps/picture.sha
 	FLOW_LEFS="$(LEFS)" PICTURE_DEF=$(SLICE)/placed.def PICTURE_PNG=$@ $(DRAW) flow/picture.tcl \
 		> $(SLICE)/picture.log 2>&1 || { tail -20 $(SLICE)/picture.log; exit 1; }
 
-.PHONY: picture-slice
+$(SLICE)/final.png: $(SLICE)/final.odb flow/picture.tcl
+	FLOW_LEFS="$(LEFS)" PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=640 $(DRAW) flow/picture.tcl \
+		> $(SLICE)/picture_final.log 2>&1 || { tail -20 $(SLICE)/picture_final.log; exit 1; }
+
+.PHONY: picture-slice picture-final-slice
 picture-slice: $(SLICE)/placed.png
+picture-final-slice: $(SLICE)/final.png
 
 # Floorplan and scan check of the placed slice, and with the top's floorplan
 # (made by the top's rules) of the slice rows and the keep-out too

@@ -22,26 +22,34 @@ proc scan_driver {net} {
   return ""
 }
 
-# The next SI pin, or the chain's tail, on a net or behind the repair
-# buffers that it drives, and the buffers passed on the way
+# The next SI pin, or the chain's tail, on a net or behind the buffers and
+# inverter pairs that repair put on it, and the cells passed on the way
 proc scan_follow {net tail_pin} {
-  set buffers {}
-  set nets [list $net]
+  set passed {}
+  set nets [list [list $net 0]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
     foreach iterm [$net getITerms] {
-      if {$iterm eq $tail_pin} { return [list $iterm $buffers] }
-      if {[[$iterm getMTerm] getName] eq "SI"} { return [list $iterm $buffers] }
+      if {$iterm ne $tail_pin && [[$iterm getMTerm] getName] ne "SI"} continue
+      if {$inverted} { error "scan path inverted on [$net getName]" }
+      return [list $iterm $passed]
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && $inst ne [$tail_pin getInst] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend buffers $inst
-        lappend nets [[$inst findITerm Y] getNet]
+      if {![$iterm isInputSignal] || $inst eq [$tail_pin getInst]} continue
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [list [[$inst findITerm Y] getNet] $inverted]
+      } elseif {[string match INV* $master]} {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+      } else {
+        continue
       }
+      lappend passed $inst
     }
   }
-  return [list "" $buffers]
+  return [list "" $passed]
 }
 
 # Nearest of a list of {unit x y} to a point, by route length
@@ -150,8 +158,8 @@ foreach chain $scan_chains {
   $tail_pin disconnect
   $tail_pin connect $net
 
-  # Repair buffers that served only the old shift paths
-  foreach inst [lreverse [lsort -unique $passed]] {
+  # Repair cells that served only the old shift paths, from the far end back
+  foreach inst [lreverse $passed] {
     set output [[$inst findITerm Y] getNet]
     if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
     odb::dbInst_destroy $inst
