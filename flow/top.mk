@@ -4,7 +4,7 @@ TOP := build/qpc_top
 TOP_SDC := constraints/qpc_top.func.sdc
 ABSTRACT := $(TOP)/abstract
 
-# Slice views
+# Slice views, from the routed slice and its extracted parasitics
 # The LEF and the SS view come from one session, the FF and TT views from
 # one each. Sign-off times the top at SS and FF and takes its power at TT.
 SLICE_LEF := $(ABSTRACT)/qpc_slice.lef
@@ -13,10 +13,10 @@ SLICE_LIB_FF := $(ABSTRACT)/qpc_slice_ff.lib
 SLICE_LIB_TT := $(ABSTRACT)/qpc_slice_tt.lib
 LIBS_TT := $(call libs,TT)
 ABSTRACT_ENV = FLOW_DESIGN=qpc_slice PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LEFS="$(LEFS)" \
-	ABSTRACT_DB=$(SLICE)/placed.odb ABSTRACT_SDC=$(ABSTRACT)/qpc_slice.sdc
+	ABSTRACT_DB=$(SLICE)/final.odb ABSTRACT_SPEF=$(SLICE)/final.spef ABSTRACT_SDC=$(ABSTRACT)/qpc_slice.sdc
 
-$(TOP)/stamps/abstract.sha: $(SLICE)/placed.odb FORCE
-	$(call stamp,$(SLICE)/placed.odb $(SLICE_SDC) flow/abstract.tcl,$(ABSTRACT_ENV))
+$(TOP)/stamps/abstract.sha: $(SLICE)/final.odb FORCE
+	$(call stamp,$(SLICE)/final.odb $(SLICE)/final.spef $(SLICE_SDC) flow/abstract.tcl,$(ABSTRACT_ENV))
 
 $(SLICE_LIB_SS): $(TOP)/stamps/abstract.sha
 	@mkdir -p $(ABSTRACT)
