@@ -362,6 +362,8 @@ module qpc_tb;
           latency_max = latency_now;
         latency_armed = 0;
       end
+      if (verbose)
+        note(record_text(evt_tdata));
       model.record_in(evt_tdata);
     end
 
@@ -796,6 +798,7 @@ module qpc_tb;
   endfunction
 
   `include "smoke.svh"
+  `include "protocol.svh"
   `include "reorder.svh"
   `include "immediates.svh"
   `include "frames.svh"

@@ -333,6 +333,9 @@ task automatic test_reorder();
   send(rc(addr, qp, 8'h2B, 24'd4, 60, 32'h2B2B));
   send_cpl(cpl(addr, qp, 32'd60, 32'h2B2B, 4'd1));
 
+  // The flow model's counterexamples
+  protocol_cases();
+
   // Random reordering of several flows
   random_reorder_rounds(32'h0A02_8001, 8, 6);
 endtask

@@ -140,6 +140,17 @@ task automatic test_resets();
   wait_ready();
   check_counters();
 
+  // Frames and completions of one slice wait for the first ready after a reset, so operations issue
+  // while the slice still returns its first credits
+  core_reset(8);
+  for (int i = 0; i < 48; i++)
+    send(rc(addr + 4, qp_at(addr + 4, 0, i % 6), 8'h04, 24'(i / 6), 0));
+  settle();
+  for (int i = 0; i < 24; i++)
+    send_cpl(cpl(addr + 4, qp_at(addr + 4, 0, i % 6), 32'd1, 32'd2));
+  settle();
+  check_counters();
+
   // An armed injection does not survive rst_n, so the table clear writes clean words
   for (int s = 0; s < 4; s++)
     write_reg(s + 1, 8'h00, 32'h0021_2011);
