@@ -25,4 +25,28 @@ write_timing_model -library_name $::env(ABSTRACT_LIBRARY) -cell_name $::env(FLOW
 # routes across a slice on M7 alone and reaches its supply pins from above.
 if {[info exists ::env(ABSTRACT_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+
+  # The closed layers come 23 nm past the outline, as far as the implants
+  # reach, which bars the top's wires from the pins on the edge. Their
+  # obstructions are cut back to the outline.
+  set die [[ord::get_db_block] getDieArea]
+  set outline [lmap dbu [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $dbu }]
+  lassign $outline die_x0 die_y0 die_x1 die_y1
+  set channel [open $::env(ABSTRACT_LEF)]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set in_obstruction 0
+  set clipped {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {$in_obstruction && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line -> head x0 y0 x1 y1 tail]} {
+      set line [format "%s%s %s %s %s%s" $head [expr {max($x0, $die_x0)}] [expr {max($y0, $die_y0)}] \
+        [expr {min($x1, $die_x1)}] [expr {min($y1, $die_y1)}] $tail]
+    }
+    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+    lappend clipped $line
+  }
+  set channel [open $::env(ABSTRACT_LEF) w]
+  puts -nonewline $channel [join $clipped "\n"]
+  close $channel
 }

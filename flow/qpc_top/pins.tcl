@@ -41,10 +41,14 @@ set strip_names [lmap port [get_ports $strip_ports] {
 proc edge_region {edge from to} {
   return "$edge:[ord::dbu_to_microns $from]-[ord::dbu_to_microns $to]"
 }
-set_io_pin_constraint -region [edge_region left 0 $spine_bottom] -pin_names [get_ports $strip_west_ports]
-set_io_pin_constraint -region [edge_region left $spine_bottom $spine_top] -pin_names [get_ports $spine_west_ports]
-set_io_pin_constraint -region [edge_region right $spine_bottom $east_end] -pin_names [get_ports $east_ports]
-set_io_pin_constraint -region [edge_region bottom 0 $strip_end] -pin_names [get_ports $strip_names]
-set_io_pin_constraint -region [edge_region bottom $channel_start $channel_end] \
+# Regions stop a halo short of the slices, or the wires that leave a pin
+# beside a slice come closer to its obstructions than the spacing rules allow.
+set inset [ord::microns_to_dbu $block_halo]
+set_io_pin_constraint -region [edge_region left 0 [expr {$spine_bottom - $inset}]] -pin_names [get_ports $strip_west_ports]
+set_io_pin_constraint -region [edge_region left [expr {$spine_bottom + $inset}] [expr {$spine_top - $inset}]] \
+  -pin_names [get_ports $spine_west_ports]
+set_io_pin_constraint -region [edge_region right [expr {$spine_bottom + $inset}] $east_end] -pin_names [get_ports $east_ports]
+set_io_pin_constraint -region [edge_region bottom 0 [expr {$strip_end - $inset}]] -pin_names [get_ports $strip_names]
+set_io_pin_constraint -region [edge_region bottom [expr {$channel_start + $inset}] [expr {$channel_end - $inset}]] \
   -pin_names [get_ports [concat $clock_ports $channel_scan]]
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
