@@ -103,3 +103,30 @@ $(TOP)/placed.png: $(TOP)/placed.odb flow/picture.tcl
 
 .PHONY: picture-top
 picture-top: $(TOP)/placed.png
+
+# Stages after placement read both corners: SS for setup, FF for hold
+TOP_LATE_ENV = $(TOP_FLOW_ENV) FLOW_LIBS_FAST="$(TOP_LIBS_FF)" FLOW_DONT_USE="$(DONT_USE)" \
+	FLOW_HOOKS=$(PNR_HOOKS)
+
+# Clock tree, repair at both corners
+$(TOP)/stamps/cts.sha: $(TOP)/placed.odb FORCE
+	$(call stamp,$(TOP)/placed.odb $(TOP_SDC) $(TOP_FLOW_SCRIPTS) $(PNR_HOOKS) $(SLICE_LIB_FF) \
+		flow/qpc_top/cts.tcl flow/qpc_top/clock_report.tcl flow/scan_reorder.tcl,$(TOP_LATE_ENV))
+
+$(TOP)/cts.odb: $(TOP)/stamps/cts.sha
+	$(TOP_LATE_ENV) $(PNR) -log $(TOP)/cts.log flow/qpc_top/cts.tcl > /dev/null \
+		|| { tail -20 $(TOP)/cts.log; exit 1; }
+
+.PHONY: cts-top
+cts-top: $(TOP)/cts.odb
+
+# Global and detailed route
+$(TOP)/stamps/route.sha: $(TOP)/cts.odb FORCE
+	$(call stamp,$(TOP)/cts.odb $(TOP_SDC) $(TOP_FLOW_SCRIPTS) $(PNR_HOOKS) flow/qpc_top/route.tcl,$(TOP_LATE_ENV))
+
+$(TOP)/routed.odb: $(TOP)/stamps/route.sha
+	$(TOP_LATE_ENV) $(PNR) -log $(TOP)/route.log flow/qpc_top/route.tcl > /dev/null \
+		|| { tail -20 $(TOP)/route.log; exit 1; }
+
+.PHONY: route-top
+route-top: $(TOP)/routed.odb

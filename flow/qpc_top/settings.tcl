@@ -80,3 +80,22 @@ set slice_scan_chains 4
 set scan_enable scan_en
 set sync_first_stage sync_q1
 set sync_second_stage sync_q2
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_slew 50
+set clock_skew 20
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+# Ports whose registers must sit near the mean arrival of their clock
+set port_register_patterns {pkt_* cpl_* evt_* ring_in_* ring_out_* scan_in* scan_out*}
+
+# Repair after the tree, in ps, at SS for setup and at FF for hold
+set setup_margin 10
+set hold_margin 10
+
+# Global route: the platform's share of each layer held back for the
+# detailed router
+set layer_adjustment 0.25
