@@ -130,3 +130,46 @@ $(TOP)/routed.odb: $(TOP)/stamps/route.sha
 
 .PHONY: route-top
 route-top: $(TOP)/routed.odb
+
+# Fill, final database, DEF, netlist and parasitics, by the slice's script
+$(TOP)/stamps/finish.sha: $(TOP)/routed.odb FORCE
+	$(call stamp,$(TOP)/routed.odb $(TOP_SDC) $(TOP_FLOW_SCRIPTS) $(PNR_HOOKS) flow/finish.tcl,$(TOP_FLOW_ENV))
+
+$(TOP)/final.odb: $(TOP)/stamps/finish.sha
+	$(TOP_FLOW_ENV) FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -log $(TOP)/finish.log flow/finish.tcl > /dev/null \
+		|| { tail -20 $(TOP)/finish.log; exit 1; }
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
+
+.PHONY: finish-top
+finish-top: $(TOP)/final.odb
+
+# GDS: the final DEF with the cells' layouts and the routed slice's GDS
+# merged in, the memories left empty
+$(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds flow/gds.py
+	$(PYTHON) flow/gds.py --def $(TOP)/final.def --top qpc_top --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(TOP_LEFS) --gds $(CELL_GDS) $(SLICE)/final.gds --allow-empty 'fakeram_.*' --out $@ \
+		> $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+
+.PHONY: gds-top
+gds-top: $(TOP)/final.gds
+
+# Timing of a stage at each corner, a session a corner, by the slice's script
+TOP_CORNER_LIBS_ss = $(TOP_LIBS_SS)
+TOP_CORNER_LIBS_tt = $(LIBS_TT) $(SLICE_LIB_TT)
+TOP_CORNER_LIBS_ff = $(TOP_LIBS_FF)
+$(TOP)/reports/%_summary.txt: flow/report_timing.tcl
+	@mkdir -p $(TOP)/reports
+	$(TOP_FLOW_ENV) FLOW_LIBS="$(TOP_CORNER_LIBS_$(lastword $(subst _, ,$*)))" REPORT_CORNER=$(lastword $(subst _, ,$*)) \
+		REPORT_DB=$(TOP)/$(firstword $(subst _, ,$*)).odb REPORT_SDC=$(TOP_SDC) REPORT_STEM=$(TOP)/reports/$* \
+		$(if $(filter final_%,$*),REPORT_SPEF=$(TOP)/final.spef) \
+		$(PNR) -log $(TOP)/reports/$*.log flow/report_timing.tcl > /dev/null || { tail -20 $(TOP)/reports/$*.log; exit 1; }
+	@cat $@
+
+$(foreach corner,$(CORNERS),$(TOP)/reports/cts_$(corner)_summary.txt): $(TOP)/cts.odb
+
+$(foreach corner,$(CORNERS),$(TOP)/reports/final_$(corner)_summary.txt): $(TOP)/final.odb
+
+.PHONY: timing-cts-top timing-final-top
+timing-cts-top: $(foreach corner,$(CORNERS),$(TOP)/reports/cts_$(corner)_summary.txt)
+timing-final-top: $(foreach corner,$(CORNERS),$(TOP)/reports/final_$(corner)_summary.txt)
