@@ -104,6 +104,14 @@ task automatic protocol_cases();
   send(rc(addr, qp, 8'h03, 24'd104, 320, 32'h11));
   send_cpl(cpl(addr, qp, 32'd624, 32'h11));
 
+  // A READ request records its own PSN as its LAST, so an advance past its span passes beyond it
+  qp = qp_at(addr, k % 4, 60 + k);
+  k++;
+  send(rc(addr, qp, 8'h04, 24'd100, 256));
+  send(rc(addr, qp, 8'h04, 24'd104, 256));
+  send(read_request(addr, qp, 24'd101, 32'd2048));
+  send(rc(addr, qp, 8'h04, 24'd103, 256));
+
   // model_read_span_window
   qp = qp_at(addr, k % 4, 60 + k);
   k++;
