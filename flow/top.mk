@@ -53,8 +53,10 @@ TOP_SYNTH_ENV = SYNTH_TOP=qpc_top SYNTH_OUT=$(TOP)/synth SYNTH_THREADS=$(SYNTH_T
 	SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SIGNOFF_DIR=$(SIGNOFF_DIR) SYNTH_BLACKBOXES=qpc_slice \
 	SYNTH_LIBS="$(TOP_LIBS_SS)" SYNTH_LEFS="$(TOP_LEFS)" SYNTH_DONT_USE="$(DONT_USE)"
 
+# The stamp holds the file list, not the whole description, so a change to
+# its bench settings leaves the netlist be.
 $(TOP)/stamps/synth.sha: $(SLICE_LIB_SS) FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_JSON) $(TOP_SDC) tools/synth.tcl $(SLICE_LIB_SS) $(SLICE_LEF),$(TOP_SYNTH_ENV))
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_LIB_SS) $(SLICE_LEF),$(TOP_SYNTH_ENV))
 
 $(TOP)/synth.v: $(TOP)/stamps/synth.sha
 	@mkdir -p $(TOP)/synth
@@ -173,3 +175,35 @@ $(foreach corner,$(CORNERS),$(TOP)/reports/final_$(corner)_summary.txt): $(TOP)/
 .PHONY: timing-cts-top timing-final-top
 timing-cts-top: $(foreach corner,$(CORNERS),$(TOP)/reports/cts_$(corner)_summary.txt)
 timing-final-top: $(foreach corner,$(CORNERS),$(TOP)/reports/final_$(corner)_summary.txt)
+
+# Flat timing across both levels: the top's and the slice's final netlists
+# and parasitics, in each mode at SS and FF. Sign-off's run folders serve
+# too, as FLAT_TOP_NETLIST=build/signoff/qpc_top/layout/final.v and so on.
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
+FLAT_TOP_SPEF ?= $(TOP)/final.spef
+FLAT_SLICE_NETLIST ?= $(SLICE)/final.v
+FLAT_SLICE_SPEF ?= $(SLICE)/final.spef
+FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_SDC_func := $(TOP_SDC)
+FLAT_SDC_shift := constraints/qpc_top.shift.sdc
+FLAT_LIBS_ss := $(LIBS_SS)
+FLAT_LIBS_ff := $(LIBS_FF)
+FLAT_RUNS := func_ss func_ff shift_ss shift_ff
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
+	@mkdir -p $(TOP)/flat
+	@fail=0; for run in $(FLAT_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  case $$run in \
+	    func_ss) sdc="$(FLAT_SDC_func)"; libs="$(FLAT_LIBS_ss)";; \
+	    func_ff) sdc="$(FLAT_SDC_func)"; libs="$(FLAT_LIBS_ff)";; \
+	    shift_ss) sdc="$(FLAT_SDC_shift)"; libs="$(FLAT_LIBS_ss)";; \
+	    shift_ff) sdc="$(FLAT_SDC_shift)"; libs="$(FLAT_LIBS_ff)";; \
+	  esac; \
+	  FLAT_LIBS="$$libs" FLAT_SDC=$$sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_STEM=$(TOP)/flat/$$run \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	    FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SLICES="$(FLAT_SLICES)" \
+	    $(PNR) -log $(TOP)/flat/$$run.log scripts/flat_timing.tcl > /dev/null || fail=1; \
+	  cat $(TOP)/flat/$${run}_summary.txt 2>/dev/null || { echo "$$run: no summary, see $(TOP)/flat/$$run.log"; fail=1; }; \
+	done; test $$fail -eq 0
