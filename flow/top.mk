@@ -207,3 +207,11 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_S
 	    $(PNR) -log $(TOP)/flat/$$run.log scripts/flat_timing.tcl > /dev/null || fail=1; \
 	  cat $(TOP)/flat/$${run}_summary.txt 2>/dev/null || { echo "$$run: no summary, see $(TOP)/flat/$$run.log"; fail=1; }; \
 	done; test $$fail -eq 0
+
+# Feed points of the supply bumps, for the [power] sources of the top's
+# sign-off configuration
+.PHONY: bumps-top
+bumps-top: $(TOP)/final.odb
+	$(PYTHON) flow/qpc_top/bumps.py --def $(TOP)/final.def \
+		--keepout $$(sed -n 's/^set keepout_size //p' flow/qpc_top/settings.tcl) > $(TOP)/bumps.toml
+	@grep '^#' $(TOP)/bumps.toml
