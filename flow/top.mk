@@ -215,3 +215,35 @@ bumps-top: $(TOP)/final.odb
 	$(PYTHON) flow/qpc_top/bumps.py --def $(TOP)/final.def \
 		--keepout $$(sed -n 's/^set keepout_size //p' flow/qpc_top/settings.tcl) > $(TOP)/bumps.toml
 	@grep '^#' $(TOP)/bumps.toml
+
+# Targets that sign-off does not measure, on both levels: the SLVT share,
+# outlines, gaps, keep-out, pin edges and the cells as placed against the
+# plan, from the specification's sections "Targets" and "Sizes"
+CHECK_TARGETS = $(PYTHON) scripts/check_targets.py --lef $(LEFS) $(SLICE_LEF) --slvt-limit 0.35 \
+	--slice-plan 19600 --top-plan 16000 --top-aspect 1.3 --slice-aspect 1.5
+.PHONY: check-targets check-targets-selftest
+check-targets: $(TOP)/final.odb
+	$(CHECK_TARGETS) --slice-def $(SLICE)/final.def --slice-placed $(SLICE)/placed.def \
+		--slice-settings flow/qpc_slice/settings.tcl --top-def $(TOP)/final.def --top-placed $(TOP)/placed.def \
+		--top-settings flow/qpc_top/settings.tcl
+
+# The check must fail on damaged inputs, naming each damage. New outlines
+# go in a second run, since they move the keep-out and the utilization.
+TARGETS_SELFTEST := $(TOP)/targets_selftest
+check-targets-selftest: $(TOP)/final.odb
+	@mkdir -p $(TARGETS_SELFTEST)
+	$(PYTHON) scripts/check_targets_damage.py $(SLICE)/final.def $(SLICE)/placed.def flow/qpc_slice/settings.tcl \
+		$(TOP)/final.def flow/qpc_top/settings.tcl $(TARGETS_SELFTEST)
+	! $(CHECK_TARGETS) --slice-def $(TARGETS_SELFTEST)/slice.def --slice-placed $(TARGETS_SELFTEST)/slice_placed.def \
+		--slice-settings $(TARGETS_SELFTEST)/slice_settings.tcl --top-def $(TARGETS_SELFTEST)/top.def \
+		--top-placed $(TOP)/placed.def --top-settings $(TARGETS_SELFTEST)/top_settings.tcl > $(TARGETS_SELFTEST)/report.txt
+	! $(CHECK_TARGETS) --slice-def $(TARGETS_SELFTEST)/slice_tall.def --slice-placed $(SLICE)/placed.def \
+		--slice-settings flow/qpc_slice/settings.tcl --top-def $(TARGETS_SELFTEST)/top_wide.def \
+		--top-placed $(TOP)/placed.def --top-settings flow/qpc_top/settings.tcl >> $(TARGETS_SELFTEST)/report.txt
+	@for symptom in "top: SLVT on" "over the target of 40%" "between u_slice0 and u_slice1, over 12" \
+		"u_slice1 lies in the keep-out" "has M4 in the keep-out" "pin pkt_tvalid is not on the left edge" \
+		"pin op_valid is not on the bottom edge" "top: width to height 1.6" "slice: width to height 1.0" \
+		"from the plan of 19600"; do \
+		grep -q "$$symptom" $(TARGETS_SELFTEST)/report.txt || { echo "not reported: $$symptom"; exit 1; }; \
+		echo "reported: $$symptom"; \
+	done
