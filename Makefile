@@ -30,15 +30,18 @@ unit:
 	done; \
 	echo "unit benches: $$fail failed"; test $$fail -eq 0
 
-# Sign-off groups that need only the sources, at each level
+# Sign-off groups that need only the sources, at each level: design, bench and
+# mutants (coverage joins at RTL freeze). The levels run side by side.
+BENCH_GROUPS ?= lock,design,bench,mutants
+
+build/signoff-%.bench.log: FORCE
+	@mkdir -p build
+	@$(SIGNOFF) run signoff/$*.toml --only $(BENCH_GROUPS) --out build/signoff/$*.bench > $@ 2>&1; \
+	  rc=$$?; tail -n 12 $@; exit $$rc
+
 .PHONY: bench
 bench:
-	@mkdir -p build
-	@fail=0; for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench \
-	    > build/signoff-$$level.bench.log 2>&1; rc=$$?; tail -4 build/signoff-$$level.bench.log; \
-	  test $$rc -eq 0 || fail=1; \
-	done; test $$fail -eq 0
+	$(MAKE) -j2 --no-print-directory $(foreach level,$(LEVELS),build/signoff-$(level).bench.log)
 
 # Constraints and taps of each level before routing, on its placed layout
 .PHONY: early

@@ -65,7 +65,7 @@
       "tests/cases"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=smoke",
       "+test=reorder",
@@ -74,11 +74,14 @@
       "+test=table",
       "+test=ecc",
       "+test=backpressure",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=latency",
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2"
     ],
-    "instance": "dut.u_slice0"
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/qpc_model_pkg.sv",

@@ -65,7 +65,7 @@
       "tests/cases"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=smoke",
       "+test=reorder",
@@ -74,10 +74,13 @@
       "+test=table",
       "+test=ecc",
       "+test=backpressure",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=latency",
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/qpc_model_pkg.sv",
