@@ -18,17 +18,17 @@ UNIT_SEEDS ?= 1 2
 .PHONY: unit
 unit:
 	@mkdir -p build/unit
-	@fail=0; for list in $(UNIT_LISTS); do \
+	@pass=0; fail=0; for list in $(UNIT_LISTS); do \
 	  top=$$(basename $$list .f); \
 	  for seed in $(UNIT_SEEDS); do \
 	    if $(call SIMULATE_UNIT,$$list,$$top,$$seed) > build/unit/$$top.$$seed.log 2>&1; then \
-	      echo "unit $$top seed $$seed: pass"; \
+	      echo "unit $$top seed $$seed: pass"; pass=$$((pass + 1)); \
 	    else \
 	      echo "unit $$top seed $$seed: FAIL"; tail -5 build/unit/$$top.$$seed.log; fail=$$((fail + 1)); \
 	    fi; \
 	  done; \
 	done; \
-	echo "unit benches: $$fail failed"; test $$fail -eq 0
+	echo "unit: $$pass passed, $$fail failed"; test $$fail -eq 0
 
 # Sign-off groups that need only the sources, at each level: design, bench and
 # mutants (coverage joins at RTL freeze). The levels run side by side.

@@ -1,5 +1,5 @@
 // Slice bench environment: clocks, the top's side of both credit interfaces,
-// a ring master, and descriptor and record helpers. Included inside module tb.
+// a ring master, and descriptor and record helpers. Included inside each slice bench module.
 
 import qpc_pkg::*;
 

@@ -1,5 +1,5 @@
 // SEC-DED codec bench for the tag (57/64) and context (120/128) words
-module tb;
+module tb_secded;
 
   int   checks [2];
   int   errors [2];

@@ -1,6 +1,6 @@
 // Back-to-back operations on one bucket through the bypass, eviction, and
 // injected single- and double-bit errors, also read back through the bypass
-module tb;
+module tb_slice_bypass;
 
   `include "slice_env.svh"
 

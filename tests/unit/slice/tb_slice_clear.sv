@@ -1,5 +1,5 @@
 // Table clear after core reset, descriptor and event credits, slice registers
-module tb;
+module tb_slice_clear;
 
   `include "slice_env.svh"
 

@@ -1,7 +1,7 @@
 // Random traffic on a few buckets into two slices: one fed at full rate, so
 // operations on one bucket meet in the bypass, and one fed an operation at a
 // time. Records and counters must agree.
-module tb;
+module tb_slice_serial;
 
   import qpc_pkg::*;
 
