@@ -157,6 +157,44 @@ $(SLICE)/final.gds: $(SLICE)/final.odb flow/gds.py
 .PHONY: gds-slice
 gds-slice: $(SLICE)/final.gds
 
+# Scan shift test of the final netlist
+# The cells' models come from their TT Liberty; the clock gate, which that
+# leaves out, and the memories take the bench's models. Every scan flop of
+# the netlist must lie on one of the chains that the layout recorded.
+SCAN_SIM := $(SLICE)/scan_shift
+SCAN_SIM_FILES = rtl/common/qpc_pkg.sv $(SCAN_SIM)/cells.v tb/models/ICGx1_ASAP7_75t_R.sv \
+	tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+verilate_scan = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
+	-j $(PNR_THREADS) -Mdir $(1)/obj -o scan_shift $(SCAN_SIM_FILES) $(2) scripts/scan_shift_tb.sv \
+	> $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+scan_lengths = $$(awk '{printf "+length%s=%s ", $$1, $$3}' $(SLICE)/reports/scan_chains.txt)
+
+$(SCAN_SIM)/cells.v:
+	@mkdir -p $(SCAN_SIM)
+	yosys -q -p "$(foreach lib,$(call lib_vt,LVT,TT) $(call lib_vt,SLVT,TT),read_liberty -ignore_miss_func $(lib);) \
+		write_verilog -noattr $@"
+
+$(SCAN_SIM)/pass: $(SLICE)/final.v $(SCAN_SIM)/cells.v scripts/scan_shift_tb.sv
+	@rm -f $@
+	$(call verilate_scan,$(SCAN_SIM),$(SLICE)/final.v)
+	@flops=$$(grep -c -E '^\s*SDFH' $(SLICE)/final.v); chained=$$(awk '{sum += $$3} END {print sum}' $(SLICE)/reports/scan_chains.txt); \
+	  test "$$flops" -eq "$$chained" || { echo "$$flops scan flops in the netlist, $$chained on the recorded chains"; exit 1; }
+	$(SCAN_SIM)/obj/scan_shift $(scan_lengths) > $(SCAN_SIM)/run.log 2>&1 || { tail -20 $(SCAN_SIM)/run.log; exit 1; }
+	@grep "^chain\|passed" $(SCAN_SIM)/run.log
+	@touch $@
+
+.PHONY: scan-shift-slice scan-shift-slice-selftest
+scan-shift-slice: $(SCAN_SIM)/pass
+
+# The test must fail on a chain cut in the middle
+scan-shift-slice-selftest: $(SLICE)/final.v $(SCAN_SIM)/cells.v scripts/scan_shift_tb.sv
+	@mkdir -p $(SCAN_SIM)/broken
+	$(PYTHON) scripts/break_scan_chain.py $(SLICE)/final.v $(SCAN_SIM)/broken/netlist.v
+	$(call verilate_scan,$(SCAN_SIM)/broken,$(SCAN_SIM)/broken/netlist.v)
+	! $(SCAN_SIM)/broken/obj/scan_shift $(scan_lengths) > $(SCAN_SIM)/broken/run.log 2>&1
+	@grep "^chain\|passed" $(SCAN_SIM)/broken/run.log
+	@grep -q "^3 passed, 1 failed" $(SCAN_SIM)/broken/run.log || { echo "the cut chain was not reported"; exit 1; }
+
 # Timing of a stage at each corner, a session a corner
 CORNERS := ss tt ff
 $(SLICE)/reports/%_summary.txt: flow/report_timing.tcl

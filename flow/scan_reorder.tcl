@@ -69,6 +69,8 @@ proc scan_nearest {here entries} {
   return $best
 }
 
+file mkdir $::env(FLOW_OUT)/reports
+set record [open $::env(FLOW_OUT)/reports/scan_chains.txt w]
 set reordered 0
 foreach chain $scan_chains {
   lassign $chain index clock
@@ -167,5 +169,7 @@ foreach chain $scan_chains {
   }
   set leaves [llength [lsort -unique [lmap inst $walked { [[$inst findITerm CLK] getNet] getName }]]]
   puts "scan chain $index on $clock: [llength $walked] flops over $leaves leaves"
+  puts $record "$index $clock [llength $walked]"
   incr reordered [llength $walked]
 }
+close $record

@@ -8,11 +8,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps
 # Straps sit on the tracks of their layers, M5 over the memories too, and
-# the M6 straps are the block's supply pins.
+# the M6 straps are the block's supply pins. The M5 straps come every
+# 2.7 um: at 5.4 um the thin rails of the short rows in the memory channels
+# carried their current up to 4 um to a strap, and VSS dropped 0.54% there
+# against the slice's 0.5%.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
