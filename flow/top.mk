@@ -147,10 +147,13 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 finish-top: $(TOP)/final.odb
 
 # GDS: the final DEF with the cells' layouts and the routed slice's GDS
-# merged in, the memories left empty
+# merged in, the memories left empty. The reader takes a relative LEF path
+# from the DEF's folder and puts an empty stand-in in place of a view that
+# it misses, which turned the mirrored slices about the wrong edge, so the
+# views go by their full paths.
 $(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds flow/gds.py
 	$(PYTHON) flow/gds.py --def $(TOP)/final.def --top qpc_top --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--lef $(TOP_LEFS) --gds $(CELL_GDS) $(SLICE)/final.gds --allow-empty 'fakeram_.*' --out $@ \
+		--lef $(abspath $(TOP_LEFS)) --gds $(CELL_GDS) $(SLICE)/final.gds --allow-empty 'fakeram_.*' --out $@ \
 		> $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
 
 .PHONY: gds-top
@@ -247,3 +250,11 @@ check-targets-selftest: $(TOP)/final.odb
 		grep -q "$$symptom" $(TARGETS_SELFTEST)/report.txt || { echo "not reported: $$symptom"; exit 1; }; \
 		echo "reported: $$symptom"; \
 	done
+
+# Picture of the routed top
+$(TOP)/final.png: $(TOP)/final.odb flow/picture.tcl
+	FLOW_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(DRAW) flow/picture.tcl \
+		> $(TOP)/picture_final.log 2>&1 || { tail -20 $(TOP)/picture_final.log; exit 1; }
+
+.PHONY: picture-final-top
+picture-final-top: $(TOP)/final.png

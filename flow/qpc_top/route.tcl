@@ -27,8 +27,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on the global routes, then the routes of what moved
+# Timing alone is repaired here. A second repair_design put 2,847 buffers
+# on nets into and over the slices for the edges that their neighbours
+# might throw, which no limit asks for, and left setup 14 ps worse.
 global_route -start_incremental
-repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -41,6 +43,7 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
 write_db $::env(FLOW_OUT)/grt.odb
 
 # Detailed route
