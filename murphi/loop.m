@@ -72,7 +72,7 @@ var
   s2       : Decoded;
   s3       : WriteStage;
   clearing : 0..CLEAR_CYCLES;
-  to_return : Depth;
+  owed     : Depth;
 
   -- slice ports (flops at both ends)
   op_valid_q    : boolean;
@@ -96,7 +96,7 @@ var
   resets_left : 0..RESETS;
 
 -- Reset of both sides. The table is written to zero during the clear, and
--- descriptor credits are returned only after it.
+-- the credits owed for the queue's entries are returned only after it.
 
 procedure reset_all();
 begin
@@ -123,7 +123,7 @@ begin
   undefine s3;
   s3.valid := false;
   clearing := CLEAR_CYCLES;
-  to_return := DESC_DEPTH;
+  owed := DESC_DEPTH;
   op_valid_q := false;
   undefine op_data_q;
   op_credit_q := false;
@@ -338,8 +338,7 @@ var
 begin
   -- decisions on the registered state
   issue := phase = 0 & clearing = 0 & qcount > 0 & evt_free > 0;
-  returning := clearing = 0 & to_return > 0;
-  assert !(issue & returning) "two descriptor credits in one cycle";
+  returning := clearing = 0 & owed > 0;
 
   -- values launched by flops at the last edge
   evt_in := evt_valid_q;
@@ -375,12 +374,12 @@ begin
     evt_free := evt_free + 1;
   endif;
 
-  -- table clear, then descriptor credits one a cycle
+  -- table clear, then the owed descriptor credits one a cycle
   op_credit_q := returning;
   if clearing > 0 then
     clearing := clearing - 1;
   elsif returning then
-    to_return := to_return - 1;
+    owed := owed - 1;
   endif;
 
   -- a stored bit flips during the cycle
@@ -416,7 +415,7 @@ begin
       qcount := qcount - 1;
       evt_free := evt_free - 1;
       evt_reserved := evt_reserved + 1;
-      op_credit_q := true;
+      owed := owed + 1;
       for v : Way do
         rd[v] := mem[v];
         for x : Word do
@@ -505,7 +504,7 @@ end;
 
 invariant "descriptor credits conserved"
   top_credits + (op_valid_q ? 1 : 0) + qcount + (op_credit_q ? 1 : 0)
-  + (top_credit_in ? 1 : 0) + to_return = DESC_DEPTH;
+  + (top_credit_in ? 1 : 0) + owed = DESC_DEPTH;
 
 invariant "event credits conserved"
   evt_free + evt_reserved + (evt_valid_q ? 1 : 0) + top_entries
@@ -517,7 +516,7 @@ invariant "no flow in two ways"
   end end;
 
 liveness "loop drains with every credit home"
-  clearing = 0 & to_return = 0 & qcount = 0 & !s1.valid & !s2.valid & !s3.valid
+  clearing = 0 & owed = 0 & qcount = 0 & !s1.valid & !s2.valid & !s3.valid
   & top_credits = DESC_DEPTH & evt_free = EVENT_ENTRIES;
 
 cover "back-to-back operations"
@@ -533,3 +532,5 @@ cover "issue held for an event credit"
   qcount = DESC_DEPTH & evt_free = 0;
 cover "queue full"
   qcount = DESC_DEPTH;
+cover "issue while the first credits are still owed"
+  DESC_DEPTH < 7 | (s1.valid & owed > 1);
