@@ -16,22 +16,29 @@ const
   RETRANSMITS  : 1;
   CORRUPTIONS  : 1;
   LOSSES       : 0;
+  MIDDLES      : false;  -- messages of FIRST, MIDDLE and LAST too
 
-  -- Rule changes, each false as the specification reads
-  RULE_ALLOC_LOST    : false;  -- allocating on a LAST sets lost_cur
-  RULE_FRESH_KEPT    : false;  -- the allocating operation leaves the flow fresh
-  RULE_FRESH_BEHIND  : false;  -- a fresh flow takes every packet behind it silently
-  RULE_READ_ONLY     : false;  -- a READ request is classed as an ONLY without payload
-  RULE_LAST_REPLACED : false;  -- a nearer LAST replaces the recorded one, both lost flags set
-  RULE_LOST_PASSED   : false;  -- a close with PSNs beyond the LAST keeps both lost flags
-  RULE_GAP_LOST_LAST : false;  -- GAP sets lost_cur unless the packet is LAST or ONLY
+  -- Rules of the specification, each true as it reads; false brings back
+  -- the earlier text that the rule replaced
+  RULE_ALLOC_LOST    : true;  -- allocating on a MIDDLE or LAST sets lost_cur
+  RULE_FRESH_KEPT    : true;  -- the allocating operation leaves the flow fresh
+  RULE_FRESH_BEHIND  : true;  -- a fresh flow takes every packet behind it silently
+  RULE_READ_ONLY     : true;  -- a READ request is classed as an ONLY without payload
+  RULE_LAST_REPLACED : true;  -- a nearer LAST replaces the recorded one, both lost flags set
+  RULE_LOST_PASSED   : true;  -- a close with bits left or PSNs beyond the LAST keeps both lost flags
+  RULE_GAP_LOST_LAST : true;  -- GAP sets lost_cur unless the packet is LAST or ONLY
 
-  -- Limits accepted, each false where the property is checked in full
-  LIMIT_LATE_COLLISION : false;  -- a late completion may match a later equal immediate
-  LIMIT_FRESH_REORDER  : false;  -- packets older than the allocating one may be DUPLICATE
-  LIMIT_EARLY_DROP     : false;  -- an early LAST or ONLY may lose its immediate
-  LIMIT_SILENT_DROP    : false;  -- that loss need not raise reasm_lost
-  LIMIT_READ_SPAN      : false;  -- the peer keeps a READ's whole span inside the window
+  -- Proposed, not in the specification
+  RULE_NEXT_KEPT     : false;  -- lost_next stays while bits are left, and every pass reports it
+  LIMIT_BEYOND_DROP  : false;  -- an early LAST beyond the recorded one may lose its immediate
+  RULE_MIDDLE_LOST   : false;  -- a counted early MIDDLE sets both lost flags
+
+  -- Limits the specification accepts, each true; false checks the property in full
+  LIMIT_LATE_COLLISION : true;  -- a late completion may match a later equal immediate
+  LIMIT_FRESH_REORDER  : true;  -- packets older than the allocating one may be DUPLICATE
+  LIMIT_EARLY_DROP     : true;  -- an early FIRST or ONLY that is not counted may lose its immediate
+  LIMIT_SILENT_DROP    : true;  -- a replaced LAST may lose its immediate without a record
+  LIMIT_READ_SPAN      : true;  -- the peer keeps a READ's whole span inside the window
 
 type
   Psn      : 0..PSN_MOD-1;
@@ -39,18 +46,20 @@ type
   MsgRef   : -1..MESSAGES-1;
   PktId    : 0..PACKETS-1;
   PktCount : 0..PACKETS;
-  Pos      : 0..2*MESSAGES;
+  Pos      : 0..PSN_MOD/2;
   Span     : 1..2;
   Imm      : 0..1;
   Bit      : 1..WINDOW-1;
   LastLow  : 0..WINDOW-1;
 
-  Kind     : enum { K_ONLY, K_ONLY_IMM, K_PAIR, K_PAIR_IMM, K_READ };
-  Class    : enum { C_FIRST, C_LAST, C_ONLY, C_READ };
+  Kind     : enum { K_ONLY, K_ONLY_IMM, K_PAIR, K_PAIR_IMM, K_TRIPLE,
+                   K_TRIPLE_IMM, K_READ };
+  Class    : enum { C_FIRST, C_MIDDLE, C_LAST, C_ONLY, C_READ };
   MsgState : enum { M_NORMAL, M_LAST, M_LAST_IMM, M_FRESH };
   Code     : enum { E_NONE, E_MATCH, E_UNMATCHED, E_OVERRUN, E_GAP,
                     E_DUPLICATE, E_ICRC_FAIL, E_REASM };
-  Outcome  : enum { O_NONE, O_PENDING, O_MATCHED, O_OVERRUN, O_DROPPED };
+  Outcome  : enum { O_NONE, O_PENDING, O_MATCHED, O_OVERRUN, O_DROPPED,
+                    O_BEYOND, O_REPLACED };
 
   Message : record
     kind  : Kind;
@@ -121,13 +130,14 @@ var
   outcome       : array [MsgId] of Outcome;
   last_closed   : MsgRef;
   last_released : MsgRef;
-  drop_unseen   : boolean;
+  fresh_over    : boolean;
+  unreported    : array [PktId] of boolean;
 
 -- Helpers
 
 function has_imm_kind(k : Kind) : boolean;
 begin
-  return k = K_ONLY_IMM | k = K_PAIR_IMM;
+  return k = K_ONLY_IMM | k = K_PAIR_IMM | k = K_TRIPLE_IMM;
 end;
 
 function psn_of(k : PktId) : Psn;
@@ -195,6 +205,15 @@ begin
   return true;
 end;
 
+-- Immediates the accepted limits allow to be lost: an early FIRST or ONLY
+-- that is not counted, and a replaced LAST
+function accepted_loss(m : MsgId) : boolean;
+begin
+  return (LIMIT_EARLY_DROP & outcome[m] = O_DROPPED)
+         | (LIMIT_BEYOND_DROP & outcome[m] = O_BEYOND)
+         | (LIMIT_SILENT_DROP & outcome[m] = O_REPLACED);
+end;
+
 procedure clear_offset();
 begin
   for k : PktId do
@@ -245,6 +264,8 @@ var
   m          : MsgId;
   any_bit    : boolean;
   first_copy : boolean;
+  closed     : boolean;
+  passed     : boolean;
   cause      : boolean;
 begin
   undefine event;
@@ -268,7 +289,8 @@ begin
     flow.msg := M_FRESH;
     undefine flow.last_low;
     undefine flow.last_msg;
-    flow.lost_cur := RULE_ALLOC_LOST & pkts[k].class = C_LAST;
+    flow.lost_cur := RULE_ALLOC_LOST
+                     & (pkts[k].class = C_MIDDLE | pkts[k].class = C_LAST);
     flow.lost_next := false;
     flow.epsn := p;
     for i : Bit do
@@ -301,9 +323,14 @@ begin
   if d >= PSN_MOD / 2 | (d >= 1 & d <= WINDOW - 1 & flow.bitmap[d]) then
     event.code := E_DUPLICATE;
     assert !first_copy | damaged[pkts[k].msg]
-           | (LIMIT_FRESH_REORDER & k < alloc_pkt & flow.msg != M_FRESH)
+           | (LIMIT_FRESH_REORDER & k < alloc_pkt & fresh_over)
            "DUPLICATE for the first copy of a packet";
     return;
+  endif;
+
+  -- fresh ends at the first accepted packet or GAP after the allocating one
+  if !allocating then
+    fresh_over := true;
   endif;
 
   -- beyond the window
@@ -356,8 +383,12 @@ begin
     flow.lost_next := true;
     if pkts[k].has_imm then
       assert outcome[pkts[k].msg] = O_NONE "immediate dropped twice";
-      outcome[pkts[k].msg] := O_DROPPED;
-      drop_unseen := true;
+      if pkts[k].class = C_LAST then
+        outcome[pkts[k].msg] := O_BEYOND;
+      else
+        outcome[pkts[k].msg] := O_DROPPED;
+      endif;
+      unreported[k] := true;
     endif;
   else
     if flow.pending then
@@ -367,6 +398,10 @@ begin
       assert !flow.offset[k] "packet counted twice";
       flow.offset[k] := true;
     endif;
+    if RULE_MIDDLE_LOST & d > 0 & pkts[k].class = C_MIDDLE then
+      flow.lost_cur := true;
+      flow.lost_next := true;
+    endif;
     if pkts[k].class = C_LAST | pkts[k].class = C_ONLY
        | (RULE_READ_ONLY & pkts[k].class = C_READ) then
       assert !flow.pending "LAST recorded while an immediate is pending";
@@ -375,8 +410,10 @@ begin
           flow.lost_cur := true;
           flow.lost_next := true;
           if flow.msg = M_LAST_IMM then
-            outcome[flow.last_msg] := O_DROPPED;
-            drop_unseen := true;
+            outcome[flow.last_msg] := O_REPLACED;
+            if !LIMIT_SILENT_DROP then
+              unreported[msgs[flow.last_msg].last] := true;
+            endif;
           endif;
         endif;
       endif;
@@ -387,7 +424,7 @@ begin
         flow.msg := M_LAST;
         undefine flow.imm;
       endif;
-      flow.last_low := (p + pkts[k].span - 1) % WINDOW;
+      flow.last_low := p % WINDOW;
       flow.last_msg := pkts[k].msg;
     endif;
   endif;
@@ -417,11 +454,19 @@ begin
     end;
   endif;
   flow.epsn := (old_epsn + adv) % PSN_MOD;
+  any_bit := false;
+  for i : Bit do
+    any_bit := any_bit | flow.bitmap[i];
+  end;
+
+  passed := RULE_NEXT_KEPT & flow.lost_next & adv > pkts[k].span;
 
   -- closing
+  closed := false;
   if flow.msg = M_LAST | flow.msg = M_LAST_IMM then
     dl := (flow.last_low + WINDOW - old_epsn % WINDOW) % WINDOW;
     if adv > dl then
+      closed := true;
       m := flow.last_msg;
       assert m > last_closed "messages closed out of order";
       last_closed := m;
@@ -441,14 +486,9 @@ begin
       endif;
       undefine flow.last_low;
       undefine flow.last_msg;
-      if adv > dl + 1 & flow.lost_next then
+      if (adv > dl + 1 & flow.lost_next) | passed then
         event.reasm_lost := true;
-        drop_unseen := false;
       endif;
-      any_bit := false;
-      for i : Bit do
-        any_bit := any_bit | flow.bitmap[i];
-      end;
       if RULE_LOST_PASSED & (any_bit | adv > dl + 1) then
         flow.lost_cur := flow.lost_cur | flow.lost_next;
       elsif any_bit then
@@ -456,6 +496,19 @@ begin
       else
         flow.lost_cur := false;
       endif;
+      if !(RULE_NEXT_KEPT & any_bit) then
+        flow.lost_next := false;
+      endif;
+    endif;
+  endif;
+
+  -- passing uncounted packets without a close
+  if RULE_NEXT_KEPT & !closed then
+    if passed then
+      event.reasm_lost := true;
+      flow.lost_cur := true;
+    endif;
+    if !any_bit then
       flow.lost_next := false;
     endif;
   endif;
@@ -463,6 +516,19 @@ begin
   if event.code = E_NONE & event.reasm_lost then
     event.code := E_REASM;
   endif;
+
+  -- a dropped immediate is reported by the time its packet is passed
+  for j : PktId do
+    if unreported[j] then
+      if event.reasm_lost then
+        unreported[j] := false;
+      else
+        assert (psn_of(j) - old_epsn + PSN_MOD) % PSN_MOD >= adv
+               | damaged[pkts[j].msg]
+               "dropped immediate passed without reasm_lost";
+      endif;
+    endif;
+  end;
 end;
 
 -- Correlator: one completion operation
@@ -478,7 +544,8 @@ begin
     event.code := E_MATCH;
     event.length_invalid := flow.pend_invalid;
     assert flow.pend_msg = c
-           | (LIMIT_LATE_COLLISION & (outcome[c] != O_NONE | prehistory(c) | damaged[c]))
+           | (LIMIT_LATE_COLLISION & flow.pend_msg > c
+              & (outcome[c] != O_NONE | prehistory(c) | damaged[c]))
            "MATCH pairs a completion with another message";
     assert flow.pend_invalid | length_exact(flow.pend_msg)
            "MATCH length wrong and not flagged";
@@ -490,7 +557,7 @@ begin
   else
     event.code := E_UNMATCHED;
     assert outcome[c] = O_OVERRUN | prehistory(c) | damaged[c] | blocked(c)
-           | (LIMIT_EARLY_DROP & outcome[c] = O_DROPPED)
+           | accepted_loss(c)
            | (LIMIT_LATE_COLLISION & outcome[c] = O_MATCHED)
            "UNMATCHED completion of a message that never became pending";
   endif;
@@ -510,14 +577,31 @@ begin
   for m : MsgId do
     kind := (m = 0 ? k0 : (m = 1 ? k1 : (m = 2 ? k2 : k3)));
     imm := (m = 0 ? i0 : (m = 1 ? i1 : (m = 2 ? i2 : i3)));
+
+    -- A message of three packets only where the rest still fit as pairs
+    if kind = K_TRIPLE | kind = K_TRIPLE_IMM then
+      if !MIDDLES | n + 3 + 2 * (MESSAGES - 1 - m) > PACKETS
+         | pos + 3 + 2 * (MESSAGES - 1 - m) > PSN_MOD / 2 then
+        kind := (kind = K_TRIPLE ? K_PAIR : K_PAIR_IMM);
+      endif;
+    endif;
     msgs[m].kind := kind;
     if has_imm_kind(kind) then
       msgs[m].imm := imm;
     endif;
     msgs[m].first := n;
-    if kind = K_PAIR | kind = K_PAIR_IMM then
+    if kind = K_PAIR | kind = K_PAIR_IMM | kind = K_TRIPLE | kind = K_TRIPLE_IMM then
       pkts[n].msg := m;
       pkts[n].class := C_FIRST;
+      pkts[n].pos := pos;
+      pkts[n].span := 1;
+      pkts[n].has_imm := false;
+      n := n + 1;
+      pos := pos + 1;
+    endif;
+    if kind = K_TRIPLE | kind = K_TRIPLE_IMM then
+      pkts[n].msg := m;
+      pkts[n].class := C_MIDDLE;
       pkts[n].pos := pos;
       pkts[n].span := 1;
       pkts[n].has_imm := false;
@@ -532,7 +616,7 @@ begin
       pkts[n].span := 2;
       pos := pos + 2;
     else
-      pkts[n].class := (kind = K_PAIR | kind = K_PAIR_IMM ? C_LAST : C_ONLY);
+      pkts[n].class := ((kind = K_ONLY | kind = K_ONLY_IMM) ? C_ONLY : C_LAST);
       pkts[n].span := 1;
       pos := pos + 1;
     endif;
@@ -578,7 +662,10 @@ begin
   undefine alloc_pkt;
   last_closed := -1;
   last_released := -1;
-  drop_unseen := false;
+  fresh_over := false;
+  for k : PktId do
+    unreported[k] := false;
+  end;
 end;
 end;
 
@@ -690,12 +777,15 @@ invariant "every message with immediate is matched, overrun or pending"
   (next_send = npkt & mirror_used() = 0 & rcv_next = npkt)
   -> forall m : MsgId do
        (has_imm_kind(msgs[m].kind) & !prehistory(m) & !damaged[m] & !blocked(m))
-       -> (outcome[m] != O_NONE & (LIMIT_EARLY_DROP | outcome[m] != O_DROPPED))
+       -> (outcome[m] = O_PENDING | outcome[m] = O_MATCHED
+           | outcome[m] = O_OVERRUN | accepted_loss(m))
      end;
 
 invariant "every dropped immediate is reported"
-  (!LIMIT_SILENT_DROP & next_send = npkt & mirror_used() = 0 & rcv_next = npkt)
-  -> !drop_unseen;
+  (next_send = npkt & mirror_used() = 0 & rcv_next = npkt)
+  -> forall k : PktId do
+       !unreported[k] | damaged[pkts[k].msg] | blocked(pkts[k].msg)
+     end;
 
 liveness "flow reaches the end of the stream"
   next_send = npkt & mirror_used() = 0
