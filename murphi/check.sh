@@ -1,6 +1,16 @@
 #!/bin/bash
-# Check one Murphi model with rumur: check.sh MODEL.m OUTDIR RUN [CONST=VALUE ...]
+# Check one Murphi model with rumur: check.sh [-f PATTERN] MODEL.m OUTDIR RUN [CONST=VALUE ...]
 set -u
+
+# With -f the run passes only when the verifier reports an error and the
+# first one matches PATTERN (an extended regular expression naming the
+# property). Two threads may find different errors first, so a pattern can
+# list every property that the same fault breaks.
+expect=
+if [ "${1:-}" = "-f" ]; then
+    expect=$2
+    shift 2
+fi
 
 model=$1
 outdir=$2
@@ -50,12 +60,28 @@ states=$(sed -nE 's/^\s*([0-9]+) states, .*/\1/p' "$log" | tail -n 1)
 if [ "$status" -eq 124 ]; then
     fail "no answer within ${time_limit} s"
 fi
-if [ "$status" -eq 0 ] && grep -q "No error found" "$log" && [ -n "$states" ]; then
-    echo "$run: pass ($states states, ${seconds} s)"
-    exit 0
-fi
+found=no
+grep -q "No error found" "$log" && found=none
+grep -Eq "^\s*[0-9]+ error\(s\) found" "$log" && found=error
 
 # The first failed property, as the verifier names it
 reason=$(grep -m 1 -E "Assertion failed|invariant .* failed|liveness property .* violated|deadlock|not hit|undefined value|overflow|out of range|Error" "$log" \
          | sed -E 's/^\s+//')
-fail "${reason:-verifier exit $status, see $log}; ${states:-?} states, ${seconds} s, trace in $log"
+
+if [ -z "$expect" ]; then
+    if [ "$status" -eq 0 ] && [ "$found" = none ] && [ -n "$states" ]; then
+        echo "$run: pass ($states states, ${seconds} s)"
+        exit 0
+    fi
+    fail "${reason:-verifier exit $status, see $log}; ${states:-?} states, ${seconds} s, trace in $log"
+fi
+
+if [ "$found" = none ]; then
+    fail "expected \"$expect\" to fail, but no error found; ${states:-?} states, ${seconds} s"
+fi
+if [ "$status" -ne 0 ] && [ "$found" = error ] && echo "$reason" | grep -Eq -- "$expect"; then
+    property=$(echo "$reason" | sed -E 's/^Assertion failed: [^ ]+: //; s/:$//')
+    echo "$run: pass (fails as expected: $property; ${states:-?} states, ${seconds} s)"
+    exit 0
+fi
+fail "expected \"$expect\" to fail, got ${reason:-verifier exit $status}; ${states:-?} states, ${seconds} s, trace in $log"

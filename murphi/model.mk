@@ -3,23 +3,42 @@
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_OUT ?= build/murphi
 MODEL_THREADS ?= 2
+MODEL_ONLY ?= .
 export MODEL_THREADS
 
-# Every rule change and accepted limit of the flow model switched on
-MODEL_FLOW_PROPOSED := RULE_ALLOC_LOST=true RULE_FRESH_KEPT=true \
-	RULE_FRESH_BEHIND=true RULE_READ_ONLY=true RULE_LAST_REPLACED=true \
-	RULE_LOST_PASSED=true RULE_GAP_LOST_LAST=true LIMIT_LATE_COLLISION=true \
-	LIMIT_FRESH_REORDER=true LIMIT_EARLY_DROP=true LIMIT_SILENT_DROP=true \
-	LIMIT_READ_SPAN=true
+# Changes to the per-flow machine that the model proposes
+MODEL_FLOW_PROPOSED := RULE_NEXT_KEPT=true RULE_MIDDLE_LOST=true LIMIT_BEYOND_DROP=true
+MODEL_FLOW_LOSS := MESSAGES=4 PACKETS=8 LOSSES=1 RETRANSMITS=0 CORRUPTIONS=0
+MODEL_FLOW_MIDDLE := MIDDLES=true MESSAGES=2
 
-# Run name, model and settings, one run a line
+# Run name, model and settings, one run a line. After "=>" comes the property
+# that the run must fail on (a pattern), to show that a rule or limit is needed.
+MODEL_LOST_IMM := every message with immediate is matched|UNMATCHED completion of a message
+MODEL_UNREPORTED := dropped immediate passed without reasm_lost|every dropped immediate is reported
+MODEL_LENGTH := length wrong and not flagged
+
 define MODEL_RUNS
-flow-spec     flow.m
-flow-proposed flow.m $(MODEL_FLOW_PROPOSED)
-flow-loss     flow.m $(MODEL_FLOW_PROPOSED) MESSAGES=4 PACKETS=8 LOSSES=1 RETRANSMITS=0 CORRUPTIONS=0
-loop          loop.m
-loop-depth4   loop.m DESC_DEPTH=4 BIT_FLIPS=0 RESETS=0 FLOWS=2
-loop-depth7   loop.m DESC_DEPTH=7 BIT_FLIPS=0 RESETS=0 FLOWS=1
+flow-spec            flow.m
+flow-middle          flow.m $(MODEL_FLOW_MIDDLE)
+flow-proposed        flow.m $(MODEL_FLOW_PROPOSED)
+flow-loss            flow.m $(MODEL_FLOW_PROPOSED) $(MODEL_FLOW_LOSS)
+flow-middle-proposed flow.m $(MODEL_FLOW_PROPOSED) $(MODEL_FLOW_MIDDLE)
+need-next-kept       flow.m $(MODEL_FLOW_PROPOSED) RULE_NEXT_KEPT=false => $(MODEL_UNREPORTED)
+need-beyond-drop     flow.m $(MODEL_FLOW_PROPOSED) LIMIT_BEYOND_DROP=false => $(MODEL_LOST_IMM)
+need-late-collision  flow.m $(MODEL_FLOW_PROPOSED) LIMIT_LATE_COLLISION=false => MATCH pairs a completion with another message|$(MODEL_LOST_IMM)
+need-fresh-reorder   flow.m $(MODEL_FLOW_PROPOSED) LIMIT_FRESH_REORDER=false => DUPLICATE for the first copy of a packet
+need-early-drop      flow.m $(MODEL_FLOW_PROPOSED) LIMIT_EARLY_DROP=false => $(MODEL_LOST_IMM)
+need-silent-drop     flow.m $(MODEL_FLOW_PROPOSED) LIMIT_SILENT_DROP=false => $(MODEL_LOST_IMM)|$(MODEL_UNREPORTED)
+need-read-span       flow.m $(MODEL_FLOW_PROPOSED) LIMIT_READ_SPAN=false => flow reaches the end of the stream|GAP without a lost packet
+need-alloc-lost      flow.m $(MODEL_FLOW_PROPOSED) RULE_ALLOC_LOST=false => $(MODEL_LENGTH)
+need-fresh-kept      flow.m $(MODEL_FLOW_PROPOSED) RULE_FRESH_KEPT=false => DUPLICATE for the first copy of a packet
+need-fresh-behind    flow.m $(MODEL_FLOW_PROPOSED) RULE_FRESH_BEHIND=false => DUPLICATE for the first copy of a packet
+need-read-only       flow.m $(MODEL_FLOW_PROPOSED) RULE_READ_ONLY=false => $(MODEL_LENGTH)|$(MODEL_UNREPORTED)
+need-last-replaced   flow.m $(MODEL_FLOW_PROPOSED) RULE_LAST_REPLACED=false => $(MODEL_LENGTH)|$(MODEL_LOST_IMM)
+need-lost-passed     flow.m $(MODEL_FLOW_PROPOSED) RULE_LOST_PASSED=false => $(MODEL_LENGTH)
+need-gap-lost-last   flow.m $(MODEL_FLOW_PROPOSED) $(MODEL_FLOW_LOSS) RULE_GAP_LOST_LAST=false => $(MODEL_LENGTH)
+loop                 loop.m
+loop-depth8          loop.m DESC_DEPTH=8 BIT_FLIPS=0 RESETS=0 FLOWS=1
 endef
 export MODEL_RUNS
 
@@ -28,10 +47,17 @@ model:
 	@mkdir -p $(MODEL_OUT)
 	@printf '%s\n' "$$MODEL_RUNS" > $(MODEL_OUT)/runs.txt
 	@passed=0; failed=0; \
-	while read -r run file settings; do \
-	    [ -n "$$run" ] || continue; \
-	    if bash $(MODEL_DIR)/check.sh $(MODEL_DIR)/$$file $(MODEL_OUT) $$run $$settings; \
+	while read -r line; do \
+	    expect=; \
+	    case "$$line" in *'=>'*) expect=$${line#*=>};; esac; \
+	    set -- $${line%%=>*}; \
+	    [ $$# -ge 2 ] || continue; \
+	    echo "$$1" | grep -Eq -- '$(MODEL_ONLY)' || continue; \
+	    run=$$1; file=$$2; shift 2; \
+	    expect=$$(echo "$$expect" | sed -E 's/^ +//; s/ +$$//'); \
+	    if bash $(MODEL_DIR)/check.sh $${expect:+-f "$$expect"} \
+	        $(MODEL_DIR)/$$file $(MODEL_OUT) $$run "$$@" < /dev/null; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done < $(MODEL_OUT)/runs.txt; \
 	echo "model: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
