@@ -7,3 +7,14 @@ top-cts-leaf,2026-12-25,qpc_top,cts,-1.9,-1.9,10.1,,,4357.9,25972,chains walked 
 top-final-1,2026-12-25,qpc_top,final,38.3,0.0,8.4,0,0,4692.2,30211,second repair_design at global route added 2847 buffers over the slices; SS setup and FF hold extracted
 top-final-2,2026-12-25,qpc_top,final,52.6,0.0,8.1,0,0,4514.2,27441,timing repair alone at global route; SS setup and FF hold extracted
 top-flat-2,2026-12-25,both,flat,30.0,0.0,8.1,,,,,both levels' netlists and parasitics; func SS setup and FF hold; shift +4494.5 and +18.9
+slice-place,2026-12-25,qpc_slice,place,40.2,0.0,31.8,,,3119.0,19705,ideal clocks at SS; M5 straps every 2.7 um
+slice-cts-hang-leaf,2026-12-25,qpc_slice,cts,,,-79.9,,,,,memories hung on the nearest register leaf; chains by location; hold repair stopped at 4605 buffers
+slice-cts-memory-buffer,2026-12-25,qpc_slice,cts,,,3.5,,,,,own buffer beside each memory; chains by location; hold repair stopped at 4481 buffers
+slice-cts-leaf-chains,2026-12-25,qpc_slice,cts,29.0,0.0,8.4,,,,,own memory buffers; chains walked by clock leaf; 4003 hold buffers; east memories 73 to 76 ps late at SS
+slice-cts-feed-up,2026-12-25,qpc_slice,cts,27.6,0.0,2.3,,,,,memory buffers fed two levels up and tree evened out; 2937 hold buffers; memories 12 to 40 ps late
+slice-cts-sinks,2026-12-25,qpc_slice,cts,33.4,0.0,10.2,,,,,memories as sinks of the register tree; 2095 hold buffers; memories within 6 ps
+slice-final-grid-5p4,2026-12-25,qpc_slice,final,36.7,0.0,11.2,0,0,,,first route and GDS; M5 straps every 5.4 um; SS setup and FF hold extracted
+slice-signoff-1,2026-12-25,qpc_slice,signoff,41.4,0.0,11.0,0,0,3446.2,,logic timing layout decks; all pass but ir drop/VSS 0.537%
+slice-cts,2026-12-25,qpc_slice,cts,34.7,0.0,10.1,,,3359.6,22216,2284 hold buffers; clk registers within 5.3 ps at SS
+slice-final,2026-12-25,qpc_slice,final,30.0,0.0,9.7,0,0,3423.2,22705,M5 straps every 2.7 um; SS setup and FF hold extracted
+slice-signoff-2,2026-12-25,qpc_slice,signoff,34.8,0.0,10.0,0,0,3423.2,22705,whole run; 27 checks pass; record fails with no row in runs/signoff.csv
