@@ -16,6 +16,116 @@ task automatic check_disarmed(int slice);
   check_reg(slice + 1, 8'h00, "SLICE_INJECT after its write");
 endtask
 
+// Stored bit of a code position; position 0 stands for the overall parity bit
+function automatic int stored_bit(int word_bits, int position);
+  return position == 0 ? 0 : word_bits - position;
+endfunction
+
+// Single-bit errors at every code position, in every slice and every memory. Memory m = 4 * slice + way of
+// each kind takes the positions 16j + (5m + 3j) mod 16, so that each position of the word lands in exactly
+// one memory, and also the last position, whose syndrome has every bit set. All four slices take an error
+// in each round. The flow of the target way holds a pending immediate, an early packet carries the error
+// into its words, and two probes then read every field back: the completion matches with the pending
+// length and immediate, and a gap reports the expected PSN and the bitmap.
+task automatic ecc_position_sweep(bit [31:0] addr, int bucket);
+  bit [23:0] qp[4][4];
+  bit [23:0] psn[4][4];
+  bit [31:0] imm[4];
+  int        length[4];
+  int        round = 0;
+
+  for (int s = 0; s < 4; s++)
+    for (int w = 0; w < 4; w++) begin
+      qp[s][w] = qp_at(addr, s, bucket, 21 + 5 * w);
+      psn[s][w] = 24'(random.next());
+      send(rc(addr, qp[s][w], 8'h04, psn[s][w], 8));
+      psn[s][w] += 1;
+    end
+
+  for (int kind = 0; kind < 2; kind++)
+    for (int w = 0; w < 4; w++)
+      for (int j = 0; j < (kind == 0 ? 5 : 9); j++) begin
+        int word_bits = kind == 0 ? 64 : 128;
+        int last = kind == 0 ? 4 : 8;
+        int early = 1 + round % 31;
+
+        for (int s = 0; s < 4; s++) begin
+          imm[s] = random.next();
+          length[s] = random.range(0, 300);
+          send(rc(addr, qp[s][w], 8'h05, psn[s][w], length[s], imm[s]));
+          psn[s][w] += 1;
+        end
+        for (int s = 0; s < 4; s++) begin
+          int m = 4 * s + w;
+          int position = j == last ? word_bits - 1 : 16 * j + (5 * m + 3 * j) % 16;
+          arm_injection(s, 4 * kind + w, stored_bit(word_bits, position));
+        end
+
+        // An operation on another way leaves the injection armed
+        if (j == 0) begin
+          for (int s = 0; s < 4; s++) begin
+            int other = (w + 1 + s % 3) % 4;
+            send(rc(addr, qp[s][other], 8'h04, psn[s][other], 4));
+            psn[s][other] += 1;
+          end
+          settle();
+          for (int s = 0; s < 4; s++)
+            check_reg(s + 1, 8'h00, "SLICE_INJECT after an operation on another way");
+        end
+
+        for (int s = 0; s < 4; s++)
+          send(rc(addr, qp[s][w], 8'h04, psn[s][w] + 24'(early), 4));
+        for (int s = 0; s < 4; s++)
+          send_cpl(cpl(addr, qp[s][w], 32'(length[s] + 1), imm[s], 4'(1 + s % 2)));
+        for (int s = 0; s < 4; s++) begin
+          send(rc(addr, qp[s][w], 8'h04, psn[s][w] + 24'd40, 4));
+          psn[s][w] += 41;
+        end
+        round++;
+      end
+endtask
+
+// Back-to-back operations on one bucket in every slice and way, through the bypass, with keys, PSNs and
+// immediates of random bits and then their complements. Frames of two beats keep the operations of a slice
+// back to back: a new flow in each way, then per way an ONLY with immediate released at once by the next
+// packet, and a packet of another flow between two of the same flow.
+task automatic bypass_sweep(int bucket);
+  bit [31:0] addr[4][4];
+  bit [23:0] qp[4][4];
+  bit [23:0] psn[4][4];
+  bit [31:0] imm;
+
+  for (int round = 0; round < 2; round++)
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < 4; w++) begin
+        bit [13:0] high;
+        if (round == 0) begin
+          addr[s][w] = random.next();
+          high = 14'(random.next());
+          psn[s][w] = 24'(random.next());
+        end else begin
+          addr[s][w] = ~addr[s][w];
+          high = ~qp[s][w][23:10];
+          psn[s][w] = ~psn[s][w];
+        end
+        qp[s][w] = qp_for_index(addr[s][w], high, {2'(s), 8'(bucket + round)});
+        send(rc(addr[s][w], qp[s][w], 8'h04, psn[s][w], 0));
+        psn[s][w] += 1;
+      end
+      for (int w = 0; w < 4; w++) begin
+        int other = (w + 1) % 4;
+        imm = round == 0 ? random.next() : ~random.next();
+        send(rc(addr[s][w], qp[s][w], 8'h05, psn[s][w], random.range(0, 2), imm));
+        send(rc(addr[s][w], qp[s][w], 8'h04, psn[s][w] + 24'd1, random.range(0, 6)));
+        send(rc(addr[s][other], qp[s][other], 8'h04, psn[s][other], 0));
+        send(rc(addr[s][w], qp[s][w], 8'h04, psn[s][w] + 24'd3, 0));
+        send(rc(addr[s][w], qp[s][w], 8'h04, psn[s][w] + 24'd2, 0));
+        psn[s][w] += 4;
+        psn[s][other] += 1;
+      end
+    end
+endtask
+
 task automatic test_ecc();
   bit [31:0] addr = 32'h0A05_0001;
   bit [23:0] qp[4];
@@ -156,4 +266,8 @@ task automatic test_ecc();
   send(rc(addr, qp[2], 8'h04, 24'd0, 4));
   send(rc(addr, qp[1], 8'h04, 24'd1, 4));
   bucket++;
+
+  // Every code position in some slice and memory, then the bypass with keys of every bit
+  ecc_position_sweep(32'h0A05_8001, 20);
+  bypass_sweep(30);
 endtask
