@@ -7,6 +7,55 @@ task automatic send_flipped(frame_t f, int byte_at, int bit_at, bit from_bth = 1
   send_bytes(bytes);
 endtask
 
+// Every handled opcode on a flow of its own, without and with VLAN, so that each field that the ingress
+// extracts sits at both of its offsets and across beat boundaries. The records show what was taken: a
+// duplicate gives the PSN and opcode, a completion the immediate and length, and a gap the expected PSN,
+// which moved by the READ span. The second round complements the immediates and DMA lengths of the
+// first, so a bit taken from the wrong beat differs in one of them.
+task automatic field_sweep(bit [31:0] addr);
+  bit [7:0]  opcodes[$];
+  bit [31:0] imm[$];
+  bit [31:0] dma[$];
+  int        length[$];
+  bit [23:0] qp;
+  bit [23:0] psn;
+  frame_t    f;
+  int        k = 0;
+
+  for (int op = 0; op < 256; op++)
+    if (op_handled(8'(op)))
+      opcodes.push_back(8'(op));
+  for (int i = 0; i < 2 * opcodes.size(); i++) begin
+    imm.push_back(random.next());
+    dma.push_back(32'(random.range(0, 6000)));
+    length.push_back(random.range(0, 60));
+  end
+  for (int round = 0; round < 2; round++)
+    for (int vlan = 0; vlan < 2; vlan++)
+      foreach (opcodes[i]) begin
+        bit [7:0] op = opcodes[i];
+        int       n = vlan * opcodes.size() + i;
+        qp = qp_at(addr, k % 4, 160 + k / 4 % 80, 3 + k / 320);
+        psn = 24'(random.next());
+        send(rc(addr, qp, 8'h04, psn, 4));
+        send(rc(addr, qp, 8'h04, psn + 24'd1, 4));
+        psn += 2;
+        f = rc(addr, qp, op, psn, length[n], round == 0 ? imm[n] : ~imm[n]);
+        f.vlan = vlan[0];
+        f.vlan_tci = 16'(random.next());
+        f.dma_length = round == 0 ? dma[n] : dma[n] ^ 32'h1FFF;
+        f.src_qp = 24'(random.next());
+        send(f);
+        send(f);
+        if (op_has_imm(op))
+          send_cpl(cpl(addr, qp, 32'(k), f.imm));
+        f = rc(addr, qp, 8'h04, psn + 24'd80, 4);
+        f.vlan = !vlan[0];
+        send(f);
+        k++;
+      end
+endtask
+
 task automatic test_frames();
   bit [31:0] addr = 32'h0A04_0001;
   bit [23:0] qp[4];
@@ -165,4 +214,7 @@ task automatic test_frames();
   send(f);
   psn[0] += 1;
   send(rc(addr, qp[0], 8'h02, psn[0] - 24'd1, 16));
+
+  // Every opcode, with and without VLAN
+  field_sweep(32'h0A04_8001);
 endtask
