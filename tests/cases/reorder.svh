@@ -323,6 +323,21 @@ task automatic test_reorder();
   settle();
   write_reg(0, 8'h00, 32'd2);
 
+  // In-order READ requests of spans 1 to 33 in every slice; the packet after each span is in order, and a
+  // gap then reports where the expected PSN stands
+  for (int s = 0; s < 4; s++) begin
+    qp = qp_at(addr, s, 36 + s);
+    base = 24'(random.next());
+    send(rc(addr, qp, 8'h04, base, 8));
+    base += 1;
+    for (int span = 1 + s; span <= 33; span += 4) begin
+      send(read_request(addr, qp, base, 32'(span - 1) * 32'd1024 + 32'(random.range(1, 1024))));
+      send(rc(addr, qp, 8'h04, base + 24'(span), 8));
+      send(rc(addr, qp, 8'h04, base + 24'(span) + 24'd40, 8));
+      base += 24'(span) + 24'd41;
+    end
+  end
+
   // A UC flow
   qp = qp_at(addr, 1, 29);
   send(rc(addr, qp, 8'h24, 24'd0, 8));
