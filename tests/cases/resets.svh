@@ -66,6 +66,38 @@ task automatic reset_during_read(int node, bit [7:0] addr, bit [31:0] held, int 
   wait_ready();
 endtask
 
+// ring_rst_n at its minimum length, then a read of TOP_CONTROL sent on the ring by hand, starting the given
+// number of ring cycles after the release. The cycle in which ring_rst_n rises still belongs to the reset,
+// so a frame that starts in it is lost; one that starts in the next cycle is answered.
+task automatic ring_reset_then_read(int delay);
+  bit [63:0] frame = {32'h0, 8'h00, 8'h00, 8'h00, 8'h00};
+  bit [63:0] want = {29'b0, model.mtu_code, 8'h00, 8'h00, 8'h80, 8'hFC};
+  @(negedge ring_clk);
+  ring_rst_n = 1'b0;
+  ring_in_reset = 1;
+  ring_in_valid = 1'b0;
+  repeat (8) @(posedge ring_clk);
+  @(negedge ring_clk);
+  ring_rst_n = 1'b1;
+  ring_in_reset = 0;
+  repeat (delay) @(negedge ring_clk);
+  ring_frames.delete();
+  for (int i = 0; i < 8; i++) begin
+    ring_in_valid = 1'b1;
+    ring_in_data = frame[8*i +: 8];
+    @(negedge ring_clk);
+  end
+  ring_in_valid = 1'b0;
+  ring_in_data = 8'h00;
+  repeat (80) @(posedge ring_clk);
+  if (delay == 0 && ring_frames.size() != 0)
+    fail($sformatf("a frame sent with the release of ring_rst_n came back as %016h", ring_frames[0]));
+  if (delay > 0 && (ring_frames.size() != 1 || ring_frames[0] != want))
+    fail($sformatf("a frame sent %0d cycles after the release of ring_rst_n: %0d frames back, first %016h",
+                   delay, ring_frames.size(), ring_frames.size() != 0 ? ring_frames[0] : 64'h0));
+  ring_frames.delete();
+endtask
+
 task automatic test_resets();
   bit [31:0] addr = 32'h0A07_0001;
   bit [31:0] inject_setting = 32'h0005_0A0E;
@@ -101,6 +133,10 @@ task automatic test_resets();
   access_after_reset(1, 8'h00, 0);
   settle();
   check_counters();
+
+  // The first cycle after ring_rst_n at its minimum length
+  for (int delay = 0; delay < 3; delay++)
+    ring_reset_then_read(delay);
 
   // ring_rst_n during an access: the frame is lost or already back, and the ring works afterwards
   for (int delay = 1; delay < 40; delay += 3) begin
