@@ -70,8 +70,9 @@ task automatic test_backpressure();
   evt_ready_manual = 1;
   @(negedge clk);
   evt_tready = 1'b0;
+  // Each duplicate carries its own PSN, so a record overwritten in an entry or the FIFO shows
   for (int i = 0; i < 700; i++)
-    send(rc(addr, qp[i % 4], 8'h04, 24'd0, 0));
+    send(rc(addr, qp[i % 4], 8'h04, 24'hFFFFFF - 24'(i), 0));
   repeat (3000) @(posedge clk);
   if (pkt_queue.size() == 0)
     fail("the packet input kept taking frames with every record held back");
@@ -83,7 +84,7 @@ task automatic test_backpressure();
   // Slow drain: one cycle in four
   evt_ready_percent = 25;
   for (int i = 0; i < 200; i++)
-    send(rc(addr, qp[i % 4], 8'h04, 24'd0, 0));
+    send(rc(addr, qp[i % 4], 8'h04, 24'hFFF000 - 24'(i), 0));
   settle(50000);
   evt_ready_percent = 100;
 endtask

@@ -73,4 +73,16 @@ task automatic test_table();
     fail($sformatf("only %0d evictions", total));
   if (least * 8 < total)
     fail($sformatf("eviction victims are uneven: way with %0d of %0d", least, total));
+  for (int s = 0; s < 4; s++) begin
+    int slice_total = 0;
+    int slice_least = 1 << 30;
+    for (int w = 0; w < 4; w++) begin
+      slice_total += model.slices[s].victims[w];
+      if (model.slices[s].victims[w] < slice_least)
+        slice_least = model.slices[s].victims[w];
+    end
+    if (slice_least * 8 < slice_total)
+      fail($sformatf("eviction victims of slice %0d are uneven: way with %0d of %0d", s, slice_least,
+                     slice_total));
+  end
 endtask
