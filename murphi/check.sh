@@ -18,7 +18,7 @@ run=$3
 shift 3
 
 threads=${MODEL_THREADS:-2}
-time_limit=${MODEL_TIME_LIMIT:-600}
+time_limit=${MODEL_TIME_LIMIT:-300}
 cc=${MODEL_CC:-gcc}
 
 fail() {

@@ -13,6 +13,7 @@ const
   CLEAR_CYCLES  : 2;
   BIT_FLIPS     : 2;
   RESETS        : 1;
+  CREDITS_OWED  : true;  -- false: an issue drives op_credit itself
 
 type
   Way     : 0..WAYS-1;
@@ -415,7 +416,11 @@ begin
       qcount := qcount - 1;
       evt_free := evt_free - 1;
       evt_reserved := evt_reserved + 1;
-      owed := owed + 1;
+      if CREDITS_OWED then
+        owed := owed + 1;
+      else
+        op_credit_q := true;
+      endif;
       for v : Way do
         rd[v] := mem[v];
         for x : Word do

@@ -39,6 +39,7 @@ need-lost-passed     flow.m $(MODEL_FLOW_PROPOSED) RULE_LOST_PASSED=false => $(M
 need-gap-lost-last   flow.m $(MODEL_FLOW_PROPOSED) $(MODEL_FLOW_LOSS) RULE_GAP_LOST_LAST=false => $(MODEL_LENGTH)
 loop                 loop.m
 loop-depth8          loop.m DESC_DEPTH=8 BIT_FLIPS=0 RESETS=0 FLOWS=1
+need-owed-credits    loop.m DESC_DEPTH=8 BIT_FLIPS=0 RESETS=0 FLOWS=1 CREDITS_OWED=false => descriptor credits conserved
 endef
 export MODEL_RUNS
 
