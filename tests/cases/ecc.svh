@@ -133,7 +133,7 @@ task automatic test_ecc();
   int        bucket;
   int        s;
 
-  watchdog_cycles = 150000;
+  watchdog_cycles = 800000;
   bucket = 100;
 
   // Single-bit errors: tag and context, read by the hit way's flow and by another flow
@@ -270,4 +270,7 @@ task automatic test_ecc();
   // Every code position in some slice and memory, then the bypass with keys of every bit
   ecc_position_sweep(32'h0A05_8001, 20);
   bypass_sweep(30);
+
+  // Messages of 2 MB in ways 2 and 3 of every slice
+  large_messages(32'h0A05_C001, 2, 3);
 endtask

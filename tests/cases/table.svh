@@ -1,5 +1,31 @@
 // table: all 4,096 ways filled, then evictions by the LFSR, and the flows that survive keep their state
 
+// Messages of more than 2 MB, so that the offset of a context reaches bit 21 and the words of the
+// given ways in every slice carry the high offset bits through their encoders and decoders. The last
+// packet of each message carries an immediate, and the completion reports the whole length.
+task automatic large_messages(bit [31:0] addr, int first_way, int last_way);
+  bit [23:0] qp[4][4];
+  bit [31:0] imm[4][4];
+  for (int s = 0; s < 4; s++)
+    for (int w = 0; w < 4; w++) begin
+      qp[s][w] = qp_at(addr, s, 230, 40 + w);
+      send(rc(addr, qp[s][w], 8'h04, 24'd0, 0));
+    end
+  for (int w = first_way; w <= last_way; w++)
+    for (int s = 0; s < 4; s++) begin
+      imm[s][w] = random.next();
+      send(rc(addr, qp[s][w], 8'h00, 24'd1, 65488));
+      for (int i = 0; i < 31; i++)
+        send(rc(addr, qp[s][w], 8'h01, 24'(2 + i), 65488));
+      send(rc(addr, qp[s][w], 8'h01, 24'd33, 2000 + 4 * s));
+      send(rc(addr, qp[s][w], 8'h03, 24'd34, 4, imm[s][w]));
+    end
+  settle(300000 * (last_way - first_way + 1));
+  for (int w = first_way; w <= last_way; w++)
+    for (int s = 0; s < 4; s++)
+      send_cpl(cpl(addr, qp[s][w], 32'd2097620, imm[s][w]));
+endtask
+
 task automatic test_table();
   bit [31:0] base_addr = 32'h0B00_0000;
   bit [31:0] addr;
@@ -7,7 +33,10 @@ task automatic test_table();
   int        total;
   int        least;
 
-  watchdog_cycles = 120000;
+  watchdog_cycles = 800000;
+
+  // Messages of 2 MB in ways 0 and 1 of every slice, ahead of the fill
+  large_messages(32'h0B80_0001, 0, 1);
 
   // Fill: way w of every bucket holds the flow of address base + w
   for (int b = 0; b < 256; b++)
