@@ -24,8 +24,8 @@ source $::env(FLOW_HOOKS)
 #
 # The memories stay on clk while the tree is built. The tree builder gives
 # each one a leaf buffer of its own under the same branches as the register
-# leaves around it, so they sit on the register tree, within 6 ps of the
-# registers' mean at SS. Taken off the tree and hung on the nearest register
+# leaves around it, so they sit on the register tree, within a few ps of
+# the registers' mean at SS. Taken off the tree and hung on the nearest register
 # branch afterwards, five of them came 37 to 40 ps late, because the
 # ungated leaves all lie 80 to 90 um from the east memories, and hold repair
 # took 900 buffers more.
@@ -33,7 +33,7 @@ source $::env(FLOW_HOOKS)
 # Clock wires are priced on M5 (19 ohm/um), where the trunks run, not at
 # the platform's blend of 51 ohm/um. The tree is built from LVT buffers,
 # BUFx12f at the root and BUFx4 to BUFx12f below, which keeps insertion near
-# 230 ps at SS and the flops' clock edges near 33 ps at SS and 26 ps at TT,
+# 190 ps at SS and the flops' clock edges near 32 ps at SS and 24 ps at TT,
 # under the 60 ps limit. Skew is held to 20 ps, so the registers on port
 # paths (through rst_n, nearly all of them) stay within the 30 ps that the
 # port budgets allow around the mean.
