@@ -18,3 +18,4 @@ slice-signoff-1,2026-12-25,qpc_slice,signoff,41.4,0.0,11.0,0,0,3446.2,,logic tim
 slice-cts,2026-12-25,qpc_slice,cts,34.7,0.0,10.1,,,3359.6,22216,2284 hold buffers; clk registers within 5.3 ps at SS
 slice-final,2026-12-25,qpc_slice,final,30.0,0.0,9.7,0,0,3423.2,22705,M5 straps every 2.7 um; SS setup and FF hold extracted
 slice-signoff-2,2026-12-25,qpc_slice,signoff,34.8,0.0,10.0,0,0,3423.2,22705,whole run; 27 checks pass; record fails with no row in runs/signoff.csv
+slice-signoff-3,2026-12-25,qpc_slice,signoff,34.8,0.0,10.0,0,0,3423.2,22705,whole run with --record; SIGNOFF PASS; 27 checks pass
