@@ -14,6 +14,7 @@ const
   BIT_FLIPS     : 2;
   RESETS        : 1;
   CREDITS_OWED  : true;  -- false: an issue drives op_credit itself
+  ICRC_FAILS    : true;  -- the top sends ICRC failures too
 
 type
   Way     : 0..WAYS-1;
@@ -484,6 +485,7 @@ ruleset take : boolean; flip : 0..2*WAYS; evict_way : Way do
   ruleset flow : FlowId; kind : Kind do
     rule "cycle, descriptor sent"
       top_credits > 0
+      & (ICRC_FAILS | kind != D_ICRC_FAIL)
       & (!take | top_entries > 0)
       & (flip = 0 | flips_left > 0)
       & (evict_way = 0 | evicting())

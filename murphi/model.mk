@@ -10,6 +10,7 @@ export MODEL_THREADS
 MODEL_FLOW_PROPOSED := RULE_NEXT_KEPT=true RULE_MIDDLE_LOST=true LIMIT_BEYOND_DROP=true
 MODEL_FLOW_LOSS := MESSAGES=4 PACKETS=8 LOSSES=1 RETRANSMITS=0 CORRUPTIONS=0
 MODEL_FLOW_MIDDLE := MIDDLES=true MESSAGES=2
+MODEL_LOOP_DEPTH8 := DESC_DEPTH=8 EVENT_ENTRIES=4 FLOWS=1 BIT_FLIPS=0 ICRC_FAILS=false
 
 # Run name, model and settings, one run a line. After "=>" comes the property
 # that the run must fail on (a pattern), to show that a rule or limit is needed.
@@ -38,8 +39,8 @@ need-last-replaced   flow.m $(MODEL_FLOW_PROPOSED) RULE_LAST_REPLACED=false => $
 need-lost-passed     flow.m $(MODEL_FLOW_PROPOSED) RULE_LOST_PASSED=false => $(MODEL_LENGTH)
 need-gap-lost-last   flow.m $(MODEL_FLOW_PROPOSED) $(MODEL_FLOW_LOSS) RULE_GAP_LOST_LAST=false => $(MODEL_LENGTH)
 loop                 loop.m
-loop-depth8          loop.m DESC_DEPTH=8 BIT_FLIPS=0 RESETS=0 FLOWS=1
-need-owed-credits    loop.m DESC_DEPTH=8 BIT_FLIPS=0 RESETS=0 FLOWS=1 CREDITS_OWED=false => descriptor credits conserved
+loop-depth8          loop.m $(MODEL_LOOP_DEPTH8)
+need-owed-credits    loop.m $(MODEL_LOOP_DEPTH8) CREDITS_OWED=false => descriptor credits conserved
 endef
 export MODEL_RUNS
 
