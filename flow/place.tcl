@@ -35,6 +35,10 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $scan_enable -buffer_name ${sc
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup
+# Setup repair takes out repeaters that the length limit asked for, which
+# left the shared address bus of the west memories 95 to 113 um from its
+# pins, so the limit is repaired once more.
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 check_placement -verbose
 
