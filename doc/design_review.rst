@@ -194,3 +194,21 @@ benches under tests/unit/.
        of the span beyond the window is dropped, which can still raise a
        false ``GAP``; storing it with the flow is not built.
      - ``reorder`` (early READ within the window); beyond the window open
+   * - F1
+     - The flow model passes an uncounted early immediate two messages ahead
+       without ``reasm_lost``.
+     - minor
+     - Open; the proposed fix keeps ``lost_next`` across in-order advances
+       that leave bits set. Listed in the specification's limits.
+     - flow model (``model_drop_passed_unreported``), ``reorder``
+   * - F2
+     - An early LAST with immediate beyond the recorded LAST loses its
+       immediate, a case no accepted limit names.
+     - minor
+     - Open; listed in the specification's limits.
+     - flow model (``model_last_beyond_dropped``), ``reorder``
+   * - F3
+     - An early MIDDLE of a later message is counted into the open message.
+     - minor
+     - Open; listed in the specification's limits.
+     - flow model (``model_middle_counted``), ``reorder``

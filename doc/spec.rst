@@ -345,6 +345,19 @@ accepted:
 * The part of an early READ's span beyond the window is dropped, so a peer
   whose READ span crosses the window can raise a false ``GAP``.
 
+Three cases that the flow model found against these rules are still open,
+each written down as a sequence in tests/cases/ (``model_*.txt``) and run in
+the testbench's reorder run as the rules decide it:
+
+* An uncounted early immediate two messages ahead can be passed over without
+  ``reasm_lost``, because ``lost_next`` is folded into ``lost_cur`` at the
+  close before the packet is passed.
+* An early LAST with immediate beyond the recorded LAST is not counted, so
+  its immediate is lost, a case that the limits above do not name.
+* An early MIDDLE is counted into the open message even when it belongs to a
+  later one whose FIRST has not arrived; the length is then flagged only if
+  a later close notices the loss.
+
 Completions
 ~~~~~~~~~~~
 
