@@ -200,15 +200,15 @@ benches under tests/unit/.
      - minor
      - Open; the proposed fix keeps ``lost_next`` across in-order advances
        that leave bits set. Listed in the specification's limits.
-     - flow model (``model_drop_passed_unreported``), ``reorder``
+     - flow model (``model_drop_passed_unreported``); no bench case yet
    * - F2
      - An early LAST with immediate beyond the recorded LAST loses its
        immediate, a case no accepted limit names.
      - minor
      - Open; listed in the specification's limits.
-     - flow model (``model_last_beyond_dropped``), ``reorder``
+     - flow model (``model_last_beyond_dropped``); no bench case yet
    * - F3
      - An early MIDDLE of a later message is counted into the open message.
      - minor
      - Open; listed in the specification's limits.
-     - flow model (``model_middle_counted``), ``reorder``
+     - flow model (``model_middle_counted``); no bench case yet

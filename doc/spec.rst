@@ -346,8 +346,8 @@ accepted:
   whose READ span crosses the window can raise a false ``GAP``.
 
 Three cases that the flow model found against these rules are still open,
-each written down as a sequence in tests/cases/ (``model_*.txt``) and run in
-the testbench's reorder run as the rules decide it:
+each written down as a sequence in tests/cases/ (``model_*.txt``). The
+earlier cases run in the testbench's reorder run; these three do not yet:
 
 * An uncounted early immediate two messages ahead can be passed over without
   ``reasm_lost``, because ``lost_next`` is folded into ``lost_cur`` at the
