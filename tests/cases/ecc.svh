@@ -21,12 +21,12 @@ function automatic int stored_bit(int word_bits, int position);
   return position == 0 ? 0 : word_bits - position;
 endfunction
 
-// Single-bit errors at every code position, in every slice and every memory. Memory m = 4 * slice + way of
-// each kind takes the positions 16j + (5m + 3j) mod 16, so that each position of the word lands in exactly
-// one memory, and also the last position, whose syndrome has every bit set. All four slices take an error
-// in each round. The flow of the target way holds a pending immediate, an early packet carries the error
-// into its words, and two probes then read every field back: the completion matches with the pending
-// length and immediate, and a gap reports the expected PSN and the bitmap.
+// Single-bit errors at every code position of every memory kind and way. For way w, slice s takes the
+// positions p with p = s + w (mod 4), so each position of each way lands in one slice, and every slice
+// also takes the last position, whose syndrome has every bit set. All four slices take an error in each
+// round. The flow of the target way holds a pending immediate, an early packet carries the error into its
+// words, and two probes then read every field back: the completion matches with the pending length and
+// immediate, and a gap reports the expected PSN and the bitmap.
 task automatic ecc_position_sweep(bit [31:0] addr, int bucket);
   bit [23:0] qp[4][4];
   bit [23:0] psn[4][4];
@@ -44,9 +44,8 @@ task automatic ecc_position_sweep(bit [31:0] addr, int bucket);
 
   for (int kind = 0; kind < 2; kind++)
     for (int w = 0; w < 4; w++)
-      for (int j = 0; j < (kind == 0 ? 5 : 9); j++) begin
+      for (int j = 0; j <= (kind == 0 ? 16 : 32); j++) begin
         int word_bits = kind == 0 ? 64 : 128;
-        int last = kind == 0 ? 4 : 8;
         int early = 1 + round % 31;
 
         for (int s = 0; s < 4; s++) begin
@@ -56,8 +55,7 @@ task automatic ecc_position_sweep(bit [31:0] addr, int bucket);
           psn[s][w] += 1;
         end
         for (int s = 0; s < 4; s++) begin
-          int m = 4 * s + w;
-          int position = j == last ? word_bits - 1 : 16 * j + (5 * m + 3 * j) % 16;
+          int position = j == word_bits / 4 ? word_bits - 1 : 4 * j + (s + w) % 4;
           arm_injection(s, 4 * kind + w, stored_bit(word_bits, position));
         end
 
@@ -241,16 +239,17 @@ task automatic test_ecc();
     bucket++;
   end
 
-  // The operation right behind the carrier sees the injected error through the bypass
-  for (int i = 0; i < 4; i++) begin
-    int targets[4] = '{0, 5, 6, 3};
-    int way = targets[i] % 4;
+  // The operation right behind the carrier sees the injected error through the bypass: single and double
+  // errors in each of the eight memories
+  for (int i = 0; i < 16; i++) begin
+    int target = i % 8;
+    int way = target % 4;
     s = (i + 2) % 4;
     ecc_bucket(addr, s, bucket, 4, qp);
-    if (i < 2)
-      arm_injection(s, targets[i], 10 + i);
+    if (i < 8)
+      arm_injection(s, target, 10 + i);
     else
-      arm_injection(s, targets[i], 10 + i, 70 + i);
+      arm_injection(s, target, 10 + i, 70 + i);
     send(rc(addr, qp[way], 8'h04, 24'd2, 4));
     send(rc(addr, qp[(way + 1) % 4], 8'h04, 24'd2, 4));
     send(rc(addr, qp[way], 8'h04, 24'd3, 4));
