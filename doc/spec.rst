@@ -310,9 +310,7 @@ replaces a LAST recorded further ahead.
 
 An allocating packet always leaves the flow fresh, even a LAST or ONLY that
 closes at once. Fresh ends at the first accepted packet, or ``GAP``, after it;
-silent and duplicate packets leave it fresh. "Behind" is measured from the
-expected PSN after the allocating packet's span, so a fresh flow's packet 32 or
-more behind is a ``DUPLICATE``.
+silent and duplicate packets leave it fresh.
 
 An ``OVERRUN`` carries ``length_invalid`` = ``pend_invalid`` of the released
 message, whether a request or a datagram released it; ``pend_invalid`` clears
