@@ -447,3 +447,11 @@ gave these figures.
 nearest the planned 24,000 cells. It also gives the slice its full issue rate
 with room beyond the 7-cycle credit loop. The slice's planned size is
 corrected to about 19,600 cells; the logic is not padded to reach 24,000.
+
+The top's own logic came out at 22,926 cells as placed and 22,879 after
+synthesis (the first routed top), against 16,000 planned. The ICRC engine and
+header extractor take about 5,700 cells, the event merge's sixteen record
+entries and the dispatcher's registered descriptors most of the rest, and
+about 5,700 inverters sit behind scan flops, whose only output is inverted.
+The top's planned size is therefore corrected to 23,000 cells, under the
+locked ceiling of 32,000.

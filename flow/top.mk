@@ -223,7 +223,7 @@ bumps-top: $(TOP)/final.odb
 # outlines, gaps, keep-out, pin edges and the cells as placed against the
 # plan, from the specification's sections "Targets" and "Sizes"
 CHECK_TARGETS = $(PYTHON) scripts/check_targets.py --lef $(LEFS) $(SLICE_LEF) --slvt-limit 0.35 \
-	--slice-plan 19600 --top-plan 16000 --top-aspect 1.3 --slice-aspect 1.5
+	--slice-plan 19600 --top-plan 23000 --top-aspect 1.3 --slice-aspect 1.5
 .PHONY: check-targets check-targets-selftest
 check-targets: $(TOP)/final.odb
 	$(CHECK_TARGETS) --slice-def $(SLICE)/final.def --slice-placed $(SLICE)/placed.def \
