@@ -19,3 +19,7 @@ slice-cts,2026-12-25,qpc_slice,cts,34.7,0.0,10.1,,,3359.6,22216,2284 hold buffer
 slice-final,2026-12-25,qpc_slice,final,30.0,0.0,9.7,0,0,3423.2,22705,M5 straps every 2.7 um; SS setup and FF hold extracted
 slice-signoff-2,2026-12-25,qpc_slice,signoff,34.8,0.0,10.0,0,0,3423.2,22705,whole run; 27 checks pass; record fails with no row in runs/signoff.csv
 slice-signoff-3,2026-12-25,qpc_slice,signoff,34.8,0.0,10.0,0,0,3423.2,22705,whole run with --record; SIGNOFF PASS; 27 checks pass
+slice-place-2,2026-12-25,qpc_slice,place,31.9,0.0,31.8,,,3122.2,19751,wire length repaired again after setup repair; floorplan check passes
+slice-cts-2,2026-12-25,qpc_slice,cts,35.7,0.0,10.1,,,3368.3,22320,2296 hold buffers; memories within 7 ps of the register mean
+slice-final-2,2026-12-25,qpc_slice,final,31.5,0.0,9.7,0,0,3420.2,22866,SS setup and FF hold extracted
+slice-signoff-4,2026-12-25,qpc_slice,signoff,37.8,0.0,8.4,0,0,3420.2,22866,whole run after the placement change; SIGNOFF PASS; 28 checks pass with record

@@ -63,6 +63,7 @@ memories on the clock.
      - +10.2 ps
 
 All five runs were made on one placement, before the last change of the
-per-flow machine. On the final flow the memories sit within 2 ps of the
-mean, the registers of ``clk`` span 183.6 to 188.9 ps at SS after the tree,
-and the clock-pin slew is at most 32.3 ps at SS and 23.7 ps at TT.
+per-flow machine. On the final flow the memories sit 0.3 to 4.5 ps after the
+registers' mean at SS (up to 6.9 ps at FF), the registers of ``clk`` span
+183.7 to 188.9 ps at SS after the tree, and the clock-pin slew is at most
+32.3 ps at SS and 23.7 ps at TT. Hold repair at the tree added 2,296 buffers.
