@@ -9,8 +9,8 @@ proc clock_tree_options {skew} {
 }
 
 # Checks of a routed design beyond the router's own: opens, dead ends and
-# loops by metal alone
+# loops by metal alone; any fault stops the stage
 proc routed_checks {reports} {
   set faults [check_wiring -verbose]
-  puts "wiring faults: $faults"
+  if {$faults > 0} { error "wiring check: $faults faults" }
 }
