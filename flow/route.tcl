@@ -36,8 +36,12 @@ report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# Detailed route
+# Detailed route, which must end clean
 detailed_route -output_drc $reports/route_drc.rpt
+set channel [open $reports/route_drc.rpt]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+if {$markers > 0} { error "detailed route left $markers violations, listed in $reports/route_drc.rpt" }
 routed_checks $reports
 
 # Database and DEF
