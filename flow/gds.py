@@ -53,7 +53,12 @@ def main():
     result = db.Layout()
     result.dbu = layout.dbu
     result.create_cell(args.top).copy_tree(top)
-    result.write(args.out)
+
+    # No dates in the stream, so an unchanged layout gives the same file and
+    # the top's levels check still finds the block's own run of it
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(args.out, options)
     print(f"gds: {args.out}, {result.cells()} cells, top {args.top}")
 
 
