@@ -94,7 +94,7 @@ set port_register_patterns {pkt_* cpl_* evt_* ring_in_* ring_out_* scan_in* scan
 
 # Repair after the tree, in ps, at SS for setup and at FF for hold
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 
 # Global route: the platform's share of each layer held back for the
 # detailed router
