@@ -21,12 +21,10 @@ function automatic int stored_bit(int word_bits, int position);
   return position == 0 ? 0 : word_bits - position;
 endfunction
 
-// Single-bit errors at every code position of every memory kind and way. For way w, slice s takes the
-// positions p with p = s + w (mod 4), so each position of each way lands in one slice, and every slice
-// also takes the last position, whose syndrome has every bit set. All four slices take an error in each
-// round. The flow of the target way holds a pending immediate, an early packet carries the error into its
-// words, and two probes then read every field back: the completion matches with the pending length and
-// immediate, and a gap reports the expected PSN and the bitmap.
+// Single-bit errors at every code position of every way, four slices at a time. For way w, slice s takes
+// the positions p = s + w (mod 4) and the last one, whose syndrome has every bit set. An early packet
+// carries the error into the words of a flow with a pending immediate; its completion then reports the
+// length and immediate, and a gap the expected PSN and the bitmap, so a miscorrected bit shows.
 task automatic ecc_position_sweep(bit [31:0] addr, int bucket);
   bit [23:0] qp[4][4];
   bit [23:0] psn[4][4];
@@ -83,15 +81,14 @@ task automatic ecc_position_sweep(bit [31:0] addr, int bucket);
       end
 endtask
 
-// Back-to-back operations on one bucket in every slice and way, through the bypass, with keys, PSNs and
-// immediates of random bits and then their complements. Frames of two beats keep the operations of a slice
-// back to back: a new flow in each way, then per way an ONLY with immediate released at once by the next
-// packet, and a packet of another flow between two of the same flow.
+// Back-to-back operations on one bucket in every slice and way, with keys, PSNs and immediates of random
+// bits and then their complements. Frames of two beats keep a slice's operations back to back, so each
+// one reads the words that the one before wrote through the bypass.
 task automatic bypass_sweep(int bucket);
   bit [31:0] addr[4][4];
   bit [23:0] qp[4][4];
   bit [23:0] psn[4][4];
-  bit [31:0] imm;
+  bit [31:0] imm[4][4];
 
   for (int round = 0; round < 2; round++)
     for (int s = 0; s < 4; s++) begin
@@ -112,8 +109,8 @@ task automatic bypass_sweep(int bucket);
       end
       for (int w = 0; w < 4; w++) begin
         int other = (w + 1) % 4;
-        imm = round == 0 ? random.next() : ~random.next();
-        send(rc(addr[s][w], qp[s][w], 8'h05, psn[s][w], random.range(0, 2), imm));
+        imm[s][w] = round == 0 ? random.next() : ~imm[s][w];
+        send(rc(addr[s][w], qp[s][w], 8'h05, psn[s][w], random.range(0, 2), imm[s][w]));
         send(rc(addr[s][w], qp[s][w], 8'h04, psn[s][w] + 24'd1, random.range(0, 6)));
         send(rc(addr[s][other], qp[s][other], 8'h04, psn[s][other], 0));
         send(rc(addr[s][w], qp[s][w], 8'h04, psn[s][w] + 24'd3, 0));
