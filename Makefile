@@ -45,7 +45,7 @@ bench:
 
 # Constraints and taps of each level before routing, on its placed layout
 .PHONY: early
-early: place-slice place-top
+early: place-slice place-top abstract-slice
 	@mkdir -p build
 	@fail=0; for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --early build/$$level/placed.def \
