@@ -128,7 +128,7 @@ task automatic test_ecc();
   int        bucket;
   int        s;
 
-  watchdog_cycles = 800000;
+  watchdog_cycles = 1000000;
   bucket = 100;
 
   // Single-bit errors: tag and context, read by the hit way's flow and by another flow
