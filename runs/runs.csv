@@ -23,3 +23,6 @@ slice-place-2,2026-12-25,qpc_slice,place,31.9,0.0,31.8,,,3122.2,19751,wire lengt
 slice-cts-2,2026-12-25,qpc_slice,cts,35.7,0.0,10.1,,,3368.3,22320,2296 hold buffers; memories within 7 ps of the register mean
 slice-final-2,2026-12-25,qpc_slice,final,31.5,0.0,9.7,0,0,3420.2,22866,SS setup and FF hold extracted
 slice-signoff-4,2026-12-25,qpc_slice,signoff,37.8,0.0,8.4,0,0,3420.2,22866,whole run after the placement change; SIGNOFF PASS; 28 checks pass with record
+top-signoff-partial,2026-12-25,qpc_top,signoff,,,,0,,,,logic timing layout decks; lvs failed on the mirrored slices of the GDS; drc stopped; drop 1.20% VDD 0.99% VSS
+top-signoff-1,2026-12-25,qpc_top,signoff,63.0,0.0,8.9,0,0,4514.2,27441,whole run; 28 checks pass; levels fails as the slice's GDS was streamed again meanwhile
+top-final-3,2026-12-25,qpc_top,final,47.3,0.0,2.5,0,0,4548.4,27550,hold repaired to 15 ps on estimated wires; SS setup and FF hold extracted; flat 31.2 and 6.0
