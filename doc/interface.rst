@@ -656,6 +656,10 @@ Where requests meet
    * - ``ring_rst_n`` asserted during a ring access
      - The frame is lost. The core side finishes any register write that it
        had already taken.
+   * - A frame that starts in the ``ring_clk`` cycle in which ``ring_rst_n``
+       rises
+     - Lost, since that cycle still counts as reset; a frame that starts one
+       or more cycles later is answered.
    * - ``rst_n`` asserted during a packet or completion transfer
      - The transfer is lost. Ready falls with the reset and rises only when
        the tables are clear.
