@@ -11,14 +11,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # close M1 to M6. The M7 straps run over everything and take the slices' M6
 # supply pins from above, and the M8 and M9 mesh feeds them all. Straps in
 # the keep-out are cut by its obstructions.
+#
+# Each slice draws about 47 mW, and with M7 to M9 at a 10.8 um pitch the
+# drop from the bumps to the slices' pins came to 3.2% of each rail. M7 to
+# M9 now carry a strap of each rail every 5.4 um, M8 and M9 at 1.6 um, which
+# keeps them more than the 1.0 um apart that the wide-metal rule asks (2.0 um
+# is the layers' widest).
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
