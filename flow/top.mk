@@ -223,7 +223,7 @@ bumps-top: $(TOP)/final.odb
 # outlines, gaps, keep-out, pin edges and the cells as placed against the
 # plan, from the specification's sections "Targets" and "Sizes"
 CHECK_TARGETS = $(PYTHON) scripts/check_targets.py --lef $(LEFS) $(SLICE_LEF) --slvt-limit 0.35 \
-	--slice-plan 19600 --top-plan 23000 --top-aspect 1.3 --slice-aspect 1.5
+	--slice-plan 19600 --top-plan 23000 --top-aspect 1.3 --slice-aspect 1.5 --gap-limit 12
 .PHONY: check-targets check-targets-selftest
 check-targets: $(TOP)/final.odb
 	$(CHECK_TARGETS) --slice-def $(SLICE)/final.def --slice-placed $(SLICE)/placed.def \
@@ -243,7 +243,7 @@ check-targets-selftest: $(TOP)/final.odb
 	! $(CHECK_TARGETS) --slice-def $(TARGETS_SELFTEST)/slice_tall.def --slice-placed $(SLICE)/placed.def \
 		--slice-settings flow/qpc_slice/settings.tcl --top-def $(TARGETS_SELFTEST)/top_wide.def \
 		--top-placed $(TOP)/placed.def --top-settings flow/qpc_top/settings.tcl >> $(TARGETS_SELFTEST)/report.txt
-	@for symptom in "top: SLVT on" "over the target of 40%" "between u_slice0 and u_slice1, over 12" \
+	@for symptom in "top: SLVT on" "over the target of 40%" "between u_slice0 and u_slice1, over the 12 um limit" \
 		"u_slice1 lies in the keep-out" "has M4 in the keep-out" "pin pkt_tvalid is not on the left edge" \
 		"pin op_valid is not on the bottom edge" "top: width to height 1.6" "slice: width to height 1.0" \
 		"from the plan of 19600"; do \

@@ -55,6 +55,24 @@ def check_plan(check, level, design, views, plan, tolerance):
                    f"beyond {100 * tolerance:.0f}%")
 
 
+def check_gaps(check, top, settings, width, limit):
+    """Gaps between neighbouring slices of a row, held to the limit without slack."""
+    y1 = top["die"][3]
+    rows = {}
+    for name in floorplan.tcl_words(settings["north_row"]) + floorplan.tcl_words(settings["south_row"]):
+        component = top["components"].get(name)
+        if component is None or component["at"] is None:
+            check.fail(f"top: {name} is not placed")
+            continue
+        rows.setdefault(component["at"][1], []).append((component["at"][0], name))
+    for row in rows.values():
+        row.sort()
+        for (left_x, left), (right_x, right) in zip(row, row[1:]):
+            gap = right_x - left_x - width
+            if gap > limit + 1e-6:
+                check.fail(f"top: {gap:.3f} um between {left} and {right}, over the {limit:g} um limit")
+
+
 def check_aspect(check, level, design, target, reading, tolerance):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
@@ -187,6 +205,7 @@ def main():
     parser.add_argument("--top-aspect", type=float, required=True, help="planned width to height of the top")
     parser.add_argument("--slice-aspect", type=float, required=True, help="planned height to width of the slice, read as 1:N")
     parser.add_argument("--aspect-tolerance", type=float, default=0.05)
+    parser.add_argument("--gap-limit", type=float, required=True, help="widest gap between slices of a row, um")
     args = parser.parse_args()
 
     check = floorplan.Checker()
@@ -222,6 +241,7 @@ def main():
         check.fail("no LEF view of qpc_slice")
     else:
         floorplan.check_top(check, routed_top, top_settings, slice_view["size"])
+        check_gaps(check, routed_top, top_settings, slice_view["size"][0], args.gap_limit)
     check_keepout(check, routed_top, args.top_def, top_settings)
     check_top_pins(check, routed_top, top_settings)
     check_aspect(check, "top", routed_top, args.top_aspect, "width to height", args.aspect_tolerance)

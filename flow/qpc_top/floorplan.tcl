@@ -39,11 +39,11 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 puts "die [um $die_width] x [um $die_height] um ($sites sites, $rows rows)"
 
 # Slices
-# Both rows step by the slice width and the gap, rounded up to the pin
-# pitch. The north row starts at the west edge and the south row ends at
-# the east edge.
+# Both rows step by the slice width and the gap, rounded down to the pin
+# pitch, so no gap exceeds the planned one. The north row starts at the west
+# edge and the south row ends at the east edge.
 set block [ord::get_db_block]
-set slice_step [expr {int(ceil(($slice_width + [dbu $slice_gap]) / double($pin_pitch))) * $pin_pitch}]
+set slice_step [expr {int(floor(($slice_width + [dbu $slice_gap]) / double($pin_pitch))) * $pin_pitch}]
 set spine_bottom $slice_height
 set spine_top [expr {$die_height - $slice_height}]
 set slice_places {}
