@@ -26,3 +26,8 @@ slice-signoff-4,2026-12-25,qpc_slice,signoff,37.8,0.0,8.4,0,0,3420.2,22866,whole
 top-signoff-partial,2026-12-25,qpc_top,signoff,,,,0,,,,logic timing layout decks; lvs failed on the mirrored slices of the GDS; drc stopped; drop 1.20% VDD 0.99% VSS
 top-signoff-1,2026-12-25,qpc_top,signoff,63.0,0.0,8.9,0,0,4514.2,27441,whole run; 28 checks pass; levels fails as the slice's GDS was streamed again meanwhile
 top-final-3,2026-12-25,qpc_top,final,47.3,0.0,2.5,0,0,4548.4,27550,hold repaired to 15 ps on estimated wires; SS setup and FF hold extracted; flat 31.2 and 6.0
+top-signoff-2,2026-12-25,qpc_top,signoff,51.9,0.0,6.3,0,0,4548.4,27550,whole run; ir fails at 3.23% VDD and 3.19% VSS with the slices at their own run's 47 mW each; levels passes
+top-final-4,2026-12-25,qpc_top,final,38.3,0.0,7.5,0,0,4513.6,27273,M7 to M9 straps every 5.4 um a rail; sign-off drop 1.65%
+top-signoff-3,2026-12-25,qpc_top,signoff,54.4,0.0,6.7,0,0,4513.6,27273,whole run; all checks pass but a stale pending row under levels
+top-final-5,2026-12-25,qpc_top,final,44.7,0.0,8.5,0,0,4461.2,27114,slice rows 11.964 um apart; flat func 31.3 and 7.8
+top-signoff-4,2026-12-25,qpc_top,signoff,69.4,0.0,7.8,0,0,4461.2,27114,whole run; SIGNOFF PASS; drop 1.65%; 217.0 mW
