@@ -7,6 +7,8 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/top.mk
 -include murphi/model.mk
+-include flow/scan_top.mk
+-include tests/fourstate/fourstate.mk
 
 SIGNOFF ?= signoff
 LEVELS := qpc_slice qpc_top
