@@ -198,17 +198,24 @@ benches under tests/unit/.
      - The flow model passes an uncounted early immediate two messages ahead
        without ``reasm_lost``.
      - minor
-     - Open; the proposed fix keeps ``lost_next`` across in-order advances
-       that leave bits set. Listed in the specification's limits.
-     - flow model (``model_drop_passed_unreported``); no bench case yet
+     - Fixed: ``lost_next`` is kept while bitmap bits are left, and an
+       in-order advance that passes received PSNs with it set carries
+       ``reasm_lost`` (the specification, section "Requests (RC and UC)",
+       step 5).
+     - flow model ``flow-spec``, ``need-next-kept``;
+       ``reorder`` (``model_drop_passed_unreported``)
    * - F2
      - An early LAST with immediate beyond the recorded LAST loses its
        immediate, a case no accepted limit names.
      - minor
-     - Open; listed in the specification's limits.
-     - flow model (``model_last_beyond_dropped``); no bench case yet
+     - Accepted as a limit. The context holds one immediate, and the loss is
+       reported by ``reasm_lost`` when the packet is passed over.
+     - flow model ``need-beyond-drop``;
+       ``reorder`` (``model_last_beyond_dropped``)
    * - F3
      - An early MIDDLE of a later message is counted into the open message.
      - minor
-     - Open; listed in the specification's limits.
-     - flow model (``model_middle_counted``); no bench case yet
+     - Fixed: a counted early MIDDLE sets ``lost_cur`` and ``lost_next``, so
+       both messages' lengths are flagged.
+     - flow model ``flow-middle``, ``need-middle-lost``;
+       ``reorder`` (``model_middle_counted``)

@@ -280,14 +280,19 @@ accepted:
    and is counted. If an immediate is pending when a packet is counted, the
    pending message is released first: ``OVERRUN`` with its immediate and
    length, offset cleared, pending cleared. The payload length is then added
-   to the offset. A counted LAST or ONLY sets message state 1, or 2 with its
+   to the offset. A counted early MIDDLE (*d* > 0) sets both ``lost_cur`` and
+   ``lost_next``, because it may belong to a later message whose FIRST has
+   not arrived. A counted LAST or ONLY sets message state 1, or 2 with its
    immediate stored, and records its PSN's low 5 bits. If a LAST was already
    recorded, the new one is nearer (a packet beyond the recorded LAST is never
    counted), so the recorded one belonged to a later message: it is replaced,
    its immediate is lost, and both ``lost_cur`` and ``lost_next`` are set.
 3. Advancing. When *d* = 0 the expected PSN moves past the packet's span and
    every received PSN that follows it. For a span of 32 or more the expected
-   PSN moves by the span alone and the bitmap empties.
+   PSN moves by the span alone and the bitmap empties. The advance passes
+   received PSNs when it moves further than the packet's own span. With
+   ``lost_next`` set, such a pass may take an uncounted packet with it, so
+   the record carries ``reasm_lost``.
 4. Closing. When the expected PSN passes the recorded LAST, the open message
    closes. With an immediate (state 2) the immediate becomes pending, the
    offset holds the length, and ``pend_invalid`` takes ``lost_cur``. Without
@@ -297,8 +302,18 @@ accepted:
    When bitmap bits are still set after the advance, or the expected PSN moved
    beyond the LAST, ``lost_cur`` becomes ``lost_cur`` OR ``lost_next``, since
    an uncounted packet may belong to any later message; otherwise it clears.
-   ``lost_next`` clears. This flags some correct lengths as invalid after
-   reordering, never the reverse.
+   This flags some correct lengths as invalid after reordering, never the
+   reverse.
+5. Keeping ``lost_next``. After an advance, ``lost_next`` stays set while
+   bitmap bits are still set, closed or not, because the uncounted packet may
+   still be ahead. It clears once the bitmap is empty. An advance that passes
+   received PSNs with ``lost_next`` set and closes nothing also sets
+   ``lost_cur``, since the open message may have lost packets to the later
+   one. For example, after a FIRST at PSN 100 an early ONLY with immediate
+   at 103 is not counted and sets ``lost_next``. The LAST at 101 closes its
+   message with bit 103 still set, so ``lost_next`` is kept. The ONLY at 102
+   then closes with an advance that passes 103, and its record carries
+   ``reasm_lost``.
 
 A counted FIRST or MIDDLE leaves the state at normal. An RDMA READ request and
 an atomic request count as ONLY for every rule above, with no payload, so they
@@ -343,18 +358,13 @@ accepted:
 * The part of an early READ's span beyond the window is dropped, so a peer
   whose READ span crosses the window can raise a false ``GAP``.
 
-Three cases that the flow model found against these rules are still open,
-each written down as a sequence in tests/cases/ (``model_*.txt``). The
-earlier cases run in the testbench's reorder run; these three do not yet:
+* An early LAST with immediate beyond the recorded LAST is not counted and
+  loses its immediate. Its completion is ``UNMATCHED``, and the loss shows as
+  ``reasm_lost`` when the packet is passed over.
 
-* An uncounted early immediate two messages ahead can be passed over without
-  ``reasm_lost``, because ``lost_next`` is folded into ``lost_cur`` at the
-  close before the packet is passed.
-* An early LAST with immediate beyond the recorded LAST is not counted, so
-  its immediate is lost, a case that the limits above do not name.
-* An early MIDDLE is counted into the open message even when it belongs to a
-  later one whose FIRST has not arrived; the length is then flagged only if
-  a later close notices the loss.
+Every case that the flow model found is written down as a sequence in
+tests/cases/ (``model_*.txt``). The three newest led to the rule on early
+MIDDLE packets in step 2, to step 5, and to the last limit above.
 
 Completions
 ~~~~~~~~~~~

@@ -27,11 +27,8 @@ const
   RULE_LAST_REPLACED : true;  -- a nearer LAST replaces the recorded one, both lost flags set
   RULE_LOST_PASSED   : true;  -- a close with bits left or PSNs beyond the LAST keeps both lost flags
   RULE_GAP_LOST_LAST : true;  -- GAP sets lost_cur unless the packet is LAST or ONLY
-
-  -- Proposed, not in the specification
-  RULE_NEXT_KEPT     : false;  -- lost_next stays while bits are left, and every pass reports it
-  LIMIT_BEYOND_DROP  : false;  -- an early LAST beyond the recorded one may lose its immediate
-  RULE_MIDDLE_LOST   : false;  -- a counted early MIDDLE sets both lost flags
+  RULE_NEXT_KEPT     : true;  -- lost_next stays while bits are left, and every pass reports it
+  RULE_MIDDLE_LOST   : true;  -- a counted early MIDDLE sets both lost flags
 
   -- Limits the specification accepts, each true; false checks the property in full
   LIMIT_LATE_COLLISION : true;  -- a late completion may match a later equal immediate
@@ -39,6 +36,7 @@ const
   LIMIT_EARLY_DROP     : true;  -- an early FIRST or ONLY that is not counted may lose its immediate
   LIMIT_SILENT_DROP    : true;  -- a replaced LAST may lose its immediate without a record
   LIMIT_READ_SPAN      : true;  -- the peer keeps a READ's whole span inside the window
+  LIMIT_BEYOND_DROP    : true;  -- an early LAST beyond the recorded one may lose its immediate
 
 type
   Psn      : 0..PSN_MOD-1;

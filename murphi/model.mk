@@ -6,8 +6,6 @@ MODEL_THREADS ?= 2
 MODEL_ONLY ?= .
 export MODEL_THREADS
 
-# Changes to the per-flow machine that the model proposes
-MODEL_FLOW_PROPOSED := RULE_NEXT_KEPT=true RULE_MIDDLE_LOST=true LIMIT_BEYOND_DROP=true
 MODEL_FLOW_LOSS := MESSAGES=4 PACKETS=8 LOSSES=1 RETRANSMITS=0 CORRUPTIONS=0
 MODEL_FLOW_MIDDLE := MIDDLES=true MESSAGES=2
 MODEL_LOOP_DEPTH8 := DESC_DEPTH=8 EVENT_ENTRIES=4 FLOWS=1 BIT_FLIPS=0 ICRC_FAILS=false
@@ -21,23 +19,22 @@ MODEL_LENGTH := length wrong and not flagged
 define MODEL_RUNS
 flow-spec            flow.m
 flow-middle          flow.m $(MODEL_FLOW_MIDDLE)
-flow-proposed        flow.m $(MODEL_FLOW_PROPOSED)
-flow-loss            flow.m $(MODEL_FLOW_PROPOSED) $(MODEL_FLOW_LOSS)
-flow-middle-proposed flow.m $(MODEL_FLOW_PROPOSED) $(MODEL_FLOW_MIDDLE)
-need-next-kept       flow.m $(MODEL_FLOW_PROPOSED) RULE_NEXT_KEPT=false => $(MODEL_UNREPORTED)
-need-beyond-drop     flow.m $(MODEL_FLOW_PROPOSED) LIMIT_BEYOND_DROP=false => $(MODEL_LOST_IMM)
-need-late-collision  flow.m $(MODEL_FLOW_PROPOSED) LIMIT_LATE_COLLISION=false => MATCH pairs a completion with another message|$(MODEL_LOST_IMM)
-need-fresh-reorder   flow.m $(MODEL_FLOW_PROPOSED) LIMIT_FRESH_REORDER=false => DUPLICATE for the first copy of a packet
-need-early-drop      flow.m $(MODEL_FLOW_PROPOSED) LIMIT_EARLY_DROP=false => $(MODEL_LOST_IMM)
-need-silent-drop     flow.m $(MODEL_FLOW_PROPOSED) LIMIT_SILENT_DROP=false => $(MODEL_LOST_IMM)|$(MODEL_UNREPORTED)
-need-read-span       flow.m $(MODEL_FLOW_PROPOSED) LIMIT_READ_SPAN=false => flow reaches the end of the stream|GAP without a lost packet
-need-alloc-lost      flow.m $(MODEL_FLOW_PROPOSED) RULE_ALLOC_LOST=false => $(MODEL_LENGTH)
-need-fresh-kept      flow.m $(MODEL_FLOW_PROPOSED) RULE_FRESH_KEPT=false => DUPLICATE for the first copy of a packet
-need-fresh-behind    flow.m $(MODEL_FLOW_PROPOSED) RULE_FRESH_BEHIND=false => DUPLICATE for the first copy of a packet
-need-read-only       flow.m $(MODEL_FLOW_PROPOSED) RULE_READ_ONLY=false => $(MODEL_LENGTH)|$(MODEL_UNREPORTED)
-need-last-replaced   flow.m $(MODEL_FLOW_PROPOSED) RULE_LAST_REPLACED=false => $(MODEL_LENGTH)|$(MODEL_LOST_IMM)
-need-lost-passed     flow.m $(MODEL_FLOW_PROPOSED) RULE_LOST_PASSED=false => $(MODEL_LENGTH)
-need-gap-lost-last   flow.m $(MODEL_FLOW_PROPOSED) $(MODEL_FLOW_LOSS) RULE_GAP_LOST_LAST=false => $(MODEL_LENGTH)
+flow-loss            flow.m $(MODEL_FLOW_LOSS)
+need-next-kept       flow.m RULE_NEXT_KEPT=false => $(MODEL_UNREPORTED)
+need-middle-lost     flow.m $(MODEL_FLOW_MIDDLE) RULE_MIDDLE_LOST=false => $(MODEL_LENGTH)
+need-beyond-drop     flow.m LIMIT_BEYOND_DROP=false => $(MODEL_LOST_IMM)
+need-late-collision  flow.m LIMIT_LATE_COLLISION=false => MATCH pairs a completion with another message|$(MODEL_LOST_IMM)
+need-fresh-reorder   flow.m LIMIT_FRESH_REORDER=false => DUPLICATE for the first copy of a packet
+need-early-drop      flow.m LIMIT_EARLY_DROP=false => $(MODEL_LOST_IMM)
+need-silent-drop     flow.m LIMIT_SILENT_DROP=false => $(MODEL_LOST_IMM)|$(MODEL_UNREPORTED)
+need-read-span       flow.m LIMIT_READ_SPAN=false => flow reaches the end of the stream|GAP without a lost packet
+need-alloc-lost      flow.m RULE_ALLOC_LOST=false => $(MODEL_LENGTH)
+need-fresh-kept      flow.m RULE_FRESH_KEPT=false => DUPLICATE for the first copy of a packet
+need-fresh-behind    flow.m RULE_FRESH_BEHIND=false => DUPLICATE for the first copy of a packet
+need-read-only       flow.m RULE_READ_ONLY=false => $(MODEL_LENGTH)|$(MODEL_UNREPORTED)
+need-last-replaced   flow.m RULE_LAST_REPLACED=false => $(MODEL_LENGTH)|$(MODEL_LOST_IMM)
+need-lost-passed     flow.m RULE_LOST_PASSED=false => $(MODEL_LENGTH)
+need-gap-lost-last   flow.m $(MODEL_FLOW_LOSS) RULE_GAP_LOST_LAST=false => $(MODEL_LENGTH)
 loop                 loop.m
 loop-depth8          loop.m $(MODEL_LOOP_DEPTH8)
 need-owed-credits    loop.m $(MODEL_LOOP_DEPTH8) CREDITS_OWED=false => descriptor credits conserved

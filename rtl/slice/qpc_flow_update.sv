@@ -46,6 +46,7 @@ module qpc_flow_update
   logic is_datagram;
   logic is_datagram_imm;
   logic op_first;
+  logic op_middle;
   logic op_last;
   logic op_only;
   logic op_imm;
@@ -60,13 +61,15 @@ module qpc_flow_update
 
   // A READ request or an atomic is a message of one packet, so it counts as ONLY
   always_comb begin
-    op_first = 1'b0;
-    op_last  = 1'b0;
-    op_only  = is_read || is_atomic;
-    op_imm   = 1'b0;
+    op_first  = 1'b0;
+    op_middle = 1'b0;
+    op_last   = 1'b0;
+    op_only   = is_read || is_atomic;
+    op_imm    = 1'b0;
     if (send_or_write) begin
       case (opcode[4:0])
         5'h00, 5'h06: op_first = 1'b1;
+        5'h01, 5'h07: op_middle = 1'b1;
         5'h02, 5'h08: op_last  = 1'b1;
         5'h03, 5'h09: begin op_last = 1'b1; op_imm = 1'b1; end
         5'h04, 5'h0A: op_only  = 1'b1;
@@ -184,13 +187,16 @@ module qpc_flow_update
     end
   end
 
-  // A counted LAST nearer than the recorded one: the recorded LAST belongs to a later message
+  // A counted LAST nearer than the recorded one: the recorded LAST belongs to a later message. An early MIDDLE
+  // may belong to a later message whose FIRST is still missing, so both messages are marked.
   logic replaces_last;
+  logic middle_early;
   logic cur_lost;
 
   assign replaces_last     = counted_last && last_ahead;
-  assign cur_lost          = lost_cur || replaces_last;
-  assign counted_lost_next = lost_next || later_message || replaces_last;
+  assign middle_early      = counted && early && op_middle;
+  assign cur_lost          = lost_cur || replaces_last || middle_early;
+  assign counted_lost_next = lost_next || later_message || replaces_last || middle_early;
 
   // Early marking, PSNs d to d + span - 1 cut at the window's end
   logic [5:0]  mark_end;
@@ -254,6 +260,13 @@ module qpc_flow_update
   assign beyond_last    = run[{1'b0, close_distance} + 6'd1];
   assign closes         = in_order && close_ahead && passes_last;
   assign closes_imm     = closes && (counted_state == MSG_LAST_IMM);
+
+  // An advance past received PSNs may pass an uncounted packet
+  logic passes_received;
+  logic passes_lost;
+
+  assign passes_received = in_order && !span_big && window[span[4:0]];
+  assign passes_lost     = passes_received && counted_lost_next;
 
   // Open message at a gap
   logic open_message;
@@ -378,8 +391,13 @@ module qpc_flow_update
         end
 
         if (in_order) begin
-          next_expected = span_big ? expected_by_span : expected_by_run;
-          next_bitmap   = span_big ? '0 : shifted[31:1];
+          next_expected  = span_big ? expected_by_span : expected_by_run;
+          next_bitmap    = span_big ? '0 : shifted[31:1];
+          next_lost_next = left_over && counted_lost_next;
+          if (passes_lost) begin
+            next_lost_cur = 1'b1;
+            reasm_lost    = 1'b1;
+          end
         end else begin
           next_bitmap = bitmap | early_mark;
         end
@@ -387,8 +405,7 @@ module qpc_flow_update
         if (closes) begin
           next_msg_state = MSG_NORMAL;
           next_lost_cur  = (left_over || beyond_last) && (cur_lost || counted_lost_next);
-          next_lost_next = 1'b0;
-          reasm_lost     = beyond_last && counted_lost_next;
+          reasm_lost     = (beyond_last && counted_lost_next) || passes_lost;
           if (closes_imm) begin
             next_pending      = 1'b1;
             next_pend_invalid = cur_lost;
