@@ -1,12 +1,13 @@
 # Layout settings of qpc_slice, by stage
 
 # Floorplan
-# 3334 sites by 444 rows is 180.04 x 119.88 um. With 3,000 um2 of cells
-# after scan, tree and repair beside 8,427 um2 of memories, that is 53% of
-# the core as routed.
+# 3380 sites by 450 rows is 182.52 x 121.50 um (22,176 um2). The routed
+# slice at 180.04 x 119.88 um held 11,935 um2 of cells, taps and memories,
+# 55.3% of that outline, so this one gives 53.8% with the same contents and
+# keeps height to width at 1:1.5.
 set site_name asap7sc7p5t
-set core_sites 3334
-set core_rows 444
+set core_sites 3380
+set core_rows 450
 set utilization_target 0.54
 
 # Memories along the north edge, in facing pairs from west to east. Each

@@ -1,11 +1,11 @@
 # Layout settings of qpc_top, by stage
 
 # Floorplan
-# The die is about 400 x 308 um on the row and site grid. Its exact width is
+# The die is about 405 x 311 um on the row and site grid. Its exact width is
 # chosen so that the east-flush south row puts the slice pins on M5 tracks.
 set site_name asap7sc7p5t
-set die_target_width 400.0
-set die_target_height 308.0
+set die_target_width 405.0
+set die_target_height 311.2
 
 # Slices, in two rows around the spine that holds the top logic. The north
 # row is upright and flush with the west edge, the south row mirrored (MX)
