@@ -59,3 +59,39 @@ early: place-slice place-top abstract-slice
 .PHONY: ci
 ci: unit bench place-slice-ci place-slice-ci-selftest equiv-slice \
 	check-floorplan-slice check-floorplan-top check-floorplan-selftest early
+
+# Sign-off of every level, from the sources to GDS: the layouts, the sign-off
+# command in full at each level, then the checks of our own. Every step runs
+# even when an earlier one failed, its log goes to build/signoff/logs, and
+# build/signoff/summary.txt gets a line for each. The target fails when any
+# step fails.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OWN := check-bumps check-bumps-selftest check-floorplan-slice check-floorplan-top check-floorplan-selftest \
+	check-targets check-targets-selftest flat-timing scan-shift-slice scan-shift-slice-selftest \
+	scan-shift-top scan-shift-top-selftest fourstate fourstate-selftest
+SIGNOFF_LAYOUTS := gds-slice abstract-slice gds-top picture-final-slice picture-final-top
+
+.PHONY: signoff signoff-qpc_slice signoff-qpc_top
+signoff-qpc_slice signoff-qpc_top:
+	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(@:signoff-%=%)
+
+signoff:
+	@mkdir -p build/signoff/logs
+	@: > build/signoff/summary.txt
+	@fail=0; \
+	step() { \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$1 > build/signoff/logs/$$1.log 2>&1; then result=pass; else result=FAIL; fail=1; fi; \
+	  line="$$1: $$result in $$(( $$(date +%s) - start )) s"; \
+	  echo "$$line" | tee -a build/signoff/summary.txt; \
+	}; \
+	step layouts; \
+	if [ $$fail -ne 0 ]; then echo "layouts failed: build/signoff/logs/layouts.log"; exit 1; fi; \
+	for target in $(SIGNOFF_OWN) signoff-qpc_slice signoff-qpc_top; do step $$target; done; \
+	grep -h "SIGNOFF" build/signoff/logs/signoff-qpc_*.log | tee -a build/signoff/summary.txt; \
+	echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')" \
+	  | tee -a build/signoff/summary.txt; \
+	test $$fail -eq 0
+
+.PHONY: layouts
+layouts: $(SIGNOFF_LAYOUTS)

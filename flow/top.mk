@@ -213,11 +213,23 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_S
 
 # Feed points of the supply bumps, for the [power] sources of the top's
 # sign-off configuration
-.PHONY: bumps-top
+BUMPS = $(PYTHON) flow/qpc_top/bumps.py --def $(TOP)/final.def \
+	--keepout $$(sed -n 's/^set keepout_size //p' flow/qpc_top/settings.tcl)
+.PHONY: bumps-top check-bumps check-bumps-selftest
 bumps-top: $(TOP)/final.odb
-	$(PYTHON) flow/qpc_top/bumps.py --def $(TOP)/final.def \
-		--keepout $$(sed -n 's/^set keepout_size //p' flow/qpc_top/settings.tcl) > $(TOP)/bumps.toml
+	$(BUMPS) > $(TOP)/bumps.toml
 	@grep '^#' $(TOP)/bumps.toml
+
+# The committed sources must be those of the layout just built
+check-bumps: $(TOP)/final.odb
+	$(BUMPS) --check signoff/qpc_top.toml
+
+# The check must fail on a source moved by one strap
+check-bumps-selftest: $(TOP)/final.odb
+	@mkdir -p $(TOP)/bumps_selftest
+	sed '0,/\["M9", \([0-9.]*\), /s//["M9", 1\1, /' signoff/qpc_top.toml > $(TOP)/bumps_selftest/moved.toml
+	! $(BUMPS) --check $(TOP)/bumps_selftest/moved.toml > $(TOP)/bumps_selftest/report.txt
+	@grep "FAIL VDD source" $(TOP)/bumps_selftest/report.txt
 
 # Targets that sign-off does not measure, on both levels: the SLVT share,
 # outlines, gaps, keep-out, pin edges and the cells as placed against the

@@ -11,6 +11,7 @@ corner: a bump whose pad would reach into it moves west until it clears.
 import argparse
 import re
 import sys
+import tomllib
 
 PITCH = 50.0
 PAD = 16.0
@@ -88,15 +89,43 @@ def feed_points(centre, straps, keepout):
     return points
 
 
+def check(path, placed, straps, keepout, layer):
+    """The configuration's sources must be exactly the points of this layout."""
+    with open(path, "rb") as handle:
+        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    failures = 0
+    for net in ("VDD", "VSS"):
+        expected = [[layer, x, y] for centre in placed[net] for x, y in feed_points(centre, straps[net], keepout)]
+        given = sources.get(net)
+        if given is None:
+            print(f"FAIL {path} has no sources.{net}")
+            failures += 1
+            continue
+        missing = [point for point in expected if point not in given]
+        extra = [point for point in given if point not in expected]
+        for point in missing[:5]:
+            print(f"FAIL {net} feed point {point} of the layout is not a source")
+        for point in extra[:5]:
+            print(f"FAIL {net} source {point} is no feed point of the layout")
+        if missing or extra:
+            failures += 1
+        print(f"{net}: {len(expected)} feed points, {len(given)} sources, {len(missing)} missing, {len(extra)} extra")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, help="the top's final DEF")
     parser.add_argument("--keepout", type=float, required=True, help="side of the north-east keep-out, um")
     parser.add_argument("--layer", default="M9")
+    parser.add_argument("--check", metavar="TOML",
+                        help="compare with the [power] sources of this sign-off configuration instead")
     args = parser.parse_args()
 
     die, straps = read_straps(args.def_file, args.layer)
     placed, keepout = bumps(die, args.keepout)
+    if args.check:
+        sys.exit(check(args.check, placed, straps, keepout, args.layer))
     print("# Feed points of the supply bumps, from flow/qpc_top/bumps.py")
     for net in ("VDD", "VSS"):
         rows = []
