@@ -465,3 +465,37 @@ entries and the dispatcher's registered descriptors most of the rest, and
 about 5,700 inverters sit behind scan flops, whose only output is inverted.
 The top's planned size is therefore corrected to 23,000 cells, under the
 locked ceiling of 32,000.
+
+Outlines
+~~~~~~~~
+
+The slice's outline is set for 54% utilization as routed, counting cells,
+taps and memories over the outline. The first routed slice, at 180.04 x
+119.88 um (21,583 um2), held 11,935 um2: the eight memories' 8,427 um2 and
+3,508 um2 of cells and taps after scan, clock tree and repair. That is 55.3%.
+The same contents need 11,935 / 0.54 = 22,102 um2 or more, which at height to
+width 1:1.5 is 121.4 x 182.1 um. On the grid of 0.054 um sites and 0.27 um
+rows, 450 rows by 3380 sites give 121.50 x 182.52 um (22,176 um2), 53.8% with
+those contents. Routed in it, the slice came to 53.9%, with 0.1% left for the
+cells that a late change adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Area
+     - Ratio
+   * - ``qpc_slice``
+     - 182.52 x 121.50 um
+     - 22,176 um2
+     - 1:1.502, height to width
+   * - ``qpc_top``
+     - 405.00 x 311.31 um
+     - 126,081 um2
+     - 1.301:1, width to height
+
+The top grows with it. Its width is two slices, the 11.976 um gap between them
+(the slice width plus 12 um, rounded down to the slices' 0.048 um pin pitch),
+and 28 um at the east end for the 25 um keep-out. Its height is two slices
+and the 68.31 um spine.
