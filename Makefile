@@ -32,9 +32,9 @@ unit:
 	done; \
 	echo "unit: $$pass passed, $$fail failed"; test $$fail -eq 0
 
-# Sign-off groups that need only the sources, at each level: design, bench and
-# mutants (coverage joins at RTL freeze). The levels run side by side.
-BENCH_GROUPS ?= lock,design,bench,mutants
+# Sign-off groups that need only the sources, at each level: design, bench,
+# mutants and coverage. The levels run side by side.
+BENCH_GROUPS ?= lock,design,bench,mutants,coverage
 
 build/signoff-%.bench.log: FORCE
 	@mkdir -p build
