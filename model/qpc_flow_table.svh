@@ -84,6 +84,8 @@ function automatic step_t flow_step(flow_t f, desc_t d, bit allocate);
   int advance;
   bit later;
   bit open;
+  bit passed;
+  bit closed;
 
   s.flow = f;
   s.code = EVT_NONE;
@@ -200,6 +202,11 @@ function automatic step_t flow_step(flow_t f, desc_t d, bit allocate);
     end
     if (!op_no_payload(d.opcode))
       s.flow.offset += d.length;
+    // An early MIDDLE may belong to a later message whose FIRST is still missing
+    if (ahead > 0 && op_is_middle(d.opcode)) begin
+      s.flow.lost_cur = 1;
+      s.flow.lost_next = 1;
+    end
     if (op_is_last(d.opcode) || op_is_only(d.opcode)) begin
       // A LAST recorded further ahead belonged to a later message
       if (s.flow.msg == MSG_LAST || s.flow.msg == MSG_LAST_IMM) begin
@@ -216,18 +223,19 @@ function automatic step_t flow_step(flow_t f, desc_t d, bit allocate);
   // Advancing and closing
   last_ahead = int'(5'(s.flow.last_psn - s.flow.epsn[4:0]));
   if (ahead == 0) begin
+    advance = span;
     if (span >= 32) begin
-      advance = span;
       s.flow.bitmap = 0;
     end else begin
-      advance = span;
       while (advance <= 31 && s.flow.bitmap[advance])
         advance++;
       s.flow.bitmap = s.flow.bitmap >> advance;
     end
     s.flow.epsn = s.flow.epsn + 24'(advance);
+    passed = s.flow.lost_next && advance > span;
+    closed = (s.flow.msg == MSG_LAST || s.flow.msg == MSG_LAST_IMM) && advance > last_ahead;
 
-    if ((s.flow.msg == MSG_LAST || s.flow.msg == MSG_LAST_IMM) && advance > last_ahead) begin
+    if (closed) begin
       if (s.flow.msg == MSG_LAST_IMM) begin
         s.flow.pending = 1;
         s.flow.pend_invalid = s.flow.lost_cur;
@@ -241,8 +249,16 @@ function automatic step_t flow_step(flow_t f, desc_t d, bit allocate);
         s.flow.lost_cur = s.flow.lost_cur | s.flow.lost_next;
       else
         s.flow.lost_cur = 0;
-      s.flow.lost_next = 0;
     end
+
+    // Passing received PSNs with lost_next set may pass an uncounted packet
+    if (passed) begin
+      s.flags[FLAG_REASM_LOST] = 1;
+      if (!closed)
+        s.flow.lost_cur = 1;
+    end
+    if (s.flow.bitmap == 0)
+      s.flow.lost_next = 0;
   end
 
   if (allocate)

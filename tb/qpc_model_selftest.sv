@@ -200,14 +200,16 @@ module qpc_model_selftest;
     expect_op(m, packet(8'h04, 24'd102, 32'd8), EVT_NONE, 0, 0, "102 in order ends fresh");
     expect_op(m, packet(8'h04, 24'd100, 32'd8), EVT_DUPLICATE, 0, {24'd100, 8'h04, 48'b0}, "100 again");
 
-    // Reassembly by PSN: MIDDLE 11, FIRST 10, LAST 12 with immediate
+    // Reassembly by PSN: MIDDLE 12, FIRST 11, LAST 13 with immediate. The early MIDDLE may belong to a later
+    // message, so both lengths are flagged and the FIRST that passes it raises reasm_lost.
     m = new();
     expect_op(m, packet(8'h04, 24'd9, 32'd4), EVT_NONE, 0, 0, "9 allocates");
     expect_op(m, packet(8'h04, 24'd10, 32'd4), EVT_NONE, 0, 0, "10 ends fresh");
     expect_op(m, packet(8'h01, 24'd12, 32'd1024), EVT_NONE, 0, 0, "MIDDLE 12");
-    expect_op(m, packet(8'h00, 24'd11, 32'd512), EVT_NONE, 0, 0, "FIRST 11");
+    expect_op(m, packet(8'h00, 24'd11, 32'd512), EVT_REASM, 4'b1000, 0, "FIRST 11 passes the early MIDDLE");
     expect_op(m, packet(8'h03, 24'd13, 32'd1024, 32'hB2), EVT_NONE, 0, 0, "LAST 13 with immediate");
-    expect_op(m, completion(32'd2560, 32'hB2), EVT_MATCH, 0, {32'd2560, 32'd2560, 16'h00B2}, "match of 2560 bytes");
+    expect_op(m, completion(32'd2560, 32'hB2), EVT_MATCH, 4'b0100, {32'd2560, 32'd2560, 16'h00B2},
+              "match of 2560 bytes, flagged");
 
     expect_op(m, packet(8'h04, 24'd14, 32'd0), EVT_NONE, 0, 0, "14");
     expect_op(m, packet(8'h04, 24'd60, 32'd0), EVT_GAP, 0, {24'd15, 24'd60, 24'd45, 8'b0}, "60 drops nothing");
@@ -237,9 +239,59 @@ module qpc_model_selftest;
     expect_op(m, packet(8'h04, 24'd9, 32'd1), EVT_NONE, 0, 0, "9");
     expect_op(m, packet(8'h03, 24'd13, 32'd13, 32'hA), EVT_NONE, 0, 0, "LAST 13 early");
     expect_op(m, packet(8'h03, 24'd11, 32'd11, 32'hB), EVT_NONE, 0, 0, "LAST 11 replaces it");
-    expect_op(m, packet(8'h00, 24'd10, 32'd10), EVT_NONE, 0, 0, "FIRST 10 closes at 11");
+    expect_op(m, packet(8'h00, 24'd10, 32'd10), EVT_REASM, 4'b1000, 0, "FIRST 10 closes at 11, passing it");
     expect_op(m, completion(32'd1, 32'hB), EVT_MATCH, 4'b0100, {32'd34, 32'd1, 16'h000B}, "flagged");
     expect_op(m, completion(32'd1, 32'hA), EVT_UNMATCHED, 0, {32'hA, 32'd1, 16'h0}, "13's immediate is lost");
+
+    // An uncounted ONLY two messages ahead: lost_next is kept past the first close and the pass reports it
+    m = new();
+    expect_op(m, packet(8'h00, 24'd100, 32'd256), EVT_NONE, 0, 0, "FIRST 100 allocates");
+    expect_op(m, packet(8'h05, 24'd103, 32'd304, 32'h22), EVT_NONE, 0, 0, "ONLY 103 early, not counted");
+    expect_op(m, packet(8'h02, 24'd101, 32'd272), EVT_NONE, 0, 0, "LAST 101 closes with 103 left");
+    expect_op(m, packet(8'h05, 24'd102, 32'd288, 32'h11), EVT_REASM, 4'b1000, 0, "ONLY 102 passes 103");
+    expect_op(m, completion(32'd288, 32'h11), EVT_MATCH, 4'b0100, {32'd288, 32'd288, 16'h0011}, "102 flagged");
+    expect_op(m, completion(32'd304, 32'h22), EVT_UNMATCHED, 0, {32'h22, 32'd304, 16'h0}, "103's immediate lost");
+
+    // Every pass with lost_next set reports, with or without a close beyond the LAST
+    m = new();
+    expect_op(m, packet(8'h00, 24'd100, 32'd256), EVT_NONE, 0, 0, "FIRST 100 allocates");
+    expect_op(m, packet(8'h02, 24'd102, 32'd288), EVT_NONE, 0, 0, "LAST 102 early, recorded");
+    expect_op(m, packet(8'h03, 24'd104, 32'd320, 32'h11), EVT_NONE, 0, 0, "LAST 104 beyond it, not counted");
+    expect_op(m, packet(8'h01, 24'd101, 32'd272), EVT_REASM, 4'b1000, 0, "MIDDLE 101 closes at 102");
+    expect_op(m, packet(8'h00, 24'd105, 32'd336), EVT_NONE, 0, 0, "FIRST 105 early");
+    expect_op(m, packet(8'h02, 24'd106, 32'd352), EVT_NONE, 0, 0, "LAST 106 early, recorded");
+    expect_op(m, packet(8'h00, 24'd103, 32'd304), EVT_REASM, 4'b1000, 0, "FIRST 103 passes 104 and closes at 106");
+    expect_op(m, completion(32'd624, 32'h11), EVT_UNMATCHED, 0, {32'h11, 32'd624, 16'h0}, "104's immediate lost");
+
+    // A counted early MIDDLE flags the open message and the next one
+    m = new();
+    expect_op(m, packet(8'h00, 24'd100, 32'd256), EVT_NONE, 0, 0, "FIRST 100 allocates");
+    expect_op(m, packet(8'h01, 24'd103, 32'd304), EVT_NONE, 0, 0, "MIDDLE 103 early, counted");
+    expect_op(m, packet(8'h03, 24'd101, 32'd272, 32'h11), EVT_NONE, 0, 0, "LAST 101 closes");
+    expect_op(m, packet(8'h00, 24'd102, 32'd288), EVT_OVERRUN, 4'b1100, {32'h11, 32'd832, 16'h0},
+              "FIRST 102 releases 832 bytes, flagged, and passes 103");
+    expect_op(m, packet(8'h03, 24'd104, 32'd320, 32'h12), EVT_NONE, 0, 0, "LAST 104 closes");
+    expect_op(m, completion(32'd912, 32'h12), EVT_MATCH, 4'b0100, {32'd608, 32'd912, 16'h0012}, "104 flagged");
+
+    // An early LAST beyond the recorded one loses its immediate
+    m = new();
+    expect_op(m, packet(8'h04, 24'd100, 32'd256), EVT_NONE, 0, 0, "ONLY 100 allocates");
+    expect_op(m, packet(8'h02, 24'd102, 32'd288), EVT_NONE, 0, 0, "LAST 102 early, recorded");
+    expect_op(m, packet(8'h00, 24'd103, 32'd304), EVT_NONE, 0, 0, "FIRST 103 early");
+    expect_op(m, packet(8'h03, 24'd104, 32'd320, 32'h11), EVT_NONE, 0, 0, "LAST 104 beyond 102, not counted");
+    expect_op(m, packet(8'h00, 24'd101, 32'd272), EVT_REASM, 4'b1000, 0, "FIRST 101 passes 104");
+    expect_op(m, completion(32'd624, 32'h11), EVT_UNMATCHED, 0, {32'h11, 32'd624, 16'h0}, "104's immediate lost");
+
+    // An uncounted ONLY one message ahead: lost_next is kept past an advance that leaves it, the close that
+    // passes it reports, and the next message is flagged
+    m = new();
+    expect_op(m, packet(8'h04, 24'd200, 32'd8), EVT_NONE, 0, 0, "ONLY 200 allocates");
+    expect_op(m, packet(8'h04, 24'd203, 32'd8), EVT_NONE, 0, 0, "ONLY 203 early");
+    expect_op(m, packet(8'h00, 24'd201, 32'd8), EVT_NONE, 0, 0, "FIRST 201, 203 still ahead");
+    expect_op(m, packet(8'h02, 24'd202, 32'd8), EVT_REASM, 4'b1000, 0, "LAST 202 passes 203");
+    expect_op(m, packet(8'h00, 24'd204, 32'd8), EVT_NONE, 0, 0, "FIRST 204");
+    expect_op(m, packet(8'h03, 24'd205, 32'd8, 32'h13), EVT_NONE, 0, 0, "LAST 205");
+    expect_op(m, completion(32'd16, 32'h13), EVT_MATCH, 4'b0100, {32'd16, 32'd16, 16'h0013}, "205 flagged");
 
     // Lagging completions
     m = new();
