@@ -128,7 +128,7 @@
     packet(SEND_MIDDLE, 24'd503, 32'd100);
     expect_quiet("fresh, early MIDDLE");
     expect_psn(24'd501, 31'h0000_0002, "fresh, early MIDDLE");
-    expect_message(32'd200, MSG_NORMAL, 1'b0, 1'b0, "fresh, early MIDDLE");
+    expect_message(32'd200, MSG_NORMAL, 1'b1, 1'b1, "fresh, early MIDDLE");
     packet(SEND_MIDDLE, 24'd499, 32'd100);
     expect_event(EVT_DUPLICATE, 4'b0000, {24'd499, SEND_MIDDLE, 48'd0}, 1'b0, "after early, 499");
 
@@ -246,7 +246,7 @@
     expect_event(EVT_OVERRUN, 4'b0100, {32'h0000_000E, 32'd5, 16'd0}, 1'b1, "overrun by early MIDDLE");
     expect_pending(1'b0, '0, '0, 1'b0, "overrun by early MIDDLE");
     check(flow.pend_invalid === 1'b0, "pend_invalid kept after release");
-    expect_message(32'd10, MSG_NORMAL, 1'b0, 1'b0, "overrun by early MIDDLE");
+    expect_message(32'd10, MSG_NORMAL, 1'b1, 1'b1, "overrun by early MIDDLE");
     expect_psn(24'h000081, 31'h0000_0002, "overrun by early MIDDLE");
 
     flow = quiet_flow(24'h000090);
@@ -261,7 +261,7 @@
     packet(FETCH_ADD, 24'h000090, 32'd0);
     expect_event(EVT_OVERRUN, 4'b0000, {32'h0000_0F00, 32'd12, 16'd0}, 1'b1, "overrun by atomic");
     expect_psn(24'h000091, 31'h0000_0004, "overrun by atomic");
-    expect_message(32'd0, MSG_NORMAL, 1'b1, 1'b0, "overrun by atomic");
+    expect_message(32'd0, MSG_NORMAL, 1'b1, 1'b1, "overrun by atomic");
 
     flow = quiet_flow(24'h0000A0);
     flow.pending = 1'b1;
@@ -375,14 +375,15 @@
     packet(SEND_MIDDLE, 24'h000001, 32'd100);
     expect_quiet("wrap early 000001");
     expect_psn(24'hFFFFFF, 31'h0000_0001 << 1, "wrap early 000001");
+    expect_message(32'd200, MSG_NORMAL, 1'b1, 1'b1, "wrap early 000001");
 
     packet(SEND_MIDDLE, 24'h000000, 32'd100);
     expect_psn(24'hFFFFFF, 31'h0000_0003, "wrap early 000000");
 
     packet(SEND_LAST, 24'hFFFFFF, 32'd100);
-    expect_quiet("wrap LAST");
+    expect_event(EVT_NONE, 4'b1000, '0, 1'b1, "wrap LAST");
     expect_psn(24'h000002, '0, "wrap LAST");
-    expect_message(32'd0, MSG_NORMAL, 1'b0, 1'b0, "wrap LAST");
+    expect_message(32'd0, MSG_NORMAL, 1'b1, 1'b0, "wrap LAST");
 
     flow = quiet_flow(24'hFFFFFA);
     packet(READ_REQUEST, 24'hFFFFFE, 32'd5);
@@ -403,33 +404,51 @@
     check(flow.msg === MSG_LAST_IMM, "LAST ahead across the wrap closed early");
   endtask
 
-  // FIRST, two MIDDLEs and LAST in every order within the window
+  // FIRST, two MIDDLEs and LAST in every order within the window. A MIDDLE that comes before the packet in
+  // front of it is counted early, so the length is flagged, and an in-order advance that then passes received
+  // PSNs raises reasm_lost. The table gives, by order, the packets sent whose record carries reasm_lost.
   task automatic case_orders();
     logic [7:0]  opcode [4]  = '{SEND_FIRST, SEND_MIDDLE, SEND_MIDDLE, SEND_LAST_IMM};
     logic [31:0] length [4]  = '{32'd1000, 32'd2000, 32'd300, 32'd400};
+    string       passes [string] = '{
+      "0123": "0000", "0132": "0000", "0213": "0010", "0231": "0001",
+      "0312": "0000", "0321": "0001", "1023": "0100", "1032": "0100",
+      "1203": "0010", "1230": "0001", "1302": "0011", "1320": "0001",
+      "2013": "0010", "2031": "0001", "2103": "0010", "2130": "0001",
+      "2301": "0001", "2310": "0001", "3012": "0000", "3021": "0001",
+      "3102": "0011", "3120": "0001", "3201": "0001", "3210": "0001"
+    };
     int          orders = 0;
     for (int a = 0; a < 4; a++)
       for (int b = 0; b < 4; b++)
         for (int c = 0; c < 4; c++)
           for (int d = 0; d < 4; d++) begin
-            int order [4];
+            int    order [4];
+            int    position [4];
+            string name;
+            string reasm;
+            bit    flagged;
             if (a == b || a == c || a == d || b == c || b == d || c == d)
               continue;
             order = '{a, b, c, d};
+            foreach (order[i])
+              position[order[i]] = i;
             orders++;
+            name = $sformatf("%0d%0d%0d%0d", a, b, c, d);
+            reasm = passes[name];
+            flagged = !(position[0] < position[1] && position[1] < position[2]);
             flow = quiet_flow(24'd20);
             foreach (order[i]) begin
               packet(opcode[order[i]], 24'd20 + 24'(order[i]), length[order[i]], 32'h0ABC_0000 + 32'(orders));
-              expect_quiet($sformatf("order %0d%0d%0d%0d, packet %0d", a, b, c, d, i));
+              expect_event(EVT_NONE, {reasm[i] == "1", 3'b000}, '0, 1'b1, $sformatf("order %s, packet %0d", name, i));
             end
-            expect_psn(24'd24, '0, $sformatf("order %0d%0d%0d%0d", a, b, c, d));
-            expect_pending(1'b1, 32'h0ABC_0000 + 32'(orders), 32'd3700, 1'b0,
-                           $sformatf("order %0d%0d%0d%0d", a, b, c, d));
+            expect_psn(24'd24, '0, $sformatf("order %s", name));
+            expect_pending(1'b1, 32'h0ABC_0000 + 32'(orders), 32'd3700, flagged, $sformatf("order %s", name));
             check(flow.msg === MSG_NORMAL && !flow.lost_cur && !flow.lost_next,
-                  $sformatf("order %0d%0d%0d%0d: state left behind", a, b, c, d));
+                  $sformatf("order %s: state left behind", name));
             completion(32'd3700, 32'h0ABC_0000 + 32'(orders));
-            expect_event(EVT_MATCH, 4'b0000, {32'd3700, 32'd3700, 16'(orders)}, 1'b1,
-                         $sformatf("order %0d%0d%0d%0d, completion", a, b, c, d));
+            expect_event(EVT_MATCH, {1'b0, flagged, 2'b00}, {32'd3700, 32'd3700, 16'(orders)}, 1'b1,
+                         $sformatf("order %s, completion", name));
           end
     check(orders == 24, "not every order was run");
 
@@ -532,17 +551,17 @@
     expect_message(32'd130, MSG_LAST_IMM, 1'b0, 1'b1, "FIRST past the LAST");
 
     packet(SEND_MIDDLE, 24'h000042, 32'd20);
-    expect_message(32'd150, MSG_LAST_IMM, 1'b0, 1'b1, "MIDDLE before the LAST");
+    expect_message(32'd150, MSG_LAST_IMM, 1'b1, 1'b1, "MIDDLE before the LAST");
     expect_psn(24'h000041, 31'h0000_001F, "MIDDLE before the LAST");
 
     packet(SEND_MIDDLE, 24'h000041, 32'd40);
     expect_event(EVT_NONE, 4'b1000, '0, 1'b1, "closing past later packets");
     expect_psn(24'h000047, '0, "closing past later packets");
-    expect_pending(1'b1, 32'h0000_00F1, 32'd190, 1'b0, "closing past later packets");
+    expect_pending(1'b1, 32'h0000_00F1, 32'd190, 1'b1, "closing past later packets");
     expect_message(32'd190, MSG_NORMAL, 1'b1, 1'b0, "closing past later packets");
 
     completion(32'd190, 32'h0000_00F1);
-    expect_event(EVT_MATCH, 4'b0000, {32'd190, 32'd190, 16'h00F1}, 1'b1, "match after later packets");
+    expect_event(EVT_MATCH, 4'b0100, {32'd190, 32'd190, 16'h00F1}, 1'b1, "match after later packets");
 
     // A LAST of the next message counted into the open one, then replaced by the open one's own
     flow = quiet_flow(24'h000100);
@@ -552,7 +571,7 @@
     expect_quiet("nearer ONLY replaces the recorded LAST");
     expect_psn(24'h000101, 31'h0000_0002, "nearer ONLY replaces the recorded LAST");
     expect_pending(1'b1, 32'h0000_0011, 32'd576, 1'b1, "nearer ONLY replaces the recorded LAST");
-    expect_message(32'd576, MSG_NORMAL, 1'b1, 1'b0, "nearer ONLY replaces the recorded LAST");
+    expect_message(32'd576, MSG_NORMAL, 1'b1, 1'b1, "nearer ONLY replaces the recorded LAST");
     completion(32'd272, 32'h0000_0011);
     expect_event(EVT_MATCH, 4'b0100, {32'd576, 32'd272, 16'h0011}, 1'b1, "match of a replaced LAST");
 
@@ -570,16 +589,16 @@
     packet(SEND_MIDDLE, 24'h000064, 32'd1000);
     expect_message(32'd110, MSG_LAST_IMM, 1'b0, 1'b1, "early MIDDLE of the next message");
     packet(SEND_MIDDLE, 24'h000061, 32'd20);
-    expect_quiet("close with the next message's MIDDLE waiting");
+    expect_event(EVT_NONE, 4'b1000, '0, 1'b1, "close with the next message's MIDDLE waiting");
     expect_psn(24'h000063, 31'h0000_0001, "close with the next message's MIDDLE waiting");
     expect_pending(1'b1, 32'h0000_0061, 32'd130, 1'b0, "close with the next message's MIDDLE waiting");
-    expect_message(32'd130, MSG_NORMAL, 1'b1, 1'b0, "close with the next message's MIDDLE waiting");
+    expect_message(32'd130, MSG_NORMAL, 1'b1, 1'b1, "close with the next message's MIDDLE waiting");
 
     completion(32'd130, 32'h0000_0061);
     expect_event(EVT_MATCH, 4'b0000, {32'd130, 32'd130, 16'h0061}, 1'b1, "first message's completion");
 
     packet(SEND_FIRST, 24'h000063, 32'd500);
-    expect_quiet("next message's FIRST");
+    expect_event(EVT_NONE, 4'b1000, '0, 1'b1, "next message's FIRST passes its MIDDLE");
     expect_psn(24'h000065, '0, "next message's FIRST");
     expect_message(32'd500, MSG_NORMAL, 1'b1, 1'b0, "next message's FIRST");
 
@@ -590,6 +609,145 @@
 
     completion(32'd1507, 32'h0000_0062);
     expect_event(EVT_MATCH, 4'b0100, {32'd507, 32'd1507, 16'h0062}, 1'b1, "next message's completion");
+  endtask
+
+  // Early MIDDLEs, lost_next kept while bits are left, and passes over received PSNs
+  task automatic case_lost_next();
+    logic [7:0] middles [4] = '{SEND_MIDDLE, WRITE_MIDDLE, UC_SEND_MIDDLE, UC_WRITE_MIDDLE};
+
+    // Every MIDDLE counted early sets both lost flags; one past the recorded LAST only lost_next
+    foreach (middles[i]) begin
+      flow = quiet_flow(24'h000200);
+      packet(middles[i], 24'h000205, 32'd40);
+      expect_quiet($sformatf("early MIDDLE %h", middles[i]));
+      expect_psn(24'h000200, 31'h0000_0010, $sformatf("early MIDDLE %h", middles[i]));
+      expect_message(32'd40, MSG_NORMAL, 1'b1, 1'b1, $sformatf("early MIDDLE %h", middles[i]));
+    end
+    flow = quiet_flow(24'h000200);
+    flow.msg      = MSG_LAST;
+    flow.last_psn = 5'h02;
+    flow.offset   = 32'd8;
+    packet(SEND_MIDDLE, 24'h000203, 32'd40);
+    expect_message(32'd8, MSG_LAST, 1'b0, 1'b1, "early MIDDLE past the recorded LAST");
+    flow = quiet_flow(24'h000200);
+    packet(SEND_LAST, 24'h000203, 32'd40);
+    expect_message(32'd40, MSG_LAST, 1'b0, 1'b0, "early LAST counted");
+
+    // An advance that leaves bits keeps lost_next; one that empties the bitmap without a pass clears it
+    flow = quiet_flow(24'h000300);
+    flow.lost_next = 1'b1;
+    flow.bitmap[2] = 1'b1;
+    packet(SEND_MIDDLE, 24'h000300, 32'd16);
+    expect_quiet("advance short of an early packet");
+    expect_psn(24'h000301, 31'h0000_0001, "advance short of an early packet");
+    expect_message(32'd16, MSG_NORMAL, 1'b0, 1'b1, "advance short of an early packet");
+    flow = quiet_flow(24'h000300);
+    flow.lost_next = 1'b1;
+    packet(SEND_MIDDLE, 24'h000300, 32'd16);
+    expect_quiet("advance over an empty bitmap");
+    expect_message(32'd16, MSG_NORMAL, 1'b0, 1'b0, "advance over an empty bitmap");
+
+    // A pass with lost_next set and no close flags the open message; without lost_next it is silent
+    flow = quiet_flow(24'h000300);
+    flow.lost_next = 1'b1;
+    flow.bitmap[1] = 1'b1;
+    flow.bitmap[2] = 1'b1;
+    packet(SEND_FIRST, 24'h000300, 32'd16);
+    expect_event(EVT_NONE, 4'b1000, '0, 1'b1, "pass without a close");
+    expect_psn(24'h000303, '0, "pass without a close");
+    expect_message(32'd16, MSG_NORMAL, 1'b1, 1'b0, "pass without a close");
+    flow = quiet_flow(24'h000300);
+    flow.bitmap[1] = 1'b1;
+    packet(SEND_FIRST, 24'h000300, 32'd16);
+    expect_quiet("pass with lost_next clear");
+    expect_message(32'd16, MSG_NORMAL, 1'b0, 1'b0, "pass with lost_next clear");
+
+    // A close exactly at LAST + 1 that passes bits with lost_next set keeps it while bits are left
+    flow = quiet_flow(24'h000400);
+    flow.msg       = MSG_LAST_IMM;
+    flow.last_psn  = 5'h01;
+    flow.imm       = 32'h0000_0401;
+    flow.offset    = 32'd100;
+    flow.lost_next = 1'b1;
+    flow.bitmap[1] = 1'b1;
+    flow.bitmap[4] = 1'b1;
+    packet(SEND_MIDDLE, 24'h000400, 32'd20);
+    expect_event(EVT_NONE, 4'b1000, '0, 1'b1, "close at LAST + 1 with bits left");
+    expect_psn(24'h000402, 31'h0000_0002, "close at LAST + 1 with bits left");
+    expect_pending(1'b1, 32'h0000_0401, 32'd120, 1'b0, "close at LAST + 1 with bits left");
+    expect_message(32'd120, MSG_NORMAL, 1'b1, 1'b1, "close at LAST + 1 with bits left");
+
+    // Uncounted ONLY two messages ahead: 100 FIRST, 103 ONLY, 101 LAST, 102 ONLY
+    flow = quiet_flow(24'd101);
+    flow.offset = 32'd256;
+    packet(SEND_ONLY_IMM, 24'd103, 32'd304, 32'h0000_0022);
+    expect_quiet("two ahead, ONLY 103");
+    expect_message(32'd256, MSG_NORMAL, 1'b0, 1'b1, "two ahead, ONLY 103");
+    packet(SEND_LAST, 24'd101, 32'd272);
+    expect_quiet("two ahead, LAST 101");
+    expect_psn(24'd102, 31'h0000_0001, "two ahead, LAST 101");
+    expect_message(32'd0, MSG_NORMAL, 1'b1, 1'b1, "two ahead, LAST 101");
+    packet(SEND_ONLY_IMM, 24'd102, 32'd288, 32'h0000_0011);
+    expect_event(EVT_NONE, 4'b1000, '0, 1'b1, "two ahead, ONLY 102");
+    expect_psn(24'd104, '0, "two ahead, ONLY 102");
+    expect_pending(1'b1, 32'h0000_0011, 32'd288, 1'b1, "two ahead, ONLY 102");
+    expect_message(32'd288, MSG_NORMAL, 1'b1, 1'b0, "two ahead, ONLY 102");
+    completion(32'd288, 32'h0000_0011);
+    expect_event(EVT_MATCH, 4'b0100, {32'd288, 32'd288, 16'h0011}, 1'b1, "two ahead, completion of 102");
+    completion(32'd304, 32'h0000_0022);
+    expect_event(EVT_UNMATCHED, 4'b0000, {32'h0000_0022, 32'd304, 16'd0}, 1'b0, "two ahead, completion of 103");
+
+    // A pass at a close that is not beyond the LAST: 100 FIRST, 102 LAST, 104 LAST, 101, 105 FIRST, 106 LAST, 103
+    flow = quiet_flow(24'd101);
+    flow.offset = 32'd256;
+    packet(SEND_LAST, 24'd102, 32'd288);
+    packet(SEND_LAST_IMM, 24'd104, 32'd320, 32'h0000_0011);
+    expect_message(32'd544, MSG_LAST, 1'b0, 1'b1, "LAST beyond the recorded one");
+    packet(SEND_MIDDLE, 24'd101, 32'd272);
+    expect_event(EVT_NONE, 4'b1000, '0, 1'b1, "MIDDLE 101 closes at 102");
+    expect_psn(24'd103, 31'h0000_0001, "MIDDLE 101 closes at 102");
+    expect_message(32'd0, MSG_NORMAL, 1'b1, 1'b1, "MIDDLE 101 closes at 102");
+    packet(SEND_FIRST, 24'd105, 32'd336);
+    packet(SEND_LAST, 24'd106, 32'd352);
+    expect_message(32'd352, MSG_LAST, 1'b1, 1'b1, "LAST 106 recorded");
+    packet(SEND_FIRST, 24'd103, 32'd304);
+    expect_event(EVT_NONE, 4'b1000, '0, 1'b1, "FIRST 103 passes 104 and closes at 106");
+    expect_psn(24'd107, '0, "FIRST 103 passes 104 and closes at 106");
+    expect_message(32'd0, MSG_NORMAL, 1'b0, 1'b0, "FIRST 103 passes 104 and closes at 106");
+
+    // A MIDDLE of the next message counted early: 100 FIRST, 103 MIDDLE, 101 LAST, 102 FIRST, 104 LAST
+    flow = quiet_flow(24'd101);
+    flow.offset = 32'd256;
+    packet(SEND_MIDDLE, 24'd103, 32'd304);
+    expect_message(32'd560, MSG_NORMAL, 1'b1, 1'b1, "next message's MIDDLE 103");
+    packet(SEND_LAST_IMM, 24'd101, 32'd272, 32'h0000_0011);
+    expect_quiet("LAST 101 closes");
+    expect_pending(1'b1, 32'h0000_0011, 32'd832, 1'b1, "LAST 101 closes");
+    expect_message(32'd832, MSG_NORMAL, 1'b1, 1'b1, "LAST 101 closes");
+    packet(SEND_FIRST, 24'd102, 32'd288);
+    expect_event(EVT_OVERRUN, 4'b1100, {32'h0000_0011, 32'd832, 16'd0}, 1'b1, "FIRST 102 releases and passes 103");
+    expect_psn(24'd104, '0, "FIRST 102 releases and passes 103");
+    expect_message(32'd288, MSG_NORMAL, 1'b1, 1'b0, "FIRST 102 releases and passes 103");
+    packet(SEND_LAST_IMM, 24'd104, 32'd320, 32'h0000_0012);
+    expect_quiet("LAST 104 closes without 103");
+    expect_pending(1'b1, 32'h0000_0012, 32'd608, 1'b1, "LAST 104 closes without 103");
+    expect_message(32'd608, MSG_NORMAL, 1'b0, 1'b0, "LAST 104 closes without 103");
+
+    // An early LAST with immediate beyond the recorded LAST: 100 ONLY, 102 LAST, 103 FIRST, 104 LAST, 101 FIRST
+    flow = quiet_flow(24'd101);
+    packet(SEND_LAST, 24'd102, 32'd288);
+    packet(SEND_FIRST, 24'd103, 32'd304);
+    packet(SEND_LAST_IMM, 24'd104, 32'd320, 32'h0000_0011);
+    expect_quiet("LAST 104 beyond the recorded LAST");
+    expect_message(32'd288, MSG_LAST, 1'b0, 1'b1, "LAST 104 beyond the recorded LAST");
+    check(flow.last_psn === 5'(102) && !flow.pending, "LAST 104 took the recorded LAST's place");
+    packet(SEND_FIRST, 24'd101, 32'd272);
+    expect_event(EVT_NONE, 4'b1000, '0, 1'b1, "FIRST 101 passes 104");
+    expect_psn(24'd105, '0, "FIRST 101 passes 104");
+    expect_pending(1'b0, '0, '0, 1'b0, "FIRST 101 passes 104");
+    expect_message(32'd0, MSG_NORMAL, 1'b1, 1'b0, "FIRST 101 passes 104");
+    completion(32'd624, 32'h0000_0011);
+    expect_event(EVT_UNMATCHED, 4'b0000, {32'h0000_0011, 32'd624, 16'd0}, 1'b0, "completion of 103-104");
   endtask
 
   // Offsets across 2^31
@@ -617,8 +775,9 @@
     packet(SEND_MIDDLE, 24'h00101F, 32'd1);
     expect_psn(24'h001000, 31'h4000_0001, "early at 1 and 31");
     packet(SEND_MIDDLE, 24'h001000, 32'd1);
+    expect_event(EVT_NONE, 4'b1000, '0, 1'b1, "in order past 1");
     expect_psn(24'h001002, 31'h1000_0000, "in order past 1");
-    expect_message(32'd3, MSG_NORMAL, 1'b0, 1'b0, "in order past 1");
+    expect_message(32'd3, MSG_NORMAL, 1'b1, 1'b1, "in order past 1");
 
     flow = quiet_flow(24'h002000);
     flow.bitmap = '1;
@@ -633,7 +792,7 @@
     flow.offset    = 32'd500;
     flow.lost_next = 1'b1;
     packet(SEND_MIDDLE, 24'h003000, 32'd12);
-    expect_quiet("closing at the window's last PSN");
+    expect_event(EVT_NONE, 4'b1000, '0, 1'b1, "closing at the window's last PSN");
     expect_psn(24'h003020, '0, "closing at the window's last PSN");
     expect_pending(1'b1, 32'h0000_0077, 32'd512, 1'b0, "closing at the window's last PSN");
     expect_message(32'd512, MSG_NORMAL, 1'b0, 1'b0, "closing at the window's last PSN");
@@ -697,10 +856,14 @@
       logic [31:1] bitmap_after;
       int          walk;
       bit          read;
+      bit          lost_next;
+      bit          advanced_far;
+      bit          passed;
 
-      start  = 24'($urandom);
-      bitmap = 31'($urandom) & 31'($urandom);
-      read   = $urandom_range(1);
+      start     = 24'($urandom);
+      bitmap    = 31'($urandom) & 31'($urandom);
+      read      = $urandom_range(1);
+      lost_next = $urandom_range(1);
       span   = read ? 32'($urandom_range(1, 40)) : 32'd1;
       case ($urandom_range(3))
         0: distance = 24'd0;
@@ -709,6 +872,7 @@
       endcase
       flow = quiet_flow(start);
       flow.bitmap = bitmap;
+      flow.lost_next = lost_next;
       packet(read ? READ_REQUEST : SEND_MIDDLE, start + distance, span);
 
       received = {32'd0, bitmap, 1'b0};
@@ -716,6 +880,7 @@
         expect_event(EVT_GAP, 4'b0000, {start, start + distance, distance - 24'($countones(bitmap)), 8'd0}, 1'b1,
                      $sformatf("random gap %0d", n));
         expect_psn(start + distance + 24'(span), '0, $sformatf("random gap %0d", n));
+        check(flow.lost_cur === !read && flow.lost_next === 1'b0, $sformatf("random gap %0d: lost flags", n));
       end else if (distance != 0 && received[distance]) begin
         expect_event(EVT_DUPLICATE, 4'b0000, {start + distance, read ? READ_REQUEST : SEND_MIDDLE, 48'd0}, 1'b0,
                      $sformatf("random duplicate %0d", n));
@@ -741,6 +906,23 @@
         end
         check(seen_code inside {EVT_NONE} && seen_write, $sformatf("random accept %0d: code %h", n, seen_code));
         expect_psn(expected_after, bitmap_after, $sformatf("random accept %0d, d %0d, span %0d", n, distance, span));
+
+        // Lost flags. Early, a MIDDLE is counted and sets both, a READ is a later message. In order, a READ
+        // closes at its own PSN, so an advance past it is beyond the LAST; a MIDDLE closes nothing.
+        if (distance != 0) begin
+          check(seen_flags === 4'b0000 && flow.lost_cur === !read && flow.lost_next === 1'b1,
+                $sformatf("random early %0d: flags %b, lost_cur %b, lost_next %b", n, seen_flags, flow.lost_cur,
+                          flow.lost_next));
+        end else begin
+          advanced_far = 32'(expected_after - start) > span;
+          passed       = lost_next && (read ? 32'(expected_after - start) > 1 : advanced_far);
+          check(seen_flags === {passed, 3'b000}, $sformatf("random in order %0d: flags %b, lost_next %b, advance %0d",
+                                                          n, seen_flags, lost_next, 32'(expected_after - start)));
+          check(flow.lost_cur === (read ? lost_next && (bitmap_after != 0 || 32'(expected_after - start) > 1) : passed),
+                $sformatf("random in order %0d: lost_cur %b", n, flow.lost_cur));
+          check(flow.lost_next === (lost_next && bitmap_after != 0),
+                $sformatf("random in order %0d: lost_next %b", n, flow.lost_next));
+        end
       end
     end
   endtask
@@ -760,6 +942,7 @@
     case_orders();
     case_read();
     case_later_message();
+    case_lost_next();
     case_offset();
     case_window();
     case_no_flow();

@@ -19,7 +19,9 @@ module tb_flow_update;
   localparam logic [7:0] ACK             = 8'h11;
   localparam logic [7:0] FETCH_ADD       = 8'h14;
   localparam logic [7:0] UC_SEND_FIRST   = 8'h20;
+  localparam logic [7:0] UC_SEND_MIDDLE  = 8'h21;
   localparam logic [7:0] UC_SEND_LAST    = 8'h22;
+  localparam logic [7:0] UC_WRITE_MIDDLE = 8'h27;
   localparam logic [7:0] UD_SEND         = 8'h64;
   localparam logic [7:0] UD_SEND_IMM     = 8'h65;
 
