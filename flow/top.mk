@@ -106,12 +106,14 @@ $(TOP)/placed.png: $(TOP)/placed.odb flow/picture.tcl
 .PHONY: picture-top
 picture-top: $(TOP)/placed.png
 
-# Stages after placement read both corners: SS for setup, FF for hold
+# Stages after placement read both corners: SS for setup, FF for hold. The
+# slice's FF view is a prerequisite of each, since it is made apart from the
+# SS view that synthesis waits on.
 TOP_LATE_ENV = $(TOP_FLOW_ENV) FLOW_LIBS_FAST="$(TOP_LIBS_FF)" FLOW_DONT_USE="$(DONT_USE)" \
 	FLOW_HOOKS=$(PNR_HOOKS)
 
 # Clock tree, repair at both corners
-$(TOP)/stamps/cts.sha: $(TOP)/placed.odb FORCE
+$(TOP)/stamps/cts.sha: $(TOP)/placed.odb $(SLICE_LIB_FF) FORCE
 	$(call stamp,$(TOP)/placed.odb $(TOP_SDC) $(TOP_FLOW_SCRIPTS) $(PNR_HOOKS) $(SLICE_LIB_FF) \
 		flow/qpc_top/cts.tcl flow/qpc_top/clock_report.tcl flow/scan_reorder.tcl,$(TOP_LATE_ENV))
 
@@ -123,8 +125,8 @@ $(TOP)/cts.odb: $(TOP)/stamps/cts.sha
 cts-top: $(TOP)/cts.odb
 
 # Global and detailed route
-$(TOP)/stamps/route.sha: $(TOP)/cts.odb FORCE
-	$(call stamp,$(TOP)/cts.odb $(TOP_SDC) $(TOP_FLOW_SCRIPTS) $(PNR_HOOKS) flow/qpc_top/route.tcl,$(TOP_LATE_ENV))
+$(TOP)/stamps/route.sha: $(TOP)/cts.odb $(SLICE_LIB_FF) FORCE
+	$(call stamp,$(TOP)/cts.odb $(TOP_SDC) $(TOP_FLOW_SCRIPTS) $(PNR_HOOKS) $(SLICE_LIB_FF) flow/qpc_top/route.tcl,$(TOP_LATE_ENV))
 
 $(TOP)/routed.odb: $(TOP)/stamps/route.sha
 	$(TOP_LATE_ENV) $(PNR) -log $(TOP)/route.log flow/qpc_top/route.tcl > /dev/null \
@@ -163,7 +165,7 @@ gds-top: $(TOP)/final.gds
 TOP_CORNER_LIBS_ss = $(TOP_LIBS_SS)
 TOP_CORNER_LIBS_tt = $(LIBS_TT) $(SLICE_LIB_TT)
 TOP_CORNER_LIBS_ff = $(TOP_LIBS_FF)
-$(TOP)/reports/%_summary.txt: flow/report_timing.tcl
+$(TOP)/reports/%_summary.txt: flow/report_timing.tcl $(SLICE_LIB_FF) $(SLICE_LIB_TT)
 	@mkdir -p $(TOP)/reports
 	$(TOP_FLOW_ENV) FLOW_LIBS="$(TOP_CORNER_LIBS_$(lastword $(subst _, ,$*)))" REPORT_CORNER=$(lastword $(subst _, ,$*)) \
 		REPORT_DB=$(TOP)/$(firstword $(subst _, ,$*)).odb REPORT_SDC=$(TOP_SDC) REPORT_STEM=$(TOP)/reports/$* \
