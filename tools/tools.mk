@@ -27,3 +27,10 @@ SIMULATE_UNIT = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 # register and memory word starts at X, and the RTL, which sets no time unit,
 # takes the bench's. Exits non-zero on $error.
 SIMULATE_FOURSTATE = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps --threads $(4) --build-threads $(4)
+
+# Every command above must be on PATH
+.PHONY: check-tools
+check-tools:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
