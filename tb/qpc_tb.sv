@@ -159,6 +159,15 @@ module qpc_tb;
   int           latency_now;
   bit           latency_enable;
 
+  // Records that a test names for a flow, checked in order on evt_tdata besides the model
+  typedef struct {
+    bit [3:0]  code;
+    bit [3:0]  flags;
+    bit [79:0] body;
+    string     what;
+  } named_record_t;
+  named_record_t named_records[bit [33:0]][$];
+
   // Stimulus waiting for its turn
   stimulus      stimuli[$];
   bit           stimulus_busy;
@@ -187,6 +196,40 @@ module qpc_tb;
 
   function automatic void note(string text);
     $display("[cycle %0d] %s", cycle, text);
+  endfunction
+
+  // The next record of flow (addr, qp) must carry this code, flags and body. A flow with named records may
+  // raise no others.
+  function automatic void name_record(bit [31:0] addr, bit [23:0] qp, bit [3:0] code, bit [3:0] flags,
+                                      bit [79:0] body, string what);
+    named_record_t n;
+    n.code = code;
+    n.flags = flags;
+    n.body = body;
+    n.what = what;
+    named_records[{flow_index(addr, qp), qp}].push_back(n);
+  endfunction
+
+  function automatic void named_record_in(bit [127:0] r);
+    bit [33:0] flow = {r[123:122], r[119:112], r[103:80]};
+    named_record_t n;
+    if (!named_records.exists(flow))
+      return;
+    if (named_records[flow].size() == 0) begin
+      fail($sformatf("record beyond those named for its flow: %s", record_text(r)));
+      return;
+    end
+    n = named_records[flow].pop_front();
+    if (r[127:124] != n.code || r[111:108] != n.flags || r[79:0] != n.body)
+      fail($sformatf("%s: record %s, named %s flags %b body %020h", n.what, record_text(r), code_name(n.code),
+                     n.flags, n.body));
+  endfunction
+
+  function automatic void named_records_left();
+    foreach (named_records[flow])
+      foreach (named_records[flow][i])
+        fail($sformatf("%s: named record %s flags %b never came", named_records[flow][i].what,
+                       code_name(named_records[flow][i].code), named_records[flow][i].flags));
   endfunction
 
   always @(posedge clk) begin
@@ -365,6 +408,7 @@ module qpc_tb;
       if (verbose)
         note(record_text(evt_tdata));
       model.record_in(evt_tdata);
+      named_record_in(evt_tdata);
     end
 
     if (!evt_ready_manual)
@@ -776,6 +820,7 @@ module qpc_tb;
     model.check_drained();
     while (model.errors.size() != 0)
       fail(model.errors.pop_front());
+    named_records_left();
     check_counters();
     if (records_seen != longint'(model.top_events))
       fail($sformatf("%0d records seen, model counted %0d", records_seen, model.top_events));
