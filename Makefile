@@ -63,8 +63,9 @@ ci: unit bench place-slice-ci place-slice-ci-selftest equiv-slice \
 # Sign-off of every level, from the sources to GDS: the layouts, the sign-off
 # command in full at each level, then the checks of our own. Every step runs
 # even when an earlier one failed, its log goes to build/signoff/logs, and
-# build/signoff/summary.txt gets a line for each. The target fails when any
-# step fails.
+# build/signoff/summary.txt gets a line for each after the commit it started
+# from. The target fails when any step fails. The sign-off runs record their
+# figures in runs/signoff.csv, which is then to be committed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OWN := check-bumps check-bumps-selftest check-floorplan-slice check-floorplan-top check-floorplan-selftest \
 	check-targets check-targets-selftest flat-timing scan-shift-slice scan-shift-slice-selftest \
@@ -77,7 +78,8 @@ signoff-qpc_slice signoff-qpc_top:
 
 signoff:
 	@mkdir -p build/signoff/logs
-	@: > build/signoff/summary.txt
+	@echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')" \
+	  > build/signoff/summary.txt
 	@fail=0; \
 	step() { \
 	  start=$$(date +%s); \
@@ -89,8 +91,6 @@ signoff:
 	if [ $$fail -ne 0 ]; then echo "layouts failed: build/signoff/logs/layouts.log"; exit 1; fi; \
 	for target in $(SIGNOFF_OWN) signoff-qpc_slice signoff-qpc_top; do step $$target; done; \
 	grep -h "SIGNOFF" build/signoff/logs/signoff-qpc_*.log | tee -a build/signoff/summary.txt; \
-	echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')" \
-	  | tee -a build/signoff/summary.txt; \
 	test $$fail -eq 0
 
 .PHONY: layouts
