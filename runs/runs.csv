@@ -31,3 +31,9 @@ top-final-4,2026-12-25,qpc_top,final,38.3,0.0,7.5,0,0,4513.6,27273,M7 to M9 stra
 top-signoff-3,2026-12-25,qpc_top,signoff,54.4,0.0,6.7,0,0,4513.6,27273,whole run; all checks pass but a stale pending row under levels
 top-final-5,2026-12-25,qpc_top,final,44.7,0.0,8.5,0,0,4461.2,27114,slice rows 11.964 um apart; flat func 31.3 and 7.8
 top-signoff-4,2026-12-25,qpc_top,signoff,69.4,0.0,7.8,0,0,4461.2,27114,whole run; SIGNOFF PASS; drop 1.65%; 217.0 mW
+slice-outline-final,2026-12-25,qpc_slice,final,25.6,0.0,11.7,0,0,,22536,outline 182.52 x 121.50 um and the frozen RTL; flow's own timing report; utilization 53.9%
+slice-signoff-5,2026-12-25,qpc_slice,signoff,31.8,0.0,11.4,0,0,3426.6,22536,whole run on the working tree while the reference model followed the new rules; every layout check passed; bench and gatesim failed on REASM records the old model did not expect; record failed on the new area
+top-outline-layout,2026-12-25,qpc_top,signoff,71.0,0.0,12.2,0,,4535.3,,layout groups only; top hold repaired on the old slice's FF view; levels failed for want of a passing slice run
+freeze-slice-signoff,2026-12-25,qpc_slice,signoff,31.8,0.0,11.4,0,0,3426.6,22536,make signoff from a clean clone of 8876a06; SIGNOFF PASS 26 checks; drop 0.17%; 47.4 mW
+freeze-top-signoff,2026-12-25,qpc_top,signoff,84.4,0.0,12.9,0,0,4524.6,27776,make signoff from a clean clone of 8876a06; SIGNOFF PASS 28 checks; drop 1.50%; 216.8 mW
+freeze-flat,2026-12-25,qpc_top,flat,22.8,0.0,11.7,,,,,make signoff; func SS setup and FF hold; shift +4485.1 and +11.7
