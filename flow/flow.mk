@@ -202,16 +202,24 @@ $(SLICE)/reports/%_summary.txt: flow/report_timing.tcl
 	$(SLICE_FLOW_ENV) FLOW_LIBS="$(CORNER_LIBS_$(lastword $(subst _, ,$*)))" REPORT_CORNER=$(lastword $(subst _, ,$*)) \
 		REPORT_DB=$(SLICE)/$(firstword $(subst _, ,$*)).odb REPORT_SDC=$(SLICE_SDC) REPORT_STEM=$(SLICE)/reports/$* \
 		$(if $(filter final_%,$*),REPORT_SPEF=$(SLICE)/final.spef) \
-		$(PNR) -log $(SLICE)/reports/$*.log flow/report_timing.tcl > /dev/null || { tail -20 $(SLICE)/reports/$*.log; exit 1; }
+		$(PNR) -log $(SLICE)/reports/$*.log flow/report_timing.tcl > /dev/null || { rm -f $@; tail -20 $(SLICE)/reports/$*.log; exit 1; }
 	@cat $@
 
 $(foreach corner,$(CORNERS),$(SLICE)/reports/cts_$(corner)_summary.txt): $(SLICE)/cts.odb
 
 $(foreach corner,$(CORNERS),$(SLICE)/reports/final_$(corner)_summary.txt): $(SLICE)/final.odb
 
-.PHONY: timing-cts-slice timing-final-slice
+.PHONY: timing-cts-slice timing-final-slice port-skew-selftest
 timing-cts-slice: $(foreach corner,$(CORNERS),$(SLICE)/reports/cts_$(corner)_summary.txt)
 timing-final-slice: $(foreach corner,$(CORNERS),$(SLICE)/reports/final_$(corner)_summary.txt)
+
+# The report must fail when port registers stray beyond its limit, here 1 ps
+port-skew-selftest: $(SLICE)/final.odb
+	@mkdir -p $(SLICE)/reports/selftest
+	! $(SLICE_FLOW_ENV) FLOW_LIBS="$(LIBS_SS)" REPORT_CORNER=ss REPORT_DB=$(SLICE)/final.odb REPORT_SDC=$(SLICE_SDC) \
+		REPORT_STEM=$(SLICE)/reports/selftest/final_ss REPORT_SPEF=$(SLICE)/final.spef REPORT_PORT_OFFSET_LIMIT=1 \
+		$(PNR) -log $(SLICE)/reports/selftest/final_ss.log flow/report_timing.tcl > /dev/null
+	@grep "^FAIL .* port registers lie more than 1 ps" $(SLICE)/reports/selftest/final_ss.log
 
 # CI: global placement only, then checks that fail the run
 $(SLICE)/stamps/ci.sha: $(SLICE)/floorplan.odb FORCE

@@ -170,7 +170,7 @@ $(TOP)/reports/%_summary.txt: flow/report_timing.tcl $(SLICE_LIB_FF) $(SLICE_LIB
 	$(TOP_FLOW_ENV) FLOW_LIBS="$(TOP_CORNER_LIBS_$(lastword $(subst _, ,$*)))" REPORT_CORNER=$(lastword $(subst _, ,$*)) \
 		REPORT_DB=$(TOP)/$(firstword $(subst _, ,$*)).odb REPORT_SDC=$(TOP_SDC) REPORT_STEM=$(TOP)/reports/$* \
 		$(if $(filter final_%,$*),REPORT_SPEF=$(TOP)/final.spef) \
-		$(PNR) -log $(TOP)/reports/$*.log flow/report_timing.tcl > /dev/null || { tail -20 $(TOP)/reports/$*.log; exit 1; }
+		$(PNR) -log $(TOP)/reports/$*.log flow/report_timing.tcl > /dev/null || { rm -f $@; tail -20 $(TOP)/reports/$*.log; exit 1; }
 	@cat $@
 
 $(foreach corner,$(CORNERS),$(TOP)/reports/cts_$(corner)_summary.txt): $(TOP)/cts.odb
