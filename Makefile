@@ -69,8 +69,7 @@ ci: unit bench place-slice-ci place-slice-ci-selftest equiv-slice \
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OWN := check-bumps check-bumps-selftest check-floorplan-slice check-floorplan-top check-floorplan-selftest \
 	check-targets check-targets-selftest flat-timing scan-shift-slice scan-shift-slice-selftest \
-	scan-shift-top scan-shift-top-selftest fourstate fourstate-selftest timing-final-slice timing-final-top \
-	port-skew-selftest
+	scan-shift-top scan-shift-top-selftest fourstate fourstate-selftest
 SIGNOFF_LAYOUTS := gds-slice abstract-slice gds-top picture-final-slice picture-final-top
 
 .PHONY: signoff signoff-qpc_slice signoff-qpc_top

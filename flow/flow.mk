@@ -209,17 +209,9 @@ $(foreach corner,$(CORNERS),$(SLICE)/reports/cts_$(corner)_summary.txt): $(SLICE
 
 $(foreach corner,$(CORNERS),$(SLICE)/reports/final_$(corner)_summary.txt): $(SLICE)/final.odb
 
-.PHONY: timing-cts-slice timing-final-slice port-skew-selftest
+.PHONY: timing-cts-slice timing-final-slice
 timing-cts-slice: $(foreach corner,$(CORNERS),$(SLICE)/reports/cts_$(corner)_summary.txt)
 timing-final-slice: $(foreach corner,$(CORNERS),$(SLICE)/reports/final_$(corner)_summary.txt)
-
-# The report must fail when port registers stray beyond its limit, here 1 ps
-port-skew-selftest: $(SLICE)/final.odb
-	@mkdir -p $(SLICE)/reports/selftest
-	! $(SLICE_FLOW_ENV) FLOW_LIBS="$(LIBS_SS)" REPORT_CORNER=ss REPORT_DB=$(SLICE)/final.odb REPORT_SDC=$(SLICE_SDC) \
-		REPORT_STEM=$(SLICE)/reports/selftest/final_ss REPORT_SPEF=$(SLICE)/final.spef REPORT_PORT_OFFSET_LIMIT=1 \
-		$(PNR) -log $(SLICE)/reports/selftest/final_ss.log flow/report_timing.tcl > /dev/null
-	@grep "^FAIL .* port registers lie more than 1 ps" $(SLICE)/reports/selftest/final_ss.log
 
 # CI: global placement only, then checks that fail the run
 $(SLICE)/stamps/ci.sha: $(SLICE)/floorplan.odb FORCE

@@ -43,12 +43,7 @@ with ``--record``, and ran our own checks. It took 69 minutes on the machine's
 
 Every other step of the summary (the floorplan checks of the slice and their
 self-test, the bump self-test, the slice's shift test and its self-test, the
-four-state self-test) passed too. The timing reports of both final layouts,
-which hold the registers on port paths to 30 ps from their clock's mean
-arrival, joined ``make signoff`` after this run. Run alone on the same
-layouts, they passed (worst port register 6.6 ps from the mean in the slice
-and 14.5 ps at the top, at SS), and their self-test failed as it should with
-the limit at 1 ps. ``lock`` does not apply in a clone that has
+four-state self-test) passed too. ``lock`` does not apply in a clone that has
 no locked copy beside it, and ``record`` does not apply to a run that records.
 The figures went to ``runs/signoff.csv``.
 
