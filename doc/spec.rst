@@ -476,7 +476,8 @@ taps and memories over the outline. The first routed slice, at 180.04 x
 The same contents need 11,935 / 0.54 = 22,102 um2 or more, which at height to
 width 1:1.5 is 121.4 x 182.1 um. On the grid of 0.054 um sites and 0.27 um
 rows, 450 rows by 3380 sites give 121.50 x 182.52 um (22,176 um2), 53.8% with
-those contents. Routed in it, the slice came to 53.9%, with 0.1% left for the
+those contents. Routed in it, the slice came to 53.9% (run record "RTL freeze
+and sign-off from a clean checkout"), with 0.1% left for the
 cells that a late change adds. The outline is frozen with the RTL, so the
 slice's sign-off figure ``die_area_um2`` is 22,176 um2 from here on.
 
