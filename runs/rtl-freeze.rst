@@ -16,6 +16,31 @@ The slice's outline was set at the same point, as the specification derives
 in its section "Outlines": 182.52 x 121.50 um (22,176 um2) in place of 180.04
 x 119.88 um, for 54% as routed. The top grew to 405.00 x 311.31 um around it.
 
+Trial runs
+----------
+
+Before the clean run, the new outline was tried in the working tree while the
+reference model was still being brought to the new rules. The slice's whole
+run passed every layout check and failed on the bench, as expected, and on
+its recorded area:
+
+.. code-block:: text
+
+   FAIL  bench        13 of 16 items passed, 855 s
+         error run: run test=reorder of qpc_tb does not pass: BENCH FAIL: [cycle 424] extra record:
+         REASM slice 0 way 0 bucket 20 flags 1000 ...
+   FAIL  record       15 of 17 items passed, 0 s
+         fail die_area_um2: 22176, recorded as 21583 (within 432)
+
+The extra ``REASM`` records were those of the new passing rule, which the
+reference model did not yet raise. The area is the new outline's, and the
+clean run recorded it. The top's layout groups passed at +71.0 ps setup and
++12.2 ps hold, with ``levels`` failing for want of a passing slice run. That
+top had been repaired for hold against the old slice's FF view. The make
+rules built the new slice's FF view only after the top's clock tree, because
+that view was in the stage's stamp but not among its prerequisites. It is a
+prerequisite now, and the clean run built the views first.
+
 The run
 -------
 
