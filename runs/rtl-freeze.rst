@@ -137,6 +137,19 @@ its twelve items cover every opcode that can reach it, so the line cannot be
 reached. It stays, because the RTL is frozen and the figure is within the
 bar.
 
+In the working repository
+-------------------------
+
+The same layouts, rebuilt in the working repository at commit e728d70 (its DEF
+and GDS files equal the clean run's byte for byte), then went through the
+whole command once more without ``--record``, so that ``lock`` and
+``record`` were judged too. Both passed with the clean run's figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS qpc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS qpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 What was not judged
 -------------------
 

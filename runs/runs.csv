@@ -37,3 +37,5 @@ top-outline-layout,2026-12-25,qpc_top,signoff,71.0,0.0,12.2,0,,4535.3,,layout gr
 freeze-slice-signoff,2026-12-25,qpc_slice,signoff,31.8,0.0,11.4,0,0,3426.6,22536,make signoff from a clean clone of 8876a06; SIGNOFF PASS 26 checks; drop 0.17%; 47.4 mW
 freeze-top-signoff,2026-12-25,qpc_top,signoff,84.4,0.0,12.9,0,0,4524.6,27776,make signoff from a clean clone of 8876a06; SIGNOFF PASS 28 checks; drop 1.50%; 216.8 mW
 freeze-flat,2026-12-25,qpc_top,flat,22.8,0.0,11.7,,,,,make signoff; func SS setup and FF hold; shift +4485.1 and +11.7
+freeze-slice-repo,2026-12-26,qpc_slice,signoff,31.8,0.0,11.4,0,0,3426.6,22536,whole run in the working repository at e728d70 on the same layouts; SIGNOFF PASS 28 checks with lock and record
+freeze-top-repo,2026-12-26,qpc_top,signoff,84.4,0.0,12.9,0,0,4524.6,27776,whole run in the working repository at e728d70 on the same layouts; SIGNOFF PASS 30 checks with lock and record
