@@ -30,3 +30,11 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+# Slice outline, frozen with the RTL: 182.52 x 121.50 um = 22,176 um2 holds the
+# routed slice at 54% utilization (specification, section "Outlines").
+# The band is about 1% either way; a change of outline needs a new limit.
+[[goal]]
+figure = "die_area_um2"
+min = 22000
+max = 22350
