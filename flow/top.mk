@@ -224,12 +224,12 @@ bumps-top: $(TOP)/final.odb
 
 # The committed sources must be those of the layout just built
 check-bumps: $(TOP)/final.odb
-	$(BUMPS) --check signoff/qpc_top.toml
+	$(BUMPS) --check signoff/qpc_top.common.toml
 
 # The check must fail on a source moved by one strap
 check-bumps-selftest: $(TOP)/final.odb
 	@mkdir -p $(TOP)/bumps_selftest
-	sed '0,/\["M9", \([0-9.]*\), /s//["M9", 1\1, /' signoff/qpc_top.toml > $(TOP)/bumps_selftest/moved.toml
+	sed '0,/\["M9", \([0-9.]*\), /s//["M9", 1\1, /' signoff/qpc_top.common.toml > $(TOP)/bumps_selftest/moved.toml
 	! $(BUMPS) --check $(TOP)/bumps_selftest/moved.toml > $(TOP)/bumps_selftest/report.txt
 	@grep "FAIL VDD source" $(TOP)/bumps_selftest/report.txt
 
