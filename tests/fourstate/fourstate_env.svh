@@ -49,6 +49,12 @@ task automatic reset_hold();
 endtask
 
 // Reporting
+`ifdef FOURSTATE_NETLIST
+localparam string RUN = {LEVEL, " netlist"};
+`else
+localparam string RUN = LEVEL;
+`endif
+
 int checks = 0;
 int unknowns = 0;
 int failures = 0;
@@ -120,9 +126,9 @@ task automatic finish_run();
   if (checks == 0)
     fail("no output was checked");
   if (unknowns == 0 && failures == 0)
-    $display("FOURSTATE PASS: %s, %0d checks of control outputs after reset, none unknown", LEVEL, checks);
+    $display("FOURSTATE PASS: %s, %0d checks of control outputs after reset, none unknown", RUN, checks);
   else
-    $display("FOURSTATE FAIL: %s, %0d of %0d checks unknown, %0d stimulus failures", LEVEL, unknowns, checks,
+    $display("FOURSTATE FAIL: %s, %0d of %0d checks unknown, %0d stimulus failures", RUN, unknowns, checks,
              failures);
   $finish;
 endtask
