@@ -24,8 +24,8 @@ EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) sh tools/equiv.sh
 SIMULATE_UNIT = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 
 # Four-state reset benches: file list, top module, seed and threads. Every
-# register and memory word starts at X, and the RTL, which sets no time unit,
-# takes the bench's. Exits non-zero on $error.
+# register and memory word starts at X, and the RTL, the netlists and the cell
+# models, which set no time unit, take the bench's. Exits non-zero on $error.
 SIMULATE_FOURSTATE = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps --threads $(4) --build-threads $(4)
 
 # Every command above must be on PATH
