@@ -220,6 +220,9 @@ the record that the operation may raise.
 The slice's ``evt_data`` is the record below with bits [123:122] (the slice
 number) left out, so ``evt_data[125:122]`` is the code and
 ``evt_data[121:0]`` is record bits [121:0]. The top inserts the slice number.
+In the ECO design (release 1.0) the code bits pass through the length check's
+logic after the event register (specification, section "Length check"). Every
+other output bit of the slice comes straight from a flop.
 
 Packet frames
 -------------
@@ -479,9 +482,16 @@ Every event leaves as one 128-bit beat on ``evt_tdata``.
    * - 0x9
      - ``REASM``
      - none: only the flags are reported
-   * - 0xA to 0xF
+   * - 0xA
+     - ``LENGTH_MISMATCH``
+     - [79:48] reassembled length, [47:16] completion byte count,
+       [15:0] immediate[15:0], as for ``MATCH``. Raised in place of ``MATCH``
+       by the ECO design (release 1.0) for a completion of an RDMA WRITE with
+       immediate whose two counts differ (specification, section "Length
+       check")
+   * - 0xB to 0xF
      - spare
-     - kept free; 0xA is reserved for a length check of matched messages
+     - kept free
 
 Body bits that a code does not name are zero. An operation raises at most one
 record. When it has no code of its own but its flags or double-bit ways are

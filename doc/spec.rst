@@ -347,8 +347,9 @@ with immediate matched, released or pending, no false ``GAP`` or
 accepted:
 
 * A completion whose message is no longer pending may match a later message
-  of the same flow with an equal immediate. The spare code 0xA is kept for a
-  check of the byte count against the length.
+  of the same flow with an equal immediate. For a completion of an RDMA WRITE
+  with immediate, the length check of the ECO design raises
+  ``LENGTH_MISMATCH`` when the two lengths then differ.
 * Once a flow is no longer fresh, a packet older than the allocating one is a
   ``DUPLICATE``.
 * An early FIRST or ONLY with immediate that is not counted loses its
@@ -374,6 +375,8 @@ immediate raises ``MATCH`` (the completion opcode, 1 or 2, is not compared with
 the message type) with the pending length and the completion's byte count,
 flag ``length_invalid`` = ``pend_invalid``, and clears the pending immediate
 and the offset. Any other completion raises ``UNMATCHED`` and changes nothing.
+In the ECO design a ``MATCH`` of an RDMA WRITE completion whose counts differ
+leaves the slice as ``LENGTH_MISMATCH`` (section "Length check").
 
 The matching window of a message with immediate therefore runs from its close
 to its completion, to the first counted packet of the flow's next message, or
@@ -390,6 +393,79 @@ immediate and open message are lost with it. A double-bit error invalidates
 its way, sets that way's bit in the record's double-bit field, and raises
 ``ECC`` when the operation has no code of its own. A packet whose flow was in
 a way invalidated in this operation misses and allocates.
+
+Length check
+------------
+
+The ECO design (release 1.0) adds one check to the slice: the byte count of a
+completion of an RDMA WRITE with immediate is compared with the length that the
+slice reassembled for the message it matches. The frozen design has no such
+check and raises ``MATCH`` for these completions whatever their counts.
+
+Only a completion with opcode 1 is checked (descriptor bits [97:90] = 0x01
+with kind bit [162] set). When it matches its pending message and its byte
+count (body [47:16]) differs from the reassembled length (body [79:48]), the
+record gets code 0xA, ``LENGTH_MISMATCH``, in place of ``MATCH``. The
+operation still raises one record, and every other field is exactly what the
+``MATCH`` would have carried: both lengths, immediate[15:0], the flags, the
+double-bit ways, the way, the bucket and the QP. Equal counts raise ``MATCH``
+as before. For example, a WRITE with immediate of 4,096 bytes whose completion
+reports 4,000 bytes raises ``LENGTH_MISMATCH`` with 4,096 in body [79:48] and
+4,000 in body [47:16].
+
+A completion with opcode 2 (a SEND with immediate over RC or UC, or a UD SEND
+with immediate) is not checked and raises ``MATCH`` exactly as before. The
+check is asked for writes only. For a UD SEND it could not work anyway,
+because the receive completion counts the 40-byte GRH in its byte count, so
+that count never equals the payload that the slice reassembles. The
+completion of an RC or UC SEND is left as it was so that the interface changes
+only where the check was asked for.
+
+When the ``MATCH`` carries ``length_invalid``, the check is not made and
+``MATCH`` goes out with the flag, as before. The reassembled length is then
+known to miss the bytes of early packets, so a difference says nothing new,
+and the flag already reports it.
+
+``LENGTH_MISMATCH`` is an event like any other. ``SLICE_EVENTS`` counts it,
+and it takes and returns an event credit as ``MATCH`` does. The top carries
+slice records unchanged apart from the slice number, so its RTL does not
+change, and the code arrives at ``evt_tdata[127:124]``.
+
+The check works on the slice's registered record, between the event register
+``evt_record`` and the ``evt_data`` port, so that it adds no logic to the
+update cycle's critical paths and the event latency stays the same. The module
+``qpc_length_check`` holds one flop, ``record_write``, which is loaded beside
+the event register on the same gated clock and with the same synchronous
+reset. It holds whether the operation was a completion with opcode 1. The code
+bits ``evt_data[125:122]`` are ``LENGTH_MISMATCH`` when ``record_write`` is
+set, the registered code is ``MATCH``, ``length_invalid`` (record bit [110]) is
+clear and record bits [79:48] differ from bits [47:16]. Otherwise they are the
+registered code. Bits [121:0] pass unchanged. The code bits therefore leave the
+slice through the check's logic (a 32-bit comparison and a 4-bit multiplexer)
+after the event register, while every other output bit of the slice comes
+straight from a register.
+
+The check is made as an ECO on the frozen routed slice (``make eco``). The
+change to the RTL and the benches is a patch that make applies to a copy of
+the sources. Synthesis of the check alone, at its cut points in the routed
+netlist, gives 56 cells: a 32-bit comparison, the opcode decode, the flop and
+the code's multiplexer. The ECO script puts them into free sites next to the
+pins they join, with every frozen cell locked in place, adds a small buffer at
+each of the nine descriptor flops that it taps so that the update cycle's
+critical nets gain almost no wire, and routes again only the nets whose pins
+changed. The code bits still leave through the hold buffers that the frozen
+slice put before its ports. Outline, pins and the abstract view stay as they
+were, so the frozen top holds the ECO slice as it is.
+
+The ECO takes new cells rather than metal-only spares because the frozen
+slice was built without spare cells, and the check needs a flop and about 55
+gates, more than a scatter of spares near the event register would give. A
+metal-only version would need spare flops and gates placed at the
+floorplan (for example a few dozen NAND, NOR, XNOR and inverter cells and
+two flops in the free sites around the event register and the descriptor
+register, inputs tied), so that only the wires change. The flop that the ECO
+adds is not on a scan chain, since the chains are stitched at placement and
+stay as they were.
 
 Event merge and FIFO
 --------------------
@@ -408,8 +484,10 @@ Clocks, resets and scan
 
 ``clk`` and ``ring_clk`` each have one tree per level. Every slice port is
 launched and captured by a flop, and both slice interfaces use credits, so no
-combinational path crosses the slice boundary. Clock gates sit on the loop's
-pipeline registers, the descriptor queue entries and the configuration
+combinational path crosses the slice boundary. In the ECO design the code bits
+of ``evt_data`` pass through the length check's logic after their flops, and
+still no path runs from a slice input to an output. Clock gates sit on the
+loop's pipeline registers, the descriptor queue entries and the configuration
 registers. Every gate's enable includes its domain's reset, so a synchronous
 reset reaches the registers behind it. Clock gates, synchronizers and memories
 are instantiated through wrappers (``qpc_clock_gate``, ``qpc_sync``,
