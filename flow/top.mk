@@ -181,36 +181,38 @@ $(foreach corner,$(CORNERS),$(TOP)/reports/final_$(corner)_summary.txt): $(TOP)/
 timing-cts-top: $(foreach corner,$(CORNERS),$(TOP)/reports/cts_$(corner)_summary.txt)
 timing-final-top: $(foreach corner,$(CORNERS),$(TOP)/reports/final_$(corner)_summary.txt)
 
-# Flat timing across both levels: the top's and the slice's final netlists
-# and parasitics, in each mode at SS and FF. Sign-off's run folders serve
-# too, as FLAT_TOP_NETLIST=build/signoff/qpc_top/layout/final.v and so on.
-FLAT_TOP_NETLIST ?= $(TOP)/final.v
-FLAT_TOP_SPEF ?= $(TOP)/final.spef
-FLAT_SLICE_NETLIST ?= $(SLICE)/final.v
-FLAT_SLICE_SPEF ?= $(SLICE)/final.spef
+# Flat timing across both levels, from the sign-off runs of the top and the
+# slice: their netlists and each corner's parasitics, a session for each mode
+# and corner. FLAT_TOP_RUN and FLAT_SLICE_RUN name other runs, such as
+# build/signoff/qpc_top_eco and build/signoff/qpc_slice_eco.
+FLAT_TOP_RUN ?= build/signoff/qpc_top
+FLAT_SLICE_RUN ?= build/signoff/qpc_slice
+FLAT_OUT ?= $(TOP)/flat
 FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_SDC_func := $(TOP_SDC)
 FLAT_SDC_shift := constraints/qpc_top.shift.sdc
-FLAT_LIBS_ss := $(LIBS_SS)
-FLAT_LIBS_ff := $(LIBS_FF)
-FLAT_RUNS := func_ss func_ff shift_ss shift_ff
+FLAT_LIBS_SS := $(LIBS_SS)
+FLAT_LIBS_FF := $(LIBS_FF)
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+FLAT_INPUTS := $(foreach run,$(FLAT_TOP_RUN) $(FLAT_SLICE_RUN),$(run)/layout/final.v $(run)/parasitics/SS.spef $(run)/parasitics/FF.spef)
 
 .PHONY: flat-timing
-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
-	@mkdir -p $(TOP)/flat
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_OUT)
 	@fail=0; for run in $(FLAT_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
 	  case $$run in \
-	    func_ss) sdc="$(FLAT_SDC_func)"; libs="$(FLAT_LIBS_ss)";; \
-	    func_ff) sdc="$(FLAT_SDC_func)"; libs="$(FLAT_LIBS_ff)";; \
-	    shift_ss) sdc="$(FLAT_SDC_shift)"; libs="$(FLAT_LIBS_ss)";; \
-	    shift_ff) sdc="$(FLAT_SDC_shift)"; libs="$(FLAT_LIBS_ff)";; \
+	    func_SS) sdc="$(FLAT_SDC_func)"; libs="$(FLAT_LIBS_SS)";; \
+	    func_FF) sdc="$(FLAT_SDC_func)"; libs="$(FLAT_LIBS_FF)";; \
+	    shift_SS) sdc="$(FLAT_SDC_shift)"; libs="$(FLAT_LIBS_SS)";; \
+	    shift_FF) sdc="$(FLAT_SDC_shift)"; libs="$(FLAT_LIBS_FF)";; \
 	  esac; \
-	  FLAT_LIBS="$$libs" FLAT_SDC=$$sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_STEM=$(TOP)/flat/$$run \
-	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-	    FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SLICES="$(FLAT_SLICES)" \
-	    $(PNR) -log $(TOP)/flat/$$run.log scripts/flat_timing.tcl > /dev/null || fail=1; \
-	  cat $(TOP)/flat/$${run}_summary.txt 2>/dev/null || { echo "$$run: no summary, see $(TOP)/flat/$$run.log"; fail=1; }; \
+	  FLAT_LIBS="$$libs" FLAT_SDC=$$sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_STEM=$(FLAT_OUT)/$$run \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef \
+	    FLAT_SLICE_NETLIST=$(FLAT_SLICE_RUN)/layout/final.v FLAT_SLICE_SPEF=$(FLAT_SLICE_RUN)/parasitics/$$corner.spef \
+	    FLAT_SLICES="$(FLAT_SLICES)" \
+	    $(PNR) -log $(FLAT_OUT)/$$run.log scripts/flat_timing.tcl > /dev/null || fail=1; \
+	  cat $(FLAT_OUT)/$${run}_summary.txt 2>/dev/null || { echo "$$run: no summary, see $(FLAT_OUT)/$$run.log"; fail=1; }; \
 	done; test $$fail -eq 0
 
 # Feed points of the supply bumps, for the [power] sources of the top's
