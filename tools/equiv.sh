@@ -3,7 +3,7 @@
 # reference of gatesyn ref. The make rule passes the settings:
 #   EQUIV_DIR      work folder; the netlist is EQUIV_DIR/in/netlist.v
 #   EQUIV_TOP      top module
-#   EQUIV_FILES    RTL sources, package first
+#   EQUIV_FILES    RTL sources, package first, from the root or absolute
 #   EQUIV_LIBS     Liberty files
 #   EQUIV_STAGES   stage folder of the synthesis run
 #   EQUIV_CLOCKS   clock inputs
@@ -28,7 +28,12 @@ for lib in $EQUIV_LIBS; do
   lib_args="$lib_args --lib $lib"
 done
 files=""
-for file in $EQUIV_FILES; do files="$files $root/$file"; done
+for file in $EQUIV_FILES; do
+  case $file in
+    /*) files="$files $file" ;;
+    *) files="$files $root/$file" ;;
+  esac
+done
 removed=""
 for port in $EQUIV_REMOVED; do removed="$removed --remove-port $port"; done
 clocks=$(echo $EQUIV_CLOCKS | sed 's/ /, /g')
