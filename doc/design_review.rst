@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each row below is a
 failing case that the review showed, what the plan does about it, and the test
-or run that covers it. A second review of the plan added cases R1 to R4.
+or run that covers it. A second review of the plan added cases R1 to R4. Cases L1 to L5 came from
+working the late change (the specification, section "Length check") through
+the same way before its RTL was written.
 Test names are runs of the top-level testbench (``+test=NAME``) or unit
 benches under tests/unit/.
 
@@ -219,3 +221,42 @@ benches under tests/unit/.
        both messages' lengths are flagged.
      - flow model ``flow-middle``, ``need-middle-lost``;
        ``reorder`` (``model_middle_counted``)
+   * - L1
+     - A receive completion of a UD SEND with immediate counts the 40-byte GRH
+       in its byte count, so a check of every match would flag each datagram.
+     - serious
+     - Only completions with opcode 1 (RDMA WRITE with immediate) are
+       checked, as the late change asks. SENDs keep ``MATCH``.
+     - ``lengths`` (UD and RC SEND with differing counts);
+       tests/unit/slice ``tb_length_check`` (opcode 2)
+   * - L2
+     - A message whose early packets could not be counted reassembles too
+       short, so its matching completion would always raise the new code.
+     - minor
+     - The check is not made when the ``MATCH`` carries ``length_invalid``,
+       which already reports the short length.
+     - ``lengths`` (length flagged invalid); ``tb_length_check``
+   * - L3
+     - A check in the update cycle would lengthen its worst path, which had
+       31.8 ps to spare at sign-off.
+     - serious
+     - The check works on the registered record after the event register, so
+       only the code bits' path to the port grows, within the slice's 300 ps
+       output budget, and the latency stays 16 cycles.
+     - ECO slice sign-off (slack, ports); flat timing of the ECO design;
+       ``latency``
+   * - L4
+     - The check follows the completion's opcode, not the message's type
+       (which the flow state does not keep), so a SEND answered by an opcode-1
+       completion is checked.
+     - minor
+     - Accepted: the completion's opcode says what the receiver saw, and both
+       lengths go out with the record.
+     - ``lengths`` (SEND answered as a WRITE)
+   * - L5
+     - The flop that the ECO adds is not on a scan chain, so its stuck-at
+       faults are not reached by scan.
+     - minor
+     - Accepted for the ECO: the chains were stitched at placement and stay
+       as they are. A new floorplan would take it into a chain.
+     - ``scan-shift-slice-eco`` (chains unchanged)

@@ -83,6 +83,10 @@ def copy(args):
         text = remove_ports(text, args.remove_port)
     if args.damage:
         text = damage(text, args.damage)
+    for old, new in args.rename:
+        text, count = re.subn(r"(^\s*[A-Za-z_]\w*\s+\\)" + re.escape(old), lambda match: match.group(1) + new, text, flags=re.M)
+        if count == 0:
+            sys.exit(f"no instance name starts with {old}")
     with open(args.out, "w") as target:
         target.write(text)
 
@@ -123,6 +127,9 @@ copy_parser.add_argument("netlist")
 copy_parser.add_argument("out")
 copy_parser.add_argument("--remove-port", nargs="*", default=[])
 copy_parser.add_argument("--damage", metavar="REGISTER")
+# A register that the RTL renamed keeps its old instance names in a routed
+# database, and the check pairs registers by name
+copy_parser.add_argument("--rename", nargs=2, action="append", default=[], metavar=("OLD", "NEW"))
 copy_parser.set_defaults(run=copy)
 summary_parser = commands.add_parser("summary")
 summary_parser.add_argument("report")

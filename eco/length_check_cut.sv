@@ -1,0 +1,34 @@
+// The late change's logic at its cut points in the routed slice
+module qpc_length_check_cut
+  import qpc_pkg::*;
+(
+  input  logic                   evt_gclk,
+  input  logic                   rst_n,
+  input  logic                   kind_n,
+  input  logic [7:0]             opcode_n,
+  input  logic [SLICE_EVT_W-1:0] record,
+  output logic [3:0]             code
+);
+
+  // The descriptor register's flops give only their inverted outputs, and
+  // the check reads no other descriptor field
+  logic [DESC_W-1:0]      desc;
+  logic [SLICE_EVT_W-1:0] checked;
+
+  always_comb begin
+    desc                         = '0;
+    desc[DESC_KIND]              = !kind_n;
+    desc[DESC_OPCODE_LSB +: 8]   = ~opcode_n;
+  end
+
+  qpc_length_check u_check (
+    .evt_gclk   (evt_gclk),
+    .rst_n      (rst_n),
+    .desc       (desc),
+    .evt_record (record),
+    .evt_data   (checked)
+  );
+
+  assign code = checked[SLICE_EVT_W-1 -: 4];
+
+endmodule
