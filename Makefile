@@ -9,6 +9,9 @@ include flow/top.mk
 -include murphi/model.mk
 -include flow/scan_top.mk
 -include tests/fourstate/fourstate.mk
+-include flow/eco.mk
+-include flow/equiv_final.mk
+-include flow/handoff.mk
 
 SIGNOFF ?= signoff
 LEVELS := qpc_slice qpc_top
@@ -32,9 +35,11 @@ unit:
 	done; \
 	echo "unit: $$pass passed, $$fail failed"; test $$fail -eq 0
 
-# Sign-off groups that need only the sources, at each level: design, bench,
-# mutants and coverage. The levels run side by side.
+# Sign-off groups that need only the sources, at each level of both designs:
+# design, bench, mutants and coverage. The ECO design's read the patched copy
+# of the sources. The four run side by side.
 BENCH_GROUPS ?= lock,design,bench,mutants,coverage
+BENCH_CONFIGS := $(LEVELS) qpc_slice_eco qpc_top_eco
 
 build/signoff-%.bench.log: FORCE
 	@mkdir -p build
@@ -42,8 +47,8 @@ build/signoff-%.bench.log: FORCE
 	  rc=$$?; tail -n 12 $@; exit $$rc
 
 .PHONY: bench
-bench:
-	$(MAKE) -j2 --no-print-directory $(foreach level,$(LEVELS),build/signoff-$(level).bench.log)
+bench: eco-src
+	$(MAKE) -j4 --no-print-directory $(foreach config,$(BENCH_CONFIGS),build/signoff-$(config).bench.log)
 
 # Constraints and taps of each level before routing, on its placed layout
 .PHONY: early
@@ -57,24 +62,50 @@ early: place-slice place-top abstract-slice
 
 # What CI runs on every landing
 .PHONY: ci
-ci: unit bench place-slice-ci place-slice-ci-selftest equiv-slice \
+ci: unit eco-unit bench place-slice-ci place-slice-ci-selftest equiv-slice \
 	check-floorplan-slice check-floorplan-top check-floorplan-selftest early
 
-# Sign-off of every level, from the sources to GDS: the layouts, the sign-off
-# command in full at each level, then the checks of our own. Every step runs
-# even when an earlier one failed, its log goes to build/signoff/logs, and
-# build/signoff/summary.txt gets a line for each after the commit it started
-# from. The target fails when any step fails. The sign-off runs record their
-# figures in runs/signoff.csv, which is then to be committed.
-SIGNOFF_JOBS ?= 8
+# Sign-off of every level of both designs, the frozen one and the ECO, from
+# the sources to GDS: the layouts, the checks of our own that need no
+# sign-off run, the sign-off command in full at each level, and then the
+# checks that read its parasitics. Every step runs even when an earlier one
+# failed, its log goes to build/signoff/logs, and build/signoff/summary.txt
+# gets a line for each after the commit it started from. The target fails
+# when any step fails. The sign-off runs record their figures in
+# runs/signoff.csv, which is then to be committed.
+SIGNOFF_JOBS ?= 7
 SIGNOFF_OWN := check-bumps check-bumps-selftest check-floorplan-slice check-floorplan-top check-floorplan-selftest \
-	check-targets check-targets-selftest flat-timing scan-shift-slice scan-shift-slice-selftest \
-	scan-shift-top scan-shift-top-selftest fourstate fourstate-selftest
-SIGNOFF_LAYOUTS := gds-slice abstract-slice gds-top picture-final-slice picture-final-top
+	check-targets check-targets-selftest check-eco-abstract scan-shift-slice scan-shift-slice-selftest \
+	scan-shift-top scan-shift-top-selftest scan-shift-slice-eco scan-shift-top-eco \
+	fourstate fourstate-selftest fourstate-netlist fourstate-netlist-selftest fourstate-netlist-eco \
+	eco-unit eco-fourstate equiv-final-slice equiv-final-top equiv-final-selftest equiv-final-slice-eco
+SIGNOFF_AFTER := flat-timing flat-timing-eco handoff-check-frozen handoff-check-eco handoff-check-selftest
+SIGNOFF_LAYOUTS := gds-slice abstract-slice gds-top picture-final-slice picture-final-top eco
+SIGNOFF_NAMES := qpc_slice qpc_slice_eco qpc_top qpc_top_eco
 
-.PHONY: signoff signoff-qpc_slice signoff-qpc_top
-signoff-qpc_slice signoff-qpc_top:
-	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(@:signoff-%=%)
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_NAMES)) signoff-slices signoff-tops
+# Each run applies the release bars, under which nothing may stay open
+SIGNOFF_BARS ?= --release
+$(addprefix signoff-,$(SIGNOFF_NAMES)):
+	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --record --out build/signoff/$(@:signoff-%=%)
+
+# The frozen and the ECO level run side by side. Each run records its figures
+# when it ends, so the second starts a minute later to keep the two writes
+# to runs/signoff.csv apart.
+define signoff_pair
+@$(MAKE) --no-print-directory signoff-$(1) > build/signoff/logs/signoff-$(1).log 2>&1 & frozen=$$!; \
+sleep 60; \
+$(MAKE) --no-print-directory signoff-$(1)_eco > build/signoff/logs/signoff-$(1)_eco.log 2>&1; eco=$$?; \
+wait $$frozen; frozen=$$?; \
+grep -h "^SIGNOFF" build/signoff/logs/signoff-$(1).log build/signoff/logs/signoff-$(1)_eco.log; \
+test $$frozen -eq 0 -a $$eco -eq 0
+endef
+
+signoff-slices:
+	$(call signoff_pair,qpc_slice)
+
+signoff-tops:
+	$(call signoff_pair,qpc_top)
 
 signoff:
 	@mkdir -p build/signoff/logs
@@ -89,9 +120,17 @@ signoff:
 	}; \
 	step layouts; \
 	if [ $$fail -ne 0 ]; then echo "layouts failed: build/signoff/logs/layouts.log"; exit 1; fi; \
-	for target in $(SIGNOFF_OWN) signoff-qpc_slice signoff-qpc_top; do step $$target; done; \
-	grep -h "SIGNOFF" build/signoff/logs/signoff-qpc_*.log | tee -a build/signoff/summary.txt; \
+	for target in $(SIGNOFF_OWN) signoff-slices signoff-tops $(SIGNOFF_AFTER); do step $$target; done; \
+	grep -h "^SIGNOFF" build/signoff/logs/signoff-qpc_*.log | sort -u | tee -a build/signoff/summary.txt; \
+	for name in qpc_slice qpc_slice-eco qpc_top qpc_top-eco; do \
+	  grep -q "^$$name," runs/signoff.csv || { echo "runs/signoff.csv has no figures of $$name" | tee -a build/signoff/summary.txt; fail=1; }; \
+	done; \
 	test $$fail -eq 0
+
+# The hand-off sets of both designs, checked against their committed manifests
+.PHONY: handoff-check-frozen handoff-check-eco
+handoff-check-frozen handoff-check-eco: handoff-check-%:
+	$(MAKE) --no-print-directory handoff-check HANDOFF=$*
 
 .PHONY: layouts
 layouts: $(SIGNOFF_LAYOUTS)
