@@ -71,8 +71,7 @@ ci: unit eco-unit bench place-slice-ci place-slice-ci-selftest equiv-slice \
 # checks that read its parasitics. Every step runs even when an earlier one
 # failed, its log goes to build/signoff/logs, and build/signoff/summary.txt
 # gets a line for each after the commit it started from. The target fails
-# when any step fails. The sign-off runs record their figures in
-# runs/signoff.csv, which is then to be committed.
+# when any step fails.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_OWN := check-bumps check-bumps-selftest check-floorplan-slice check-floorplan-top check-floorplan-selftest \
 	check-targets check-targets-selftest check-eco-abstract scan-shift-slice scan-shift-slice-selftest \
@@ -84,10 +83,12 @@ SIGNOFF_LAYOUTS := gds-slice abstract-slice gds-top picture-final-slice picture-
 SIGNOFF_NAMES := qpc_slice qpc_slice_eco qpc_top qpc_top_eco
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_NAMES)) signoff-slices signoff-tops
-# Each run applies the release bars, under which nothing may stay open
-SIGNOFF_BARS ?= --release
+# Each run applies the release bars, under which nothing may stay open and
+# every main figure must lie near its row in runs/signoff.csv. The rows are
+# written by runs of their own, with SIGNOFF_MODE=--record, and committed.
+SIGNOFF_MODE ?= --release
 $(addprefix signoff-,$(SIGNOFF_NAMES)):
-	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --record --out build/signoff/$(@:signoff-%=%)
+	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) --out build/signoff/$(@:signoff-%=%)
 
 # The frozen and the ECO level run side by side. Each run records its figures
 # when it ends, so the second starts a minute later to keep the two writes
