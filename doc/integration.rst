@@ -352,72 +352,63 @@ answers status 2 while its core is in reset or clearing its table.
 Timing margins
 --------------
 
-The slice met timing at sign-off against its port budgets, and the top with
-the slices as their views. The flat timing reads both levels' netlists, with
-each slice's parasitics under its instance.
+The slice meets timing at sign-off against its port budgets, and the top
+with the slices as their views. Flat timing (``make flat-timing``) then reads
+both levels' netlists and per-corner parasitics from the two sign-off runs,
+with each slice's parasitics under its instance, and reports the worst path
+inside each slice, into it (from the top, a port or another slice) and out of
+it. Its timer also models gate inputs that switch together, which makes it
+the stricter of the two (run record "Flat timing against the slice's own
+sign-off").
 
-.. list-table::
+.. list-table:: Frozen design, functional mode
    :header-rows: 1
 
    * - Check
-     - Setup at SS (func)
-     - Hold at FF (func and shift)
-     - Run
+     - Setup at SS
+     - Hold at FF
    * - Slice alone
      - +31.8 ps
      - +11.4 ps
-     - ``freeze-slice-signoff``
    * - Top, slices as views
      - +84.4 ps
      - +12.9 ps
-     - ``freeze-top-signoff``
-   * - Flat, both levels
-     - +22.8 ps
-     - +11.7 ps
-     - ``freeze-flat``
-
-The worst flat setup path of that run lay inside ``u_slice1``, 9 ps below the
-slice's own figure, and where the difference comes from was not traced (run
-record "RTL freeze and sign-off from a clean checkout").
+   * - Flat, worst of all paths
+     - +28.0 ps
+     - +11.4 ps
 
 Margins of each placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table below is to be filled in from the flat timing of the release run
-(``make flat-timing``, run by ``make signoff``), whose summaries list the
-worst path of each slice instance: inside it, into it from the top, a port or
-another slice, and out of it. Setup comes from the functional run at SS and
-hold from the functional run at FF.
-
-.. note::
-
-   The figures of this table are not filled in yet. Every cell marked
-   "pending" takes its figure from the release run's flat timing, and the
-   run is named in the last column when it is.
+Worst slack of the frozen design's flat timing in functional mode, setup at
+SS and hold at FF, in ps. Inside means both ends in the slice, into means
+ending in it, out of means starting in it. In shift mode every path has at
+least +4,495 ps of setup and the same hold figures as below.
 
 .. list-table::
    :header-rows: 1
 
    * - Instance
-     - Setup inside, into, out of (ps)
-     - Hold inside, into, out of (ps)
-     - Run
+     - Setup inside, into, out of
+     - Hold inside, into, out of
    * - ``u_slice0`` (north, west, R0)
-     - pending
-     - pending
-     - pending
+     - 30.9, 111.6, 97.7
+     - 11.4, 48.6, 73.3
    * - ``u_slice1`` (north, east, R0)
-     - pending
-     - pending
-     - pending
+     - 28.0, 101.5, 121.0
+     - 11.4, 50.0, 62.0
    * - ``u_slice2`` (south, west, MX)
-     - pending
-     - pending
-     - pending
+     - 28.3, 122.5, 84.8
+     - 11.4, 38.4, 69.5
    * - ``u_slice3`` (south, east, MX)
-     - pending
-     - pending
-     - pending
+     - 30.9, 131.8, 133.4
+     - 11.4, 33.5, 76.9
+
+The slice keeps its own sign-off slack as its margin for the context: no
+placement gives its clock pin a slower edge or a wider window than its own
+constraints do, and the differences inside the slices (28.0 to 30.9 ps) come
+from the layout tool's joint-input model, not from the placement. The hold
+margin is the same 11.4 ps in every placement.
 
 Accepted limits
 ---------------

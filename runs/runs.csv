@@ -39,3 +39,7 @@ freeze-top-signoff,2026-12-25,qpc_top,signoff,84.4,0.0,12.9,0,0,4524.6,27776,mak
 freeze-flat,2026-12-25,qpc_top,flat,22.8,0.0,11.7,,,,,make signoff; func SS setup and FF hold; shift +4485.1 and +11.7
 freeze-slice-repo,2026-12-26,qpc_slice,signoff,31.8,0.0,11.4,0,0,3426.6,22536,whole run in the working repository at e728d70 on the same layouts; SIGNOFF PASS 28 checks with lock and record
 freeze-top-repo,2026-12-26,qpc_top,signoff,84.4,0.0,12.9,0,0,4524.6,27776,whole run in the working repository at e728d70 on the same layouts; SIGNOFF PASS 30 checks with lock and record
+closure-slice-release,2026-12-26,qpc_slice,signoff,31.8,0.0,11.4,0,0,3426.6,22536,signoff run --release on the frozen layouts with the outline goal locked; SIGNOFF PASS 29 checks
+closure-top-release,2026-12-26,qpc_top,signoff,84.4,0.0,12.9,0,0,4524.6,27776,signoff run --release on the frozen layouts; SIGNOFF PASS 30 checks
+closure-flat,2026-12-26,qpc_top,flat,28.0,0.0,11.4,,,,,flat timing on the sign-off runs' netlists and per-corner parasitics; per instance inside 28.0 to 30.9 setup and 11.4 hold
+eco-slice-trial,2026-12-26,qpc_slice,eco,26.9,0.0,11.4,0,0,3434.7,22601,ECO on the frozen routed slice; 65 cells added and 145 nets rerouted; whole run passed all but record (no row yet)
