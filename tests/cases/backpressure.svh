@@ -1,9 +1,50 @@
-// backpressure: evt_tready low at every point of a short burst, random toggling, and a full FIFO
+// backpressure: evt_tready low at every point of a short burst, random toggling, a full FIFO, and the
+// completions that each slice holds back behind it
 
 // Five duplicates back to back, each two beats long, from one slice or spread over all four
 task automatic duplicate_burst(bit [31:0] addr, bit [23:0] qp[4], int records, bit spread);
   for (int i = 0; i < records; i++)
     send(rc(addr, qp[spread ? i % 4 : 0], 8'h04, 24'd0, 0));
+endtask
+
+// Returns once the input has taken nothing for 200 cycles, counting packets or completions
+task automatic wait_input_stopped(bit completions, int sent, output int taken);
+  int quiet = 0;
+  int last = -1;
+  while (quiet < 200) begin
+    @(posedge clk);
+    taken = completions ? sent - stimuli.size() - cpl_queue.size() - (cpl_current != null) : packets_sent;
+    quiet = (taken == last) ? quiet + 1 : 0;
+    last = taken;
+  end
+endtask
+
+// evt_tready stays low while duplicates of one slice fill the FIFO and stop the packet input. Completions for
+// the target slices, taken in turn, then go in until cpl_ready stays low, and taken counts them.
+task automatic completions_held_back(bit [31:0] addr, bit [23:0] qp[4], int filler, int targets[$],
+                                     output int taken);
+  int first = packets_sent;
+  int frames;
+  evt_ready_manual = 1;
+  @(negedge clk);
+  evt_tready = 1'b0;
+
+  for (int i = 0; i < 560; i++)
+    send(rc(addr, qp[filler], 8'h04, 24'hFF0000 - 24'(i), 0));
+  wait_input_stopped(0, 0, frames);
+  if (frames - first == 560)
+    fail("the packet input took 560 frames with every record held back");
+
+  for (int i = 0; i < 64; i++)
+    send_cpl(cpl(addr, qp[targets[i % targets.size()]], 32'd1, 32'h0000_4000 + 32'(i)));
+  wait_input_stopped(1, 64, taken);
+  if (taken == 64)
+    fail($sformatf("cpl_ready took all 64 completions for slices %p with the FIFO full", targets));
+
+  @(negedge clk);
+  evt_tready = 1'b1;
+  evt_ready_manual = 0;
+  settle(50000);
 endtask
 
 task automatic test_backpressure();
@@ -12,6 +53,8 @@ task automatic test_backpressure();
   longint    start;
   int        first_record;
   int        bursts[5] = '{1, 3, 5, 7, 9};
+  int        one_slice;
+  int        three_slices;
 
   watchdog_cycles = 120000;
 
@@ -87,4 +130,15 @@ task automatic test_backpressure();
     send(rc(addr, qp[i % 4], 8'h04, 24'hFFF000 - 24'(i), 0));
   settle(50000);
   evt_ready_percent = 100;
+
+  // Completions held back by a full FIFO. Each target slice takes one for each of its four event credits and
+  // eight for its descriptor queue, and the completion intake holds the same number in front of them whatever
+  // the slice, so three slices take 24 more than one.
+  completions_held_back(addr, qp, 3, '{0}, one_slice);
+  completions_held_back(addr, qp, 0, '{1, 2, 3}, three_slices);
+  note($sformatf("completions held back behind a full FIFO: %0d for slice 0, %0d for slices 1 to 3", one_slice,
+                 three_slices));
+  if (three_slices - one_slice != 2 * (4 + 8))
+    fail($sformatf("%0d completions held back for slice 0 and %0d for slices 1 to 3, expected 24 more",
+                   one_slice, three_slices));
 endtask
