@@ -38,18 +38,30 @@ the bars of 85% and 70%. The survivors that the runs name are these:
    survivor 106 (control): rtl/slice/qpc_slice.sv:572: '!rst_n' inverted
    survivor 2 (all, top): rtl/top/qpc_top_regs.sv:92: bit 21 of 'reg_rdata = count[i]' stuck at 0
 
-We read each against the RTL but wrote no new test in this step. Survivor 12
+We read each against the RTL. Survivor 25 makes a slice take one event
+credit as none, so it never uses its fourth credit. It never issues without a
+credit, but it holds back one completion less behind a full event FIFO. The
+backpressure run now holds ``evt_tready`` low until the FIFO is full and
+counts the completions that the input still takes for one slice and for the
+other three: each slice takes four for its event credits and eight for its
+descriptor queue, so three slices must take 24 more than one. The run failed
+with the mutant in one slice and in all four, passes on the frozen and the
+ECO RTL, and the slice's mutants check then caught 29 of 30 (``signoff run
+--only lock,design,bench,mutants``, with the same draw).
+
+Survivor 96 forces the ring node's request low on a branch taken at the
+second byte of a frame that the node took, one cycle after the node was free,
+when the request is always low already. A k-induction proof (SymbiYosys, on a
+copy of ``qpc_ring_node`` with the core's acknowledge left free, not kept in
+the repository) showed the request low there, a cover reached the branch,
+and a false variant of the property failed. No test can catch it. Survivor 12
 removes the reset of the memories' write data register, which reaches a
 memory only under ``write_way``, itself reset, and we found no port that can
-show it. Survivors 90
-and 106 take the reset out of the event register's clock gate, so the event
-register may keep its power-up value through reset; the interface gives
-``evt_data`` a meaning only in a cycle with ``evt_valid`` high, so the bench
-does not read it otherwise. Survivor 2 needs a counter past 2^21 events, which no short run
-reaches. Survivor 25 lets a slice issue with no event credit left, and
-survivor 96 keeps a ring node from answering; both look reachable by a bench
-case that holds event credits back to exactly zero, and by a ring frame that
-arrives answered at hop 0, and stay open for a better test.
+show it. Survivors 90 and 106 take the reset out of the event register's
+clock gate, so the event register may keep its power-up value through reset;
+the interface gives ``evt_data`` a meaning only in a cycle with ``evt_valid``
+high, so the bench does not read it otherwise. Survivor 2 needs a counter
+past 2^21 events, which no short run reaches.
 
 Flat against block timing
 -------------------------
