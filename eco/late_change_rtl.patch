@@ -1,7 +1,7 @@
 Late change: the slice checks the byte count of completions of RDMA WRITE with immediate (qpc_length_check, code 0xA LENGTH_MISMATCH).
 It also adds the code to the package, the new file to the file lists of both designs and the slice benches, and the unit bench tb_length_check.
 diff --git a/designs/qpc_slice.json b/designs/qpc_slice.json
-index b8bd7b4..2d382ba 100644
+index b8bd7b4..37cb9bd 100644
 --- a/designs/qpc_slice.json
 +++ b/designs/qpc_slice.json
 @@ -14,6 +14,7 @@
@@ -12,16 +12,17 @@ index b8bd7b4..2d382ba 100644
      "rtl/slice/qpc_slice.sv"
    ],
    "inc": [],
-@@ -70,6 +71,7 @@
+@@ -69,7 +70,7 @@
+     "plusargs": [
        "+test=smoke",
        "+test=reorder",
-       "+test=immediates",
-+      "+test=lengths",
+-      "+test=immediates",
++      "+test=immediates,lengths",
        "+test=frames",
        "+test=table",
        "+test=ecc",
 diff --git a/designs/qpc_top.json b/designs/qpc_top.json
-index 6116bfd..14bb5ce 100644
+index 6116bfd..b01958a 100644
 --- a/designs/qpc_top.json
 +++ b/designs/qpc_top.json
 @@ -14,6 +14,7 @@
@@ -32,11 +33,12 @@ index 6116bfd..14bb5ce 100644
      "rtl/slice/qpc_slice.sv",
      "rtl/top/qpc_cpl_intake.sv",
      "rtl/top/qpc_dispatch.sv",
-@@ -70,6 +71,7 @@
+@@ -69,7 +70,7 @@
+     "plusargs": [
        "+test=smoke",
        "+test=reorder",
-       "+test=immediates",
-+      "+test=lengths",
+-      "+test=immediates",
++      "+test=immediates,lengths",
        "+test=frames",
        "+test=table",
        "+test=ecc",

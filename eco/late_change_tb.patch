@@ -39,7 +39,7 @@ index bb8f5d5..02509f3 100644
        s.flow.pend_invalid = 0;
        s.flow.offset = 0;
 diff --git a/tb/README.rst b/tb/README.rst
-index c1406d6..841b5a3 100644
+index c1406d6..a6f6bd3 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -20,7 +20,8 @@ A test can also name the records that one flow must raise, in order, each
@@ -88,6 +88,18 @@ index c1406d6..841b5a3 100644
  
  Building
  --------
+@@ -107,6 +117,11 @@ The bench needs the design's files, then ``tb/models/``,
+ Verilator that is ``--binary --timing --timescale 1ns/1ps``. The run is given
+ ``+period_ns=0.941176`` for ``clk``, and ``ring_clk`` runs at 5 ns.
+ 
++A run may name several cases, separated by commas (``+test=immediates,lengths``),
++which follow each other without a reset. The sign-off command takes at most
++12 runs of a bench, so the ECO design's ``lengths`` follows ``immediates`` in
++one run.
++
+ With ``+verbose`` the bench prints every record it takes.
+ 
+ ``qpc_model_selftest`` checks the model alone against cases worked by hand
 diff --git a/tb/qpc_model_selftest.sv b/tb/qpc_model_selftest.sv
 index 3610c9e..965fe87 100644
 --- a/tb/qpc_model_selftest.sv
@@ -162,10 +174,19 @@ index 3610c9e..965fe87 100644
        $display("model self-test: %0d checks", checks);
        $display("BENCH PASS");
 diff --git a/tb/qpc_tb.sv b/tb/qpc_tb.sv
-index 6b0464f..3d9fc9c 100644
+index 6b0464f..6dec1c9 100644
 --- a/tb/qpc_tb.sv
 +++ b/tb/qpc_tb.sv
-@@ -185,6 +185,8 @@ module qpc_tb;
+@@ -106,6 +106,8 @@ module qpc_tb;
+   rng              ready_random;
+   rng              bubble_random;
+   string           test_name;
++  string           tests[$];
++  int              case_start;
+   int              seed;
+   longint          cycle;
+   longint          watchdog_cycles;
+@@ -185,6 +187,8 @@ module qpc_tb;
    // Workload
    int           hot_completion_delay;
    bit           hot_enable;
@@ -174,7 +195,7 @@ index 6b0464f..3d9fc9c 100644
  
  
    // Reporting
-@@ -802,13 +804,30 @@ module qpc_tb;
+@@ -802,13 +806,30 @@ module qpc_tb;
    endfunction
  
  
@@ -206,7 +227,7 @@ index 6b0464f..3d9fc9c 100644
      c.idle_before = 0;
      c.not_before = cycle + ((hot_completion_delay < 1) ? longint'(1) : longint'(hot_completion_delay));
      cpl_queue.push_back(c);
-@@ -828,7 +847,7 @@ module qpc_tb;
+@@ -828,7 +849,7 @@ module qpc_tb;
  
    function automatic void finish_run_now();
      string codes = "";
@@ -215,7 +236,7 @@ index 6b0464f..3d9fc9c 100644
        codes = {codes, $sformatf(" %s %0d", code_name(4'(c)), codes_seen[c])};
      $display("records:%s", codes);
      if (fail_count == 0) begin
-@@ -854,6 +873,7 @@ module qpc_tb;
+@@ -854,6 +875,7 @@ module qpc_tb;
    `include "latency.svh"
    `include "workload.svh"
    `include "mixed.svh"
@@ -223,7 +244,7 @@ index 6b0464f..3d9fc9c 100644
  
    initial begin
      rst_n = 1'b0;
-@@ -911,6 +931,8 @@ module qpc_tb;
+@@ -911,6 +933,8 @@ module qpc_tb;
      packet_path_delay = 0;
      completion_path_delay = 0;
      hot_enable = 0;
@@ -232,14 +253,54 @@ index 6b0464f..3d9fc9c 100644
  
      verbose = $test$plusargs("verbose");
      test_name = "smoke";
-@@ -949,6 +971,7 @@ module qpc_tb;
-       "latency":      test_latency();
-       "workload":     test_workload();
-       "mixed":        test_mixed();
-+      "lengths":      test_lengths();
-       default:        fail($sformatf("no run named %s", test_name));
-     endcase
+@@ -937,20 +961,33 @@ module qpc_tb;
+     join
+     wait_ready();
  
+-    case (test_name)
+-      "smoke":        test_smoke();
+-      "reorder":      test_reorder();
+-      "immediates":   test_immediates();
+-      "frames":       test_frames();
+-      "table":        test_table();
+-      "ecc":          test_ecc();
+-      "backpressure": test_backpressure();
+-      "resets":       test_resets();
+-      "latency":      test_latency();
+-      "workload":     test_workload();
+-      "mixed":        test_mixed();
+-      default:        fail($sformatf("no run named %s", test_name));
+-    endcase
++    // A run may name several cases, separated by commas, which follow each other without a reset
++    tests = {};
++    case_start = 0;
++    for (int i = 0; i <= test_name.len(); i++) begin
++      if (i == test_name.len() || test_name[i] == ",") begin
++        tests.push_back(test_name.substr(case_start, i - 1));
++        case_start = i + 1;
++      end
++    end
++
++    foreach (tests[t]) begin
++      case (tests[t])
++        "smoke":        test_smoke();
++        "reorder":      test_reorder();
++        "immediates":   test_immediates();
++        "frames":       test_frames();
++        "table":        test_table();
++        "ecc":          test_ecc();
++        "backpressure": test_backpressure();
++        "resets":       test_resets();
++        "latency":      test_latency();
++        "workload":     test_workload();
++        "mixed":        test_mixed();
++        "lengths":      test_lengths();
++        default:        fail($sformatf("no run named %s", tests[t]));
++      endcase
++    end
+ 
+     drain_and_check();
+     finish_run_now();
 diff --git a/tests/cases/lengths.svh b/tests/cases/lengths.svh
 new file mode 100644
 index 0000000..a87c136
