@@ -6,20 +6,24 @@ module qpc_length_check_cut
   input  logic                   rst_n,
   input  logic                   kind_n,
   input  logic [7:0]             opcode_n,
-  input  logic [SLICE_EVT_W-1:0] record,
+  input  logic [3:0]             code_q,
+  input  logic [SLICE_EVT_W-5:0] record_n,
   output logic [3:0]             code
 );
 
-  // The descriptor register's flops give only their inverted outputs, and
-  // the check reads no other descriptor field
+  // The descriptor and event registers' flops give only their inverted
+  // outputs. The code bits come from the nets ahead of their port buffers.
   logic [DESC_W-1:0]      desc;
+  logic [SLICE_EVT_W-1:0] record;
   logic [SLICE_EVT_W-1:0] checked;
 
   always_comb begin
-    desc                         = '0;
-    desc[DESC_KIND]              = !kind_n;
-    desc[DESC_OPCODE_LSB +: 8]   = ~opcode_n;
+    desc                       = '0;
+    desc[DESC_KIND]            = !kind_n;
+    desc[DESC_OPCODE_LSB +: 8] = ~opcode_n;
   end
+
+  assign record = {code_q, ~record_n};
 
   qpc_length_check u_check (
     .evt_gclk   (evt_gclk),

@@ -60,8 +60,7 @@ if {![llength $cells]} { error "no cells in $::env(ECO_PATCH)" }
 
 # Cut points
 # Inputs: the event register's clock, the buffered core reset, the
-# descriptor register's inverted kind and opcode, and the record as it
-# leaves the slice.
+# descriptor register's inverted kind and opcode, and the event record.
 set cut [dict create]
 dict set cut evt_gclk [pin_net {evt_data[125]$_SDFF_PP0_} CLK]
 set reset_port [port_net rst_n]
@@ -100,22 +99,27 @@ foreach {name bit} $taps {
 
 # Each code bit leaves through the buffer that repair put before its port for
 # hold. The patch goes in ahead of that buffer, which keeps it in the path.
-for {set bit 0} {$bit < 126} {incr bit} {
+# The other bits of the record come from the event register's flops, not from
+# the port nets, which keeps the patch's logic off the ports' buffers and the
+# slice's timing views free of paths from one output to another.
+for {set bit 122} {$bit < 126} {incr bit} {
   set net [port_net "evt_data\[$bit\]"]
-  if {$bit >= 122} {
-    set buffer [[driver $net] getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} { error "evt_data\[$bit\] has no buffer before its port" }
-    set buffer_input [$buffer findITerm A]
-    set old_code [$buffer_input getNet]
-    set new_code [odb::dbNet_create $block "eco_evt_code_$bit"]
-    $buffer_input disconnect
-    $buffer_input connect $new_code
-    dict set cut "record\[$bit\]" $old_code
-    dict set cut "code\[[expr {$bit - 122}]\]" $new_code
-    lappend changed_nets $old_code
-  } else {
-    dict set cut "record\[$bit\]" $net
-  }
+  set buffer [[driver $net] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} { error "evt_data\[$bit\] has no buffer before its port" }
+  set buffer_input [$buffer findITerm A]
+  set old_code [$buffer_input getNet]
+  set new_code [odb::dbNet_create $block "eco_evt_code_$bit"]
+  $buffer_input disconnect
+  $buffer_input connect $new_code
+  dict set cut "code_q\[[expr {$bit - 122}]\]" $old_code
+  dict set cut "code\[[expr {$bit - 122}]\]" $new_code
+  lappend changed_nets $old_code
+}
+# A bit that synthesis left without a flop (a constant) has no cut point, and
+# the patch must not read it.
+for {set bit 0} {$bit < 122} {incr bit} {
+  set flop [$block findInst "evt_data\[$bit\]\$_SDFF_PP0_"]
+  if {$flop ne "NULL"} { dict set cut "record_n\[$bit\]" [[$flop findITerm QN] getNet] }
 }
 
 # New cells and nets

@@ -2,7 +2,8 @@ include = ["signoff/qpc_top.limits.toml", "signoff/qpc_top.common.toml"]
 name = "qpc_top-eco"
 design = "build/eco/designs/qpc_top.json"
 
-# The frozen top's layout, with the ECO slice in its four places
+# The frozen top's layout, with the ECO slice in its four places. The top's
+# own DEF is the frozen one, so there is nothing for [frozen] to compare.
 [files]
 synth = "build/qpc_top/synth.v"
 def = "build/qpc_top/final.def"
@@ -15,7 +16,3 @@ gds = "build/eco/qpc_slice/final.gds"
 lib = { slow = "build/eco/qpc_top/abstract/qpc_slice_ss.lib", typical = "build/eco/qpc_top/abstract/qpc_slice_tt.lib", fast = "build/eco/qpc_top/abstract/qpc_slice_ff.lib" }
 report = "build/signoff/qpc_slice_eco/report.json"
 
-[frozen]
-start = "build/qpc_top/final.def"
-keep = ["netlist", "placement", "pins", "pin_order", "outline"]
-reason = "the ECO changes only the inside of the slice, whose outline, pins and views' arcs the top takes as they are"
