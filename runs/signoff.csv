@@ -14,6 +14,21 @@ qpc_slice,setup_slack_ns,0.031752
 qpc_slice,synth_cells,18132
 qpc_slice,timed_endpoints,16462
 qpc_slice,wire_length_um,246651
+qpc_slice-eco,bench_event_latency_cycles,16
+qpc_slice-eco,bench_hot_qp_mpps,236.16
+qpc_slice-eco,cell_area_um2,3434.71
+qpc_slice-eco,core_area_um2,22176.2
+qpc_slice-eco,die_area_um2,22176.2
+qpc_slice-eco,excepted_endpoints,261
+qpc_slice-eco,exceptions,11
+qpc_slice-eco,hold_slack_ns,0.011154
+qpc_slice-eco,max_delays_ns,14.6324
+qpc_slice-eco,period_ns,0.941176
+qpc_slice-eco,power_mw,47.4462
+qpc_slice-eco,setup_slack_ns,0.026129
+qpc_slice-eco,synth_cells,18210
+qpc_slice-eco,timed_endpoints,16464
+qpc_slice-eco,wire_length_um,247269
 qpc_top,bench_event_latency_cycles,16
 qpc_top,bench_hot_qp_mpps,236.16
 qpc_top,cell_area_um2,4524.6
