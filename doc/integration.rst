@@ -545,5 +545,44 @@ stays as above. What changes is the following.
   their lengths stay those of the frozen slice.
 
 The ECO design's figures come from its own sign-off runs, ``qpc_slice-eco``
-and ``qpc_top-eco``, and from its flat timing. None had been run when this
-note was written, so it gives none of them.
+and ``qpc_top-eco``, and from its flat timing, all from the same layouts as
+the run named in the README.
+
+.. list-table:: ECO design, functional mode
+   :header-rows: 1
+
+   * - Check
+     - Setup at SS
+     - Hold at FF
+   * - Slice alone
+     - +26.1 ps
+     - +11.2 ps
+   * - Top, slices as views
+     - TOP_ECO_SETUP
+     - TOP_ECO_HOLD
+   * - Flat, worst of all paths
+     - +20.9 ps
+     - +11.1 ps
+
+.. list-table:: ECO design, flat timing in each placement (ps)
+   :header-rows: 1
+
+   * - Instance
+     - Setup inside, into, out of
+     - Hold inside, into, out of
+   * - ``u_slice0``
+     - 26.1, 112.7, 120.4
+     - 11.1, 48.7, 73.3
+   * - ``u_slice1``
+     - 20.9, 102.7, 115.8
+     - 11.1, 50.0, 62.5
+   * - ``u_slice2``
+     - 21.2, 123.6, 98.9
+     - 11.1, 38.4, 69.5
+   * - ``u_slice3``
+     - 26.1, 132.8, 105.2
+     - 11.1, 33.6, 77.3
+
+In shift mode the ECO design has at least +4,495.0 ps of setup and +11.1 ps
+of hold. The code bits' new logic after the event register shows in the
+paths out of each slice, which keep at least 98.9 ps of setup at SS.

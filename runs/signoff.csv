@@ -44,3 +44,18 @@ qpc_top,setup_slack_ns,0.084376
 qpc_top,synth_cells,19000
 qpc_top,timed_endpoints,27674
 qpc_top,wire_length_um,344636
+qpc_top-eco,bench_event_latency_cycles,16
+qpc_top-eco,bench_hot_qp_mpps,236.16
+qpc_top-eco,cell_area_um2,4524.6
+qpc_top-eco,core_area_um2,115911
+qpc_top-eco,die_area_um2,126081
+qpc_top-eco,excepted_endpoints,228
+qpc_top-eco,exceptions,18
+qpc_top-eco,hold_slack_ns,0.012887
+qpc_top-eco,max_delays_ns,15.9412
+qpc_top-eco,period_ns,0.941176
+qpc_top-eco,power_mw,216.785
+qpc_top-eco,setup_slack_ns,0.084376
+qpc_top-eco,synth_cells,19000
+qpc_top-eco,timed_endpoints,27674
+qpc_top-eco,wire_length_um,344636
