@@ -558,8 +558,8 @@ the run named in the README.
      - +26.1 ps
      - +11.2 ps
    * - Top, slices as views
-     - TOP_ECO_SETUP
-     - TOP_ECO_HOLD
+     - +84.4 ps
+     - +12.9 ps
    * - Flat, worst of all paths
      - +20.9 ps
      - +11.1 ps
