@@ -102,7 +102,49 @@ descriptor register, whose outputs now also drive the tap buffers. Cell area
 grew from 3,426.6 to 3,434.7 um2 and utilization from 53.87% to 53.91%.
 Power and drop are unchanged at the figures' precision (47.45 mW, 0.17%).
 
-TOP_AND_FLAT
+The top keeps its layout, so its own paths are those of the frozen top. Its
+sign-off run with the ECO slice's views (``record-top-eco``) against the
+frozen top's (``closure-top-release``), in ps:
+
+=========================  ========  ========  =========  =========
+Top, slices as views       Frozen    ECO       Frozen     ECO
+                           setup     setup     hold       hold
+=========================  ========  ========  =========  =========
+func SS                    +84.4     +84.4     +35.2      +35.2
+func TT                    +198.7    +198.7    +22.6      +22.6
+func FF                    +247.6    +247.6    +12.9      +12.9
+shift SS                   +4,508.0  +4,508.0  +35.2      +35.2
+shift FF                   +4,711.5  +4,711.5  +12.9      +12.9
+=========================  ========  ========  =========  =========
+
+The worst paths of the top lie in its own logic, so the new arcs of the code
+bits change none of these figures. Its power stays 216.8 mW and its drop
+1.50%.
+
+Flat timing of both levels (``make flat-timing`` and ``flat-timing-eco``, on
+the two designs' sign-off runs), worst slack in ps:
+
+=============================  ========  ========  =========  =========
+Flat                           Frozen    ECO       Frozen     ECO
+                               setup     setup     hold       hold
+=============================  ========  ========  =========  =========
+func SS, worst                 +28.0     +20.9     +25.8      +25.2
+func FF, worst                 +242.8    +242.8    +11.4      +11.1
+shift SS, worst                +4,495.0  +4,495.0  +25.8      +25.2
+shift FF, worst                +4,709.9  +4,709.9  +11.4      +11.1
+func SS, inside ``u_slice1``   +28.0     +20.9     +25.8      +25.2
+func SS, out of any slice      +84.8     +98.9     +142.2     +143.4
+=============================  ========  ========  =========  =========
+
+The ECO costs 7.1 ps of flat setup inside ``u_slice1``, 1.4 ps more than in
+the slice's own run, which is the layout tool's joint-input model on the
+slower descriptor nets. The paths out of the slices, among them the code
+bits' new path to the event merge, keep at least 98.9 ps.
+
+The top's layout did not change: its timing needed nothing, and its DEF is
+the frozen one. Its GDS is the frozen top's DEF merged with the ECO slice's
+GDS, and the ECO slice's LEF equals the frozen one byte for byte
+(``check-eco-abstract``).
 
 Checks of the ECO design
 ------------------------

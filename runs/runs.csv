@@ -43,3 +43,8 @@ closure-slice-release,2026-12-26,qpc_slice,signoff,31.8,0.0,11.4,0,0,3426.6,2253
 closure-top-release,2026-12-26,qpc_top,signoff,84.4,0.0,12.9,0,0,4524.6,27776,signoff run --release on the frozen layouts; SIGNOFF PASS 30 checks
 closure-flat,2026-12-26,qpc_top,flat,28.0,0.0,11.4,,,,,flat timing on the sign-off runs' netlists and per-corner parasitics; per instance inside 28.0 to 30.9 setup and 11.4 hold
 eco-slice-trial,2026-12-26,qpc_slice,eco,26.9,0.0,11.4,0,0,3434.7,22601,ECO on the frozen routed slice; 65 cells added and 145 nets rerouted; whole run passed all but record (no row yet)
+record-slice,2026-12-26,qpc_slice,signoff,31.8,0.0,11.4,0,0,3426.6,22536,whole run with --record at 28f5ddb in the working repository; SIGNOFF PASS 28 checks; mutants 29 of 30 and 17 of 20 with the new backpressure case
+record-top,2026-12-26,qpc_top,signoff,84.4,0.0,12.9,0,0,4524.6,27776,whole run with --record; FAIL levels only (the bench changed under the slice's run) and power without the slices; its rows were not kept
+record-slice-eco,2026-12-26,qpc_slice,eco,26.1,0.0,11.2,0,0,3434.7,22601,ECO slice whole run with --record at 416d841 (the final cut points); SIGNOFF PASS 29 checks; 65 cells added and 146 nets rerouted
+record-top-eco,2026-12-26,qpc_top,eco,84.4,0.0,12.9,0,0,4524.6,27776,ECO top whole run with --record and the ECO slice's views; SIGNOFF PASS 29 checks
+flat-eco,2026-12-26,qpc_top,flat,20.9,0.0,11.1,,,,,ECO design's flat timing; per instance inside 20.9 to 26.1 setup and 11.1 hold; shift +4495.0 and +11.1
