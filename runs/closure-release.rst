@@ -61,7 +61,10 @@ show it. Survivors 90 and 106 take the reset out of the event register's
 clock gate, so the event register may keep its power-up value through reset;
 the interface gives ``evt_data`` a meaning only in a cycle with ``evt_valid``
 high, so the bench does not read it otherwise. Survivor 2 needs a counter
-past 2^21 events, which no short run reaches.
+past 2^21 events, which no short run reaches. The top's control survivor
+(19 of 20 caught) is survivor 100, ``'!rst_n' stuck at 0`` in the enable of
+the clock gate of ``u_event_merge.g_slice[3].g_entry[3]``, which was not
+traced.
 
 Flat against block timing
 -------------------------
