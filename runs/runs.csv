@@ -48,3 +48,4 @@ record-top,2026-12-26,qpc_top,signoff,84.4,0.0,12.9,0,0,4524.6,27776,whole run w
 record-slice-eco,2026-12-26,qpc_slice,eco,26.1,0.0,11.2,0,0,3434.7,22601,ECO slice whole run with --record at 416d841 (the final cut points); SIGNOFF PASS 29 checks; 65 cells added and 146 nets rerouted
 record-top-eco,2026-12-26,qpc_top,eco,84.4,0.0,12.9,0,0,4524.6,27776,ECO top whole run with --record and the ECO slice's views; SIGNOFF PASS 29 checks
 flat-eco,2026-12-26,qpc_top,flat,20.9,0.0,11.1,,,,,ECO design's flat timing; per instance inside 20.9 to 26.1 setup and 11.1 hold; shift +4495.0 and +11.1
+release-1.0,2026-12-26,both,signoff,,,,,,,,make signoff from a clean clone of 8ab227d (records of 109c53b pulled before the tops) in 139 min; SIGNOFF PASS with the release bars at all four levels; every own check passed but equiv-final-selftest (undecided)
