@@ -1,7 +1,7 @@
 # Synthesis of one level with gatesyn. The make rules pass the settings in
 # the environment: SYNTH_TOP, SYNTH_FILES, SYNTH_SDC, SYNTH_OUT, SYNTH_LIBS,
-# SYNTH_LEFS, SYNTH_DONT_USE, SYNTH_THREADS, SIGNOFF_DIR for the SDC, and
-# SYNTH_BLACKBOXES, the hardened blocks, if any.
+# SYNTH_LEFS, SYNTH_DONT_USE, SYNTH_THREADS, SIGNOFF_DIR for the SDC,
+# SYNTH_BLACKBOXES, the hardened blocks, if any, and SYNTH_EFFORT, if any.
 
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
@@ -40,7 +40,11 @@ if {[llength $gates]} { set_dont_touch $gates }
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SYNTH_SDC)
 
 # Build
-synthesize -stages $out/stages
+# SYNTH_EFFORT, where the make rules give it, asks for a longer search; the
+# released levels build at the default effort.
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)]} { set effort [list -effort $::env(SYNTH_EFFORT)] }
+synthesize {*}$effort -stages $out/stages
 
 # Reports and netlist
 report_results > $out/results.txt
