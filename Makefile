@@ -10,6 +10,7 @@ include flow/top.mk
 -include flow/scan_top.mk
 -include tests/fourstate/fourstate.mk
 -include flow/eco.mk
+-include flow/grade.mk
 -include flow/equiv_final.mk
 -include flow/handoff.mk
 

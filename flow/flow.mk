@@ -53,6 +53,14 @@ SLICE_RTL := $(if $(wildcard $(SLICE_JSON)),$(shell $(PYTHON) -c 'import json,sy
 SLICE := build/qpc_slice
 SLICE_SDC := constraints/qpc_slice.func.sdc
 
+# Settings and stage scripts. The speed grade's make call names its own, and
+# any further scripts that its stages read in SLICE_FLOW_EXTRA.
+SLICE_SETTINGS := flow/qpc_slice/settings.tcl
+SLICE_FLOORPLAN_TCL := flow/floorplan.tcl
+SLICE_PLACE_TCL := flow/place.tcl
+SLICE_CTS_TCL := flow/cts.tcl
+SLICE_ROUTE_TCL := flow/route.tcl
+
 # Content stamps
 # Each stage waits on a stamp that holds the hashes of its inputs. The stamp
 # is rewritten only when a hash changes, so a stage is redone for new content
@@ -68,7 +76,8 @@ endef
 # Synthesis
 SYNTH_ENV = SYNTH_TOP=qpc_slice SYNTH_OUT=$(SLICE)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_FILES="$(SLICE_RTL)" SYNTH_SDC=$(SLICE_SDC) SIGNOFF_DIR=$(SIGNOFF_DIR) \
-	SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)"
+	SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	$(if $(SYNTH_EFFORT),SYNTH_EFFORT=$(SYNTH_EFFORT))
 
 $(SLICE)/stamps/synth.sha: FORCE
 	$(call stamp,$(SLICE_RTL) $(wildcard $(SLICE_JSON)) $(SLICE_SDC) tools/synth.tcl,$(SYNTH_ENV))
@@ -83,16 +92,16 @@ synth-slice: $(SLICE)/synth.v
 
 # Layout stages share these settings
 SLICE_FLOW_ENV = FLOW_DESIGN=qpc_slice FLOW_OUT=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_SETTINGS=flow/qpc_slice/settings.tcl FLOW_SDC=$(SLICE_SDC) \
+	FLOW_SETTINGS=$(SLICE_SETTINGS) FLOW_SDC=$(SLICE_SDC) \
 	FLOW_LEFS="$(LEFS)" FLOW_LIBS="$(LIBS_SS)"
-FLOW_SCRIPTS := flow/qpc_slice/settings.tcl flow/qpc_slice/pdn.tcl
+FLOW_SCRIPTS := $(SLICE_SETTINGS) $(dir $(SLICE_SETTINGS))pdn.tcl $(SLICE_FLOW_EXTRA)
 
 # Floorplan
 $(SLICE)/stamps/floorplan.sha: $(SLICE)/synth.v FORCE
 	$(call stamp,$(SLICE)/synth.v $(SLICE_SDC) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl,$(SLICE_FLOW_ENV))
 
 $(SLICE)/floorplan.odb: $(SLICE)/stamps/floorplan.sha
-	$(SLICE_FLOW_ENV) FLOW_NETLIST=$(SLICE)/synth.v FLOW_DONT_USE="$(DONT_USE)" $(PNR) -log $(SLICE)/floorplan.log flow/floorplan.tcl > /dev/null \
+	$(SLICE_FLOW_ENV) FLOW_NETLIST=$(SLICE)/synth.v FLOW_DONT_USE="$(DONT_USE)" $(PNR) -log $(SLICE)/floorplan.log $(SLICE_FLOORPLAN_TCL) > /dev/null \
 		|| { tail -20 $(SLICE)/floorplan.log; exit 1; }
 
 .PHONY: floorplan-slice
@@ -104,7 +113,7 @@ $(SLICE)/stamps/place.sha: $(SLICE)/floorplan.odb FORCE
 		flow/scan_stitch.tcl flow/report_shift.tcl,$(SLICE_FLOW_ENV) $(DONT_USE))
 
 $(SLICE)/placed.odb: $(SLICE)/stamps/place.sha
-	$(SLICE_FLOW_ENV) FLOW_DONT_USE="$(DONT_USE)" $(PNR) -log $(SLICE)/place.log flow/place.tcl > /dev/null \
+	$(SLICE_FLOW_ENV) FLOW_DONT_USE="$(DONT_USE)" $(PNR) -log $(SLICE)/place.log $(SLICE_PLACE_TCL) > /dev/null \
 		|| { tail -20 $(SLICE)/place.log; exit 1; }
 	$(SLICE_FLOW_ENV) FLOW_SHIFT_SDC=constraints/qpc_slice.shift.sdc $(PNR) -log $(SLICE)/place_shift.log \
 		flow/report_shift.tcl > /dev/null || { tail -20 $(SLICE)/place_shift.log; exit 1; }
@@ -117,7 +126,7 @@ $(SLICE)/stamps/cts.sha: $(SLICE)/placed.odb FORCE
 	$(call stamp,$(SLICE)/placed.odb $(SLICE_SDC) $(FLOW_SCRIPTS) $(PNR_HOOKS) flow/cts.tcl flow/scan_reorder.tcl,$(SLICE_FLOW_ENV) $(LIBS_FF) $(DONT_USE))
 
 $(SLICE)/cts.odb: $(SLICE)/stamps/cts.sha
-	$(SLICE_FLOW_ENV) FLOW_LIBS_FAST="$(LIBS_FF)" FLOW_DONT_USE="$(DONT_USE)" FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -log $(SLICE)/cts.log flow/cts.tcl > /dev/null \
+	$(SLICE_FLOW_ENV) FLOW_LIBS_FAST="$(LIBS_FF)" FLOW_DONT_USE="$(DONT_USE)" FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -log $(SLICE)/cts.log $(SLICE_CTS_TCL) > /dev/null \
 		|| { tail -20 $(SLICE)/cts.log; exit 1; }
 
 .PHONY: cts-slice
@@ -128,7 +137,7 @@ $(SLICE)/stamps/route.sha: $(SLICE)/cts.odb FORCE
 	$(call stamp,$(SLICE)/cts.odb $(SLICE_SDC) $(FLOW_SCRIPTS) $(PNR_HOOKS) flow/route.tcl,$(SLICE_FLOW_ENV) $(LIBS_FF) $(DONT_USE))
 
 $(SLICE)/routed.odb: $(SLICE)/stamps/route.sha
-	$(SLICE_FLOW_ENV) FLOW_LIBS_FAST="$(LIBS_FF)" FLOW_DONT_USE="$(DONT_USE)" FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -log $(SLICE)/route.log flow/route.tcl > /dev/null \
+	$(SLICE_FLOW_ENV) FLOW_LIBS_FAST="$(LIBS_FF)" FLOW_DONT_USE="$(DONT_USE)" FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -log $(SLICE)/route.log $(SLICE_ROUTE_TCL) > /dev/null \
 		|| { tail -20 $(SLICE)/route.log; exit 1; }
 
 .PHONY: route-slice

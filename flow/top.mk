@@ -2,6 +2,8 @@
 
 TOP := build/qpc_top
 TOP_SDC := constraints/qpc_top.func.sdc
+TOP_SETTINGS := flow/qpc_top/settings.tcl
+TOP_STAGES := flow/qpc_top
 ABSTRACT := $(TOP)/abstract
 
 # Slice views, from the routed slice and its extracted parasitics
@@ -68,17 +70,17 @@ synth-top: $(TOP)/synth.v
 
 # Layout stages share these settings
 TOP_FLOW_ENV = FLOW_DESIGN=qpc_top FLOW_OUT=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_SETTINGS=flow/qpc_top/settings.tcl FLOW_SDC=$(TOP_SDC) \
+	FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_SDC=$(TOP_SDC) \
 	FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(TOP_LIBS_SS)"
-TOP_FLOW_SCRIPTS := flow/qpc_top/settings.tcl flow/qpc_top/pdn.tcl
+TOP_FLOW_SCRIPTS := $(TOP_SETTINGS) $(dir $(TOP_SETTINGS))pdn.tcl $(TOP_FLOW_EXTRA)
 
 # Floorplan
 $(TOP)/stamps/floorplan.sha: $(TOP)/synth.v FORCE
 	$(call stamp,$(TOP)/synth.v $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_SS) $(TOP_FLOW_SCRIPTS) \
-		flow/qpc_top/floorplan.tcl flow/qpc_top/pins.tcl flow/scan_swap.tcl,$(TOP_FLOW_ENV))
+		$(TOP_STAGES)/floorplan.tcl flow/qpc_top/pins.tcl flow/scan_swap.tcl,$(TOP_FLOW_ENV))
 
 $(TOP)/floorplan.odb: $(TOP)/stamps/floorplan.sha
-	$(TOP_FLOW_ENV) FLOW_NETLIST=$(TOP)/synth.v $(PNR) -log $(TOP)/floorplan.log flow/qpc_top/floorplan.tcl > /dev/null \
+	$(TOP_FLOW_ENV) FLOW_NETLIST=$(TOP)/synth.v $(PNR) -log $(TOP)/floorplan.log $(TOP_STAGES)/floorplan.tcl > /dev/null \
 		|| { tail -20 $(TOP)/floorplan.log; exit 1; }
 
 .PHONY: floorplan-top
@@ -87,10 +89,10 @@ floorplan-top: $(TOP)/floorplan.odb
 # Placement
 $(TOP)/stamps/place.sha: $(TOP)/floorplan.odb FORCE
 	$(call stamp,$(TOP)/floorplan.odb $(TOP_SDC) constraints/qpc_top.shift.sdc $(TOP_FLOW_SCRIPTS) \
-		flow/qpc_top/place.tcl flow/scan_stitch.tcl flow/report_shift.tcl,$(TOP_FLOW_ENV) $(DONT_USE))
+		$(TOP_STAGES)/place.tcl flow/scan_stitch.tcl flow/report_shift.tcl,$(TOP_FLOW_ENV) $(DONT_USE))
 
 $(TOP)/placed.odb: $(TOP)/stamps/place.sha
-	$(TOP_FLOW_ENV) FLOW_DONT_USE="$(DONT_USE)" $(PNR) -log $(TOP)/place.log flow/qpc_top/place.tcl > /dev/null \
+	$(TOP_FLOW_ENV) FLOW_DONT_USE="$(DONT_USE)" $(PNR) -log $(TOP)/place.log $(TOP_STAGES)/place.tcl > /dev/null \
 		|| { tail -20 $(TOP)/place.log; exit 1; }
 	$(TOP_FLOW_ENV) FLOW_SHIFT_SDC=constraints/qpc_top.shift.sdc $(PNR) -log $(TOP)/place_shift.log \
 		flow/report_shift.tcl > /dev/null || { tail -20 $(TOP)/place_shift.log; exit 1; }
@@ -115,10 +117,10 @@ TOP_LATE_ENV = $(TOP_FLOW_ENV) FLOW_LIBS_FAST="$(TOP_LIBS_FF)" FLOW_DONT_USE="$(
 # Clock tree, repair at both corners
 $(TOP)/stamps/cts.sha: $(TOP)/placed.odb $(SLICE_LIB_FF) FORCE
 	$(call stamp,$(TOP)/placed.odb $(TOP_SDC) $(TOP_FLOW_SCRIPTS) $(PNR_HOOKS) $(SLICE_LIB_FF) \
-		flow/qpc_top/cts.tcl flow/qpc_top/clock_report.tcl flow/scan_reorder.tcl,$(TOP_LATE_ENV))
+		$(TOP_STAGES)/cts.tcl flow/qpc_top/clock_report.tcl flow/scan_reorder.tcl,$(TOP_LATE_ENV))
 
 $(TOP)/cts.odb: $(TOP)/stamps/cts.sha
-	$(TOP_LATE_ENV) $(PNR) -log $(TOP)/cts.log flow/qpc_top/cts.tcl > /dev/null \
+	$(TOP_LATE_ENV) $(PNR) -log $(TOP)/cts.log $(TOP_STAGES)/cts.tcl > /dev/null \
 		|| { tail -20 $(TOP)/cts.log; exit 1; }
 
 .PHONY: cts-top
@@ -126,10 +128,10 @@ cts-top: $(TOP)/cts.odb
 
 # Global and detailed route
 $(TOP)/stamps/route.sha: $(TOP)/cts.odb $(SLICE_LIB_FF) FORCE
-	$(call stamp,$(TOP)/cts.odb $(TOP_SDC) $(TOP_FLOW_SCRIPTS) $(PNR_HOOKS) $(SLICE_LIB_FF) flow/qpc_top/route.tcl,$(TOP_LATE_ENV))
+	$(call stamp,$(TOP)/cts.odb $(TOP_SDC) $(TOP_FLOW_SCRIPTS) $(PNR_HOOKS) $(SLICE_LIB_FF) $(TOP_STAGES)/route.tcl,$(TOP_LATE_ENV))
 
 $(TOP)/routed.odb: $(TOP)/stamps/route.sha
-	$(TOP_LATE_ENV) $(PNR) -log $(TOP)/route.log flow/qpc_top/route.tcl > /dev/null \
+	$(TOP_LATE_ENV) $(PNR) -log $(TOP)/route.log $(TOP_STAGES)/route.tcl > /dev/null \
 		|| { tail -20 $(TOP)/route.log; exit 1; }
 
 .PHONY: route-top

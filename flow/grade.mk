@@ -1,0 +1,85 @@
+# The 1.2 GHz speed grade of the released design (levels qpc_slice_1200 and
+# qpc_top_1200)
+
+GRADE := build/grade
+GRADE_SLICE_SDC := constraints/qpc_slice_1200.func.sdc
+GRADE_TOP_SDC := constraints/qpc_top_1200.func.sdc
+
+# Reading of the released layouts at the speed grade's period
+# The ECO design (release 1.0) timed with the speed grade's constraints: the
+# slice alone, the top alone with the slice's views, and both flat, at SS
+# for setup and FF for hold in both modes. Each run lists the failing
+# endpoints by class (scripts/classes/), with the worst path of each.
+STUDY := $(GRADE)/study
+STUDY_SLICE_RUN := build/signoff/qpc_slice_eco
+STUDY_TOP_RUN := build/signoff/qpc_top_eco
+STUDY_RUNS := $(foreach level,slice top flat,$(foreach mode,func shift,$(level)_$(mode)_SS $(level)_$(mode)_FF))
+STUDY_SDC_slice_func := $(GRADE_SLICE_SDC)
+STUDY_SDC_slice_shift := constraints/qpc_slice.shift.sdc
+STUDY_SDC_top_func := $(GRADE_TOP_SDC)
+STUDY_SDC_top_shift := constraints/qpc_top.shift.sdc
+STUDY_SDC_flat_func := $(GRADE_TOP_SDC)
+STUDY_SDC_flat_shift := constraints/qpc_top.shift.sdc
+STUDY_CHECK_SS := max
+STUDY_CHECK_FF := min
+STUDY_SLICE_VIEW_SS := build/eco/qpc_top/abstract/qpc_slice_ss.lib
+STUDY_SLICE_VIEW_FF := build/eco/qpc_top/abstract/qpc_slice_ff.lib
+study_word = $(word $(2),$(subst _, ,$(1)))
+
+$(STUDY)/%_classes.txt: scripts/timing_classes.tcl scripts/classes/slice.tcl scripts/classes/top.tcl
+	@mkdir -p $(STUDY)
+	$(eval level := $(call study_word,$*,1))
+	$(eval mode := $(call study_word,$*,2))
+	$(eval corner := $(call study_word,$*,3))
+	CLASS_LIBS="$(LIBS_$(corner)) $(if $(filter top,$(level)),$(STUDY_SLICE_VIEW_$(corner)))" \
+	CLASS_SDC=$(STUDY_SDC_$(level)_$(mode)) CLASS_CHECK=$(STUDY_CHECK_$(corner)) CLASS_STEM=$(STUDY)/$* \
+	CLASS_TITLE="release 1.0 ($(level), $(mode) mode, $(corner), $(if $(filter max,$(STUDY_CHECK_$(corner))),setup,hold)) at 833.333 ps" \
+	CLASS_RULES=scripts/classes/$(if $(filter slice,$(level)),slice,top).tcl \
+	$(if $(filter slice,$(level)),CLASS_LEFS="$(LEFS)" CLASS_DB=build/eco/qpc_slice/final.odb \
+		CLASS_SPEF=$(STUDY_SLICE_RUN)/parasitics/$(corner).spef) \
+	$(if $(filter top,$(level)),CLASS_LEFS="$(LEFS) build/eco/qpc_top/abstract/qpc_slice.lef" \
+		CLASS_DB=build/qpc_top/final.odb CLASS_SPEF=$(STUDY_TOP_RUN)/parasitics/$(corner).spef) \
+	$(if $(filter flat,$(level)),CLASS_TOP_NETLIST=$(STUDY_TOP_RUN)/layout/final.v \
+		CLASS_TOP_SPEF=$(STUDY_TOP_RUN)/parasitics/$(corner).spef CLASS_SLICE_NETLIST=$(STUDY_SLICE_RUN)/layout/final.v \
+		CLASS_SLICE_SPEF=$(STUDY_SLICE_RUN)/parasitics/$(corner).spef CLASS_SLICES="$(FLAT_SLICES)") \
+	$(PNR) -log $(STUDY)/$*.log scripts/timing_classes.tcl > /dev/null || { tail -5 $(STUDY)/$*.log; exit 1; }
+	@cat $@
+
+.PHONY: grade-study
+grade-study:
+	$(MAKE) -j4 --no-print-directory PNR_THREADS=4 $(foreach run,$(STUDY_RUNS),$(STUDY)/$(run)_classes.txt)
+
+# Design descriptions of the speed grade: those of the ECO design, with the
+# grade's clock and constraints
+GRADE_PERIOD_NS := 0.833333
+GRADE_SDC_qpc_slice := $(GRADE_SLICE_SDC)
+GRADE_SDC_qpc_top := $(GRADE_TOP_SDC)
+
+$(GRADE)/designs/%.json: $(ECO)/designs/%.json flow/grade.mk
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		clk = [c for c in d["clocks"] if c["port"] == "clk"]; assert len(clk) == 1; \
+		clk[0]["period_ns"] = clk[0]["target_ns"] = float(sys.argv[2]); d["flow"]["sdc"] = [sys.argv[3]]; \
+		json.dump(d, open(sys.argv[4], "w"), indent=2)' $< $(GRADE_PERIOD_NS) $(GRADE_SDC_$*) $@
+
+.PHONY: grade-designs
+grade-designs: $(GRADE)/designs/qpc_slice.json $(GRADE)/designs/qpc_top.json
+
+# Layout of the speed grade
+# The released flow's rules run again in a make call of their own, with the
+# grade's folders, constraints, settings and stage scripts, on the sources of
+# the ECO design (the frozen RTL with the late change), synthesized anew.
+GRADE_SLICE_DIR := flow/qpc_slice_1200
+GRADE_VARS = SLICE=$(GRADE)/qpc_slice TOP=$(GRADE)/qpc_top \
+	SLICE_SDC=$(GRADE_SLICE_SDC) TOP_SDC=$(GRADE_TOP_SDC) \
+	SLICE_JSON=$(GRADE)/designs/qpc_slice.json TOP_JSON=$(GRADE)/designs/qpc_top.json \
+	SLICE_SETTINGS=$(GRADE_SLICE_DIR)/settings.tcl \
+	SLICE_FLOORPLAN_TCL=$(GRADE_SLICE_DIR)/floorplan.tcl SLICE_PLACE_TCL=$(GRADE_SLICE_DIR)/place.tcl \
+	SLICE_FLOW_EXTRA="flow/qpc_slice/settings.tcl flow/qpc_slice/pdn.tcl $(GRADE_SLICE_DIR)/pins.tcl \
+		$(GRADE_SLICE_DIR)/floorplan.tcl $(GRADE_SLICE_DIR)/place.tcl flow/floorplan.tcl flow/place.tcl" \
+	SYNTH_EFFORT=high
+
+# grade-TARGET makes TARGET of the released rules for the speed grade, such as
+# grade-place-slice or grade-gds-top
+grade-%: eco-src grade-designs
+	$(MAKE) --no-print-directory $(GRADE_VARS) $*

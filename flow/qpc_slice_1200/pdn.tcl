@@ -1,0 +1,2 @@
+# Power grid of the released slice
+source flow/qpc_slice/pdn.tcl
