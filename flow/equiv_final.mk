@@ -67,9 +67,16 @@ status=0; $(call equiv_final_run,$(1),$(4),$(5),$(6),$(7)) || status=$$?; \
 @grep -q "^  differs: " $(1)/summary.txt || { echo "no compare point named for the swap before $(3)"; exit 1; }
 endef
 
-# Gap count of the GAP record and the tag decoder's double-error flag
+# The next expected PSN that a new flow writes to the context macro, and the
+# tag decoder's double-error flag. The PSN swap lies in the per-flow machine's
+# adder, which all four ways share. Both differences reach a compare point on
+# one of the first operations after the table clear, so the search finds them
+# in seconds on a loaded machine too. The gap count (evt_data[20]) is no case
+# here, because its record needs a hit on a stored flow with a PSN beyond the
+# window. The search reached that only by chance and, under load, ended
+# undecided (exit 2).
 equiv-final-selftest: $(EQUIV_FINAL)/stamps/slice.sha
-	$(call equiv_final_damaged,$(EQUIV_FINAL)/selftest/gap_count,$(SLICE)/final.v,evt_data[20],qpc_slice,$(SLICE_RTL),$(LIBS_SS),$(SLICE)/synth/stages)
+	$(call equiv_final_damaged,$(EQUIV_FINAL)/selftest/next_psn,$(SLICE)/final.v,write_ctx[0][100],qpc_slice,$(SLICE_RTL),$(LIBS_SS),$(SLICE)/synth/stages)
 	$(call equiv_final_damaged,$(EQUIV_FINAL)/selftest/secded,$(SLICE)/final.v,way_tag_double[1],qpc_slice,$(SLICE_RTL),$(LIBS_SS),$(SLICE)/synth/stages)
 
 # ICRC state of the top. This case fails: the check ends without an answer
