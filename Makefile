@@ -63,7 +63,7 @@ early: place-slice place-top abstract-slice
 
 # What CI runs on every landing
 .PHONY: ci
-ci: unit eco-unit bench place-slice-ci place-slice-ci-selftest equiv-slice \
+ci: unit eco-unit bench place-slice-ci place-slice-ci-selftest equiv-slice grade-place-slice-ci grade-early \
 	check-floorplan-slice check-floorplan-top check-floorplan-selftest early
 
 # Sign-off of every level of both designs, the frozen one and the ECO, from

@@ -70,16 +70,54 @@ grade-designs: $(GRADE)/designs/qpc_slice.json $(GRADE)/designs/qpc_top.json
 # grade's folders, constraints, settings and stage scripts, on the sources of
 # the ECO design (the frozen RTL with the late change), synthesized anew.
 GRADE_SLICE_DIR := flow/qpc_slice_1200
+GRADE_SYNTH_EFFORT ?= high
 GRADE_VARS = SLICE=$(GRADE)/qpc_slice TOP=$(GRADE)/qpc_top \
 	SLICE_SDC=$(GRADE_SLICE_SDC) TOP_SDC=$(GRADE_TOP_SDC) \
 	SLICE_JSON=$(GRADE)/designs/qpc_slice.json TOP_JSON=$(GRADE)/designs/qpc_top.json \
 	SLICE_SETTINGS=$(GRADE_SLICE_DIR)/settings.tcl \
 	SLICE_FLOORPLAN_TCL=$(GRADE_SLICE_DIR)/floorplan.tcl SLICE_PLACE_TCL=$(GRADE_SLICE_DIR)/place.tcl \
+	SLICE_ROUTE_TCL=$(GRADE_SLICE_DIR)/route.tcl \
 	SLICE_FLOW_EXTRA="flow/qpc_slice/settings.tcl flow/qpc_slice/pdn.tcl $(GRADE_SLICE_DIR)/pins.tcl \
-		$(GRADE_SLICE_DIR)/floorplan.tcl $(GRADE_SLICE_DIR)/place.tcl flow/floorplan.tcl flow/place.tcl" \
-	SYNTH_EFFORT=high
+		$(GRADE_SLICE_DIR)/floorplan.tcl $(GRADE_SLICE_DIR)/place.tcl $(GRADE_SLICE_DIR)/route.tcl \
+		flow/floorplan.tcl flow/place.tcl flow/route.tcl" \
+	SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT) SCAN_TOP=$(GRADE)/scan_top FOURSTATE_NETLIST_DIR=$(GRADE)/fourstate-netlist \
+	EQUIV_FINAL=$(GRADE)/equiv_final FLAT_TOP_RUN=build/signoff/qpc_top_1200 FLAT_SLICE_RUN=build/signoff/qpc_slice_1200
 
 # grade-TARGET makes TARGET of the released rules for the speed grade, such as
 # grade-place-slice or grade-gds-top
 grade-%: eco-src grade-designs
 	$(MAKE) --no-print-directory $(GRADE_VARS) $*
+
+# The speed grade's slice keeps the released pins: the committed place_pin
+# list must be that of the released layout, and the grade's layout must have
+# them. The self-test moves one pin in a copy of the list.
+GRADE_PINS := $(GRADE_SLICE_DIR)/pins.tcl
+.PHONY: grade-pins grade-check-pins grade-check-pins-selftest
+grade-pins: $(SLICE)/final.odb
+	$(PYTHON) scripts/slice_pins.py $(SLICE)/final.def --write $(GRADE_PINS)
+
+grade-check-pins: $(SLICE)/final.odb
+	$(MAKE) --no-print-directory grade-finish-slice
+	$(PYTHON) scripts/slice_pins.py $(SLICE)/final.def --check $(GRADE_PINS) --against $(GRADE)/qpc_slice/final.def
+
+grade-check-pins-selftest: $(SLICE)/final.odb
+	@mkdir -p $(GRADE)/pins_selftest
+	sed '0,/-location {\([0-9.]*\) /s//-location {1\1 /' $(GRADE_PINS) > $(GRADE)/pins_selftest/pins.tcl
+	! $(PYTHON) scripts/slice_pins.py $(SLICE)/final.def --check $(GRADE)/pins_selftest/pins.tcl > $(GRADE)/pins_selftest/report.txt
+	@grep "FAIL not in" $(GRADE)/pins_selftest/report.txt | head -2
+
+# Supply bumps of the grade's top, against its own sign-off settings
+.PHONY: grade-check-bumps
+grade-check-bumps:
+	$(MAKE) --no-print-directory $(GRADE_VARS) grade-bumps-check
+
+.PHONY: grade-bumps-check
+grade-bumps-check: $(TOP)/final.odb
+	$(BUMPS) --check signoff/qpc_top_1200.common.toml
+
+# Early sign-off of the grade's placed slice, for CI
+.PHONY: grade-early
+grade-early: grade-place-slice
+	@mkdir -p $(GRADE)
+	$(SIGNOFF) run signoff/qpc_slice_1200.toml --early $(GRADE)/qpc_slice/placed.def > $(GRADE)/early_slice.log 2>&1; \
+	  rc=$$?; tail -3 $(GRADE)/early_slice.log; exit $$rc
