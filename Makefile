@@ -66,22 +66,27 @@ early: place-slice place-top abstract-slice
 ci: unit eco-unit bench place-slice-ci place-slice-ci-selftest equiv-slice grade-place-slice-ci grade-early \
 	check-floorplan-slice check-floorplan-top check-floorplan-selftest early
 
-# Sign-off of every level of both designs, the frozen one and the ECO, from
-# the sources to GDS: the layouts, the checks of our own that need no
-# sign-off run, the sign-off command in full at each level, and then the
-# checks that read its parasitics. Every step runs even when an earlier one
+# Sign-off of every level of the three designs, the frozen one, the ECO and
+# the 1.2 GHz speed grade, from the sources to GDS: the layouts, the checks of
+# our own that need no sign-off run, the sign-off command in full at each
+# level, and then the checks that read its parasitics. Every step runs even when an earlier one
 # failed, its log goes to build/signoff/logs, and build/signoff/summary.txt
 # gets a line for each after the commit it started from. The target fails
 # when any step fails.
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 5
 SIGNOFF_OWN := check-bumps check-bumps-selftest check-floorplan-slice check-floorplan-top check-floorplan-selftest \
 	check-targets check-targets-selftest check-eco-abstract scan-shift-slice scan-shift-slice-selftest \
 	scan-shift-top scan-shift-top-selftest scan-shift-slice-eco scan-shift-top-eco \
 	fourstate fourstate-selftest fourstate-netlist fourstate-netlist-selftest fourstate-netlist-eco \
-	eco-unit eco-fourstate equiv-final-slice equiv-final-top equiv-final-selftest equiv-final-slice-eco
-SIGNOFF_AFTER := flat-timing flat-timing-eco handoff-check-frozen handoff-check-eco handoff-check-selftest
-SIGNOFF_LAYOUTS := gds-slice abstract-slice gds-top picture-final-slice picture-final-top eco
-SIGNOFF_NAMES := qpc_slice qpc_slice_eco qpc_top qpc_top_eco
+	eco-unit eco-fourstate equiv-final-slice equiv-final-top equiv-final-selftest equiv-final-slice-eco \
+	grade-check-pins grade-check-pins-selftest grade-check-bumps grade-check-targets grade-check-floorplan-slice \
+	grade-check-floorplan-top grade-scan-shift-slice grade-scan-shift-top grade-fourstate-netlist \
+	grade-equiv-final-slice grade-equiv-final-top
+SIGNOFF_AFTER := flat-timing flat-timing-eco grade-flat-timing handoff-check-frozen handoff-check-eco \
+	handoff-check-grade handoff-check-selftest
+SIGNOFF_LAYOUTS := gds-slice abstract-slice gds-top picture-final-slice picture-final-top eco \
+	grade-gds-slice grade-abstract-slice grade-gds-top grade-picture-final-slice grade-picture-final-top
+SIGNOFF_NAMES := qpc_slice qpc_slice_eco qpc_slice_1200 qpc_top qpc_top_eco qpc_top_1200
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_NAMES)) signoff-slices signoff-tops
 # Each run applies the release bars, under which nothing may stay open and
@@ -91,23 +96,26 @@ SIGNOFF_MODE ?= --release
 $(addprefix signoff-,$(SIGNOFF_NAMES)):
 	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) --out build/signoff/$(@:signoff-%=%)
 
-# The frozen and the ECO level run side by side. Each run records its figures
-# when it ends, so the second starts a minute later to keep the two writes
-# to runs/signoff.csv apart.
-define signoff_pair
+# The frozen, the ECO and the speed grade's level run side by side. A run
+# that records its figures writes them when it ends, so each starts a minute
+# after the one before to keep the writes to runs/signoff.csv apart.
+define signoff_levels
 @$(MAKE) --no-print-directory signoff-$(1) > build/signoff/logs/signoff-$(1).log 2>&1 & frozen=$$!; \
 sleep 60; \
-$(MAKE) --no-print-directory signoff-$(1)_eco > build/signoff/logs/signoff-$(1)_eco.log 2>&1; eco=$$?; \
-wait $$frozen; frozen=$$?; \
-grep -h "^SIGNOFF" build/signoff/logs/signoff-$(1).log build/signoff/logs/signoff-$(1)_eco.log; \
-test $$frozen -eq 0 -a $$eco -eq 0
+$(MAKE) --no-print-directory signoff-$(1)_eco > build/signoff/logs/signoff-$(1)_eco.log 2>&1 & eco=$$!; \
+sleep 60; \
+$(MAKE) --no-print-directory signoff-$(1)_1200 > build/signoff/logs/signoff-$(1)_1200.log 2>&1; grade=$$?; \
+wait $$frozen; frozen=$$?; wait $$eco; eco=$$?; \
+grep -h "^SIGNOFF" build/signoff/logs/signoff-$(1).log build/signoff/logs/signoff-$(1)_eco.log \
+	build/signoff/logs/signoff-$(1)_1200.log; \
+test $$frozen -eq 0 -a $$eco -eq 0 -a $$grade -eq 0
 endef
 
 signoff-slices:
-	$(call signoff_pair,qpc_slice)
+	$(call signoff_levels,qpc_slice)
 
 signoff-tops:
-	$(call signoff_pair,qpc_top)
+	$(call signoff_levels,qpc_top)
 
 signoff:
 	@mkdir -p build/signoff/logs
@@ -124,14 +132,14 @@ signoff:
 	if [ $$fail -ne 0 ]; then echo "layouts failed: build/signoff/logs/layouts.log"; exit 1; fi; \
 	for target in $(SIGNOFF_OWN) signoff-slices signoff-tops $(SIGNOFF_AFTER); do step $$target; done; \
 	grep -h "^SIGNOFF" build/signoff/logs/signoff-qpc_*.log | sort -u | tee -a build/signoff/summary.txt; \
-	for name in qpc_slice qpc_slice-eco qpc_top qpc_top-eco; do \
+	for name in qpc_slice qpc_slice-eco qpc_slice_1200 qpc_top qpc_top-eco qpc_top_1200; do \
 	  grep -q "^$$name," runs/signoff.csv || { echo "runs/signoff.csv has no figures of $$name" | tee -a build/signoff/summary.txt; fail=1; }; \
 	done; \
 	test $$fail -eq 0
 
-# The hand-off sets of both designs, checked against their committed manifests
-.PHONY: handoff-check-frozen handoff-check-eco
-handoff-check-frozen handoff-check-eco: handoff-check-%:
+# The hand-off sets of the three designs, checked against their committed manifests
+.PHONY: handoff-check-frozen handoff-check-eco handoff-check-grade
+handoff-check-frozen handoff-check-eco handoff-check-grade: handoff-check-%:
 	$(MAKE) --no-print-directory handoff-check HANDOFF=$*
 
 .PHONY: layouts

@@ -1,4 +1,5 @@
-# Hand-off set for chip integration, of the frozen design or of the ECO design
+# Hand-off set for chip integration, of the frozen design, the ECO design or
+# the 1.2 GHz speed grade
 
 HANDOFF ?= frozen
 HANDOFF_OUT := build/handoff/$(HANDOFF)
@@ -23,8 +24,17 @@ HANDOFF_VIEWS ?= build/eco/qpc_top/abstract
 HANDOFF_SLICE_RUN ?= build/signoff/qpc_slice_eco
 HANDOFF_TOP_RUN ?= build/signoff/qpc_top_eco
 HANDOFF_FLAT ?= build/eco/qpc_top/flat
+else ifeq ($(HANDOFF),grade)
+HANDOFF_SLICE ?= build/grade/qpc_slice
+HANDOFF_TOP ?= build/grade/qpc_top
+HANDOFF_TOP_GDS ?= build/grade/qpc_top/final.gds
+HANDOFF_VIEWS ?= build/grade/qpc_top/abstract
+HANDOFF_SLICE_RUN ?= build/signoff/qpc_slice_1200
+HANDOFF_TOP_RUN ?= build/signoff/qpc_top_1200
+HANDOFF_FLAT ?= build/grade/qpc_top/flat
+HANDOFF_FUNC_SDC_SUFFIX := _1200
 else
-$(error HANDOFF is frozen or eco, not $(HANDOFF))
+$(error HANDOFF is frozen, eco or grade, not $(HANDOFF))
 endif
 HANDOFF_TOP ?= $(TOP)
 
@@ -33,10 +43,13 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 handoff_level = $(1)/layout/final.odb=$(2)/final.odb $(1)/layout/final.v=$(4)/layout/final.v $(1)/layout/final.gds=$(3) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)/parasitics/$(corner).spef=$(4)/parasitics/$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(1)/constraints/$(1).$(mode).sdc=constraints/$(1).$(mode).sdc \
+	$(foreach mode,$(HANDOFF_MODES),$(1)/constraints/$(1).$(mode).sdc=$(call handoff_sdc,$(1),$(mode)) \
 		$(1)/timing/$(mode)/SS/setup.rpt=$(4)/timing/$(mode)/SS/setup.rpt \
 		$(1)/timing/$(mode)/FF/hold.rpt=$(4)/timing/$(mode)/FF/hold.rpt)
 
+# The speed grade's functional constraints carry its own clock, under the
+# released names in the set
+handoff_sdc = constraints/$(1)$(if $(filter func,$(2)),$(HANDOFF_FUNC_SDC_SUFFIX)).$(2).sdc
 HANDOFF_VIEW_FILES := qpc_slice.lef qpc_slice_ss.lib qpc_slice_tt.lib qpc_slice_ff.lib
 HANDOFF_FLAT_FILES = $(foreach run,$(FLAT_RUNS),$(run)_summary.txt) \
 	$(foreach run,$(filter %_SS,$(FLAT_RUNS)),$(run)_setup.txt) $(foreach run,$(filter %_FF,$(FLAT_RUNS)),$(run)_hold.txt)
@@ -107,10 +120,16 @@ $(HANDOFF_OUT)/MANIFEST: $(HANDOFF_FILES) $(abspath $(HANDOFF_SLICE_RUN)/report.
 .PHONY: handoff handoff-manifest handoff-check handoff-check-selftest
 handoff: $(HANDOFF_OUT)/MANIFEST
 
-# The committed manifest, from the set just built
-handoff-manifest: $(HANDOFF_OUT)/MANIFEST
-	@mkdir -p $(dir $(HANDOFF_MANIFEST))
-	cp $< $(HANDOFF_MANIFEST)
+# The committed manifest, from a set that a make signoff built at a commit
+# without local changes. HANDOFF_FROM names the build folder of that run,
+# such as a clean checkout's.
+HANDOFF_FROM ?= build
+handoff-manifest:
+	@manifest=$(HANDOFF_FROM)/handoff/$(HANDOFF)/MANIFEST; \
+	  test -f $$manifest || { echo "handoff: no $$manifest"; exit 1; }; \
+	  ! grep -q "^# commit .*, with local changes" $$manifest || { echo "handoff: $$manifest was written with local changes"; exit 1; }; \
+	  grep -q "^# make signoff (" $$manifest || { echo "handoff: $$manifest was not written in a make signoff run"; exit 1; }; \
+	  mkdir -p $(dir $(HANDOFF_MANIFEST)); cp $$manifest $(HANDOFF_MANIFEST); echo "$(HANDOFF_MANIFEST) from $$manifest"
 
 handoff-check: $(HANDOFF_OUT)/MANIFEST
 	$(HANDOFF_SCRIPT) check $(HANDOFF_OUT) --manifest $(HANDOFF_MANIFEST)

@@ -14,6 +14,7 @@ proc slice_class {start end} {
   }
   if {[regexp $macro $end]} { return "update loop" }
   if {[regexp {^u_ring_node\.} $start] || [regexp {^u_ring_node\.} $end]} { return "ring node" }
+  if {[regexp {^u_regs\.} $end]} { return "counters" }
   return "other"
 }
 
