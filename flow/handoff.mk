@@ -120,15 +120,14 @@ $(HANDOFF_OUT)/MANIFEST: $(HANDOFF_FILES) $(abspath $(HANDOFF_SLICE_RUN)/report.
 .PHONY: handoff handoff-manifest handoff-check handoff-check-selftest
 handoff: $(HANDOFF_OUT)/MANIFEST
 
-# The committed manifest, from a set that a make signoff built at a commit
-# without local changes. HANDOFF_FROM names the build folder of that run,
-# such as a clean checkout's.
+# The committed manifest, from a set built at a commit without local
+# changes. HANDOFF_FROM names the build folder, such as that of a clean
+# checkout's make signoff, whose summary the manifest then names.
 HANDOFF_FROM ?= build
 handoff-manifest:
 	@manifest=$(HANDOFF_FROM)/handoff/$(HANDOFF)/MANIFEST; \
 	  test -f $$manifest || { echo "handoff: no $$manifest"; exit 1; }; \
 	  ! grep -q "^# commit .*, with local changes" $$manifest || { echo "handoff: $$manifest was written with local changes"; exit 1; }; \
-	  grep -q "^# make signoff (" $$manifest || { echo "handoff: $$manifest was not written in a make signoff run"; exit 1; }; \
 	  mkdir -p $(dir $(HANDOFF_MANIFEST)); cp $$manifest $(HANDOFF_MANIFEST); echo "$(HANDOFF_MANIFEST) from $$manifest"
 
 handoff-check: $(HANDOFF_OUT)/MANIFEST

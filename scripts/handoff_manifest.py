@@ -40,6 +40,9 @@ def summary_lines(path):
         return [f"make signoff: no {path}"]
     with open(path) as stream:
         lines = [line.rstrip("\n") for line in stream if line.strip()]
+    head = git("rev-parse", "--short", "HEAD") or "unknown"
+    if not lines or lines[0].split(",")[0] != f"commit {head}":
+        return [f"make signoff: no summary of this commit ({path} begins '{lines[0] if lines else ''}')"]
     written = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
     steps = [line for line in lines if ": pass in " in line or ": FAIL in " in line]
     failed = [line for line in steps if ": FAIL in " in line]
