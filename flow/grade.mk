@@ -76,7 +76,9 @@ GRADE_VARS = SLICE=$(GRADE)/qpc_slice TOP=$(GRADE)/qpc_top \
 	SLICE_JSON=$(GRADE)/designs/qpc_slice.json TOP_JSON=$(GRADE)/designs/qpc_top.json \
 	SLICE_SETTINGS=$(GRADE_SLICE_DIR)/settings.tcl \
 	SLICE_FLOORPLAN_TCL=$(GRADE_SLICE_DIR)/floorplan.tcl SLICE_PLACE_TCL=$(GRADE_SLICE_DIR)/place.tcl \
-	SLICE_ROUTE_TCL=$(GRADE_SLICE_DIR)/route.tcl \
+	SLICE_ROUTE_TCL=$(GRADE_SLICE_DIR)/route.tcl TOP_STAGES=flow/qpc_top_1200 \
+	TOP_FLOW_EXTRA="flow/qpc_top_1200/port_buffers.tcl flow/qpc_top/floorplan.tcl flow/qpc_top/place.tcl \
+		flow/qpc_top/cts.tcl flow/qpc_top/route.tcl" \
 	SLICE_FLOW_EXTRA="flow/qpc_slice/settings.tcl flow/qpc_slice/pdn.tcl $(GRADE_SLICE_DIR)/pins.tcl \
 		$(GRADE_SLICE_DIR)/floorplan.tcl $(GRADE_SLICE_DIR)/place.tcl $(GRADE_SLICE_DIR)/route.tcl \
 		flow/floorplan.tcl flow/place.tcl flow/route.tcl" \

@@ -1,0 +1,2 @@
+# The released top's floorplan stage
+source flow/qpc_top/floorplan.tcl

@@ -1,0 +1,2 @@
+# The released top's place stage
+source flow/qpc_top/place.tcl
