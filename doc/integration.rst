@@ -586,3 +586,36 @@ the run named in the README.
 In shift mode the ECO design has at least +4,495.0 ps of setup and +11.1 ps
 of hold. The code bits' new logic after the event register shows in the
 paths out of each slice, which keep at least 98.9 ps of setup at SS.
+
+The speed grade
+---------------
+
+The 1.2 GHz speed grade (``qpc_slice_1200``, ``qpc_top_1200``) is the
+released function laid out again for a core clock of 833.333 ps at SS. The
+slice is synthesized anew from the ECO design's sources, so the length
+check's flop now sits on a scan chain, and it is placed and routed in the
+released outline with the released pins (``make grade-check-pins`` holds them
+to the released DEF). The top is laid out again in the released floorplan,
+with the grade's slice in the same four places.
+
+A chip team that takes the speed grade in place of release 1.0 changes the
+following.
+
+* The core clock's constraints: 833.333 ps, with the scan ports on ``clk`` at
+  half of it (416.667 ps) and the bounds between ``clk`` and ``ring_clk`` at
+  one period, as in ``constraints/qpc_top_1200.func.sdc``. The top's port
+  budgets are unchanged in picoseconds, so the logic behind the packet,
+  completion and event ports has 108 ps less than before (specification,
+  section "Speed grade").
+* The hand-off set: ``make handoff HANDOFF=grade`` copies it into
+  ``build/handoff/grade``, with the same files as release 1.0's and the
+  grade's functional constraints under the released names.
+  ``handoff/grade.manifest`` lists it.
+* The slice's Liberty views, GDS and netlist, all new. The LEF is the
+  released one, byte for byte.
+* The scan chains: the slice's chain 1 holds one more flop, the length
+  check's, so the slice's chains hold 1,177, 1,178, 1,180 and 81 flops.
+
+The slice's port budgets stay at 300 ps, derived as in "Port budgets" above
+from the route between the top's registers and the slice's pins, which does
+not depend on the period. Each side keeps 833.333 - 28 - 300 = 505 ps.

@@ -579,3 +579,61 @@ The top grows with it. Its width is two slices, the 11.976 um gap between them
 (the slice width plus 12 um, rounded down to the slices' 0.048 um pin pitch),
 and 28 um at the east end for the 25 um keep-out. Its height is two slices
 and the 68.31 um spine.
+
+Speed grade
+-----------
+
+The 1.2 GHz speed grade is the released function, the frozen RTL with the
+length check, built again for a core clock of 833.333 ps at SS, 0.63 V,
+100 C. Its levels are ``qpc_slice_1200`` and ``qpc_top_1200``. They keep the
+released names, ports, clocks, modes, outlines, the slice's pin positions and
+the top's floorplan, so the grade's slice takes the released slice's four
+places as it is. Every other target in "Targets" holds unchanged, the top's
+port delays among them, since they are fixed times at the chip's edge.
+
+The budgets that follow from the shorter cycle are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (941.176 ps)
+     - Speed grade (833.333 ps)
+   * - Slice ports on ``clk`` (input and output, max)
+     - 300 ps
+     - 300 ps
+   * - Slice ports on ``clk`` (min)
+     - 0 ps in, -40 ps out
+     - 0 ps in, -40 ps out
+   * - Slice's own part of a port path at SS
+     - 613 ps
+     - 505 ps
+   * - Ring ports
+     - 2,750 ps
+     - 2,750 ps
+   * - Bound from ``ring_rst_n`` into ``clk``
+     - 3,691.176 ps
+     - 3,583.333 ps
+   * - Scan ports on ``clk`` (half the period)
+     - 470.588 ps
+     - 416.667 ps
+   * - Paths between ``clk`` and ``ring_clk``
+     - 941.176 ps
+     - 833.333 ps
+   * - Top logic behind the packet, completion and event ports
+     - 533, 443 and 488 ps
+     - 425, 335 and 380 ps
+
+The slice's port budgets come from the route between the top's registers and
+the slice pins, as in "Port budgets" of the integration notes, and that route
+does not depend on the period. The farthest pin still needs 268 ps at SS with
+its repeaters and the top's clock to output, and 300 ps with the skew, so the
+budgets stay. What changes is the time that each side keeps for itself, 833.333
+- 28 - 300 = 505 ps. The ring clock is unchanged, so the ring budgets are too.
+The reset of the ring still may arrive as late as its ring budget and then
+needs one core period, hence 2,750 + 833.333 ps.
+
+Throughput and latency count in cycles, so the event latency stays at 16
+cycles and the hot queue pair gains with the clock. The run record "Speed
+grade at 1.2 GHz" gives the reading of release 1.0 at this period and the
+closure.

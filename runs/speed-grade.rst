@@ -1,0 +1,164 @@
+Speed grade at 1.2 GHz: reading of release 1.0 and closure
+===========================================================
+
+The speed grade runs the released function (the frozen RTL with the late
+change) with ``clk`` at 833.333 ps at SS, in the released slice outline and
+top floorplan. Before building anything we timed the released layouts at the
+new period, to see which classes of paths miss and by how much.
+
+Release 1.0 at 833.333 ps
+-------------------------
+
+``make grade-study`` times the ECO design's sign-off netlists and
+parasitics (runs ``qpc_slice-eco`` and ``qpc_top-eco`` of release 1.0) with
+the speed grade's constraints: the slice alone, the top alone with the
+slice's views, and both levels flat, each at SS for setup and FF for hold in
+both modes. ``scripts/timing_classes.tcl`` sorts every failing endpoint into
+a class by the names of its start and end (``scripts/classes/``) and keeps
+the worst path of each class. The listings are in
+``build/grade/study/*_endpoints.txt``.
+
+Only setup at SS in functional mode fails. Hold at FF and shift mode pass at
+both levels and flat, since neither depends on the core clock's period.
+
+.. list-table:: Failing endpoints at SS, functional mode, 833.333 ps
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Worst slack
+     - Endpoints
+     - Worst path: cells (SLVT), cell delay, wire delay, wire
+   * - slice
+     - update loop
+     - -81.8 ps
+     - 739
+     - 26 (13), 753.6 ps, 7.8 ps, 103.5 um, ``op_desc[97]`` to ``write_ctx[2][105]``
+   * - slice
+     - counters
+     - -72.6 ps
+     - 19
+     - 21 (0), 762.7 ps, 3.5 ps, 32.8 um, ``u_regs.untracked[0]`` to ``[28]``
+   * - slice
+     - memory read into the decoders
+     - -64.4 ps
+     - 135
+     - 17 (3), 569.7 ps, 10.9 ps, 92.8 um, tag macro ``rd_out[1]`` to ``way_hit[0]``
+   * - slice
+     - descriptor queue, ports, ring node
+     - none
+     - 0
+     -
+   * - top
+     - ingress and ICRC
+     - -24.2 ps
+     - 5
+     - 26 (20), 673.9 ps, 2.6 ps, 36.9 um, ``u_ingress.c_read`` to ``head_q[55]``
+   * - top
+     - ports (``evt_tready``)
+     - -15.8 ps
+     - 47
+     - 10 (6), 288.0 ps, 9.5 ps, 104.3 um, ``evt_tready`` to ``u_event_fifo.evt_tdata[103]``
+   * - top
+     - event merge and FIFO
+     - -8.6 ps
+     - 2
+     - 25 (16), 670.0 ps, 13.1 ps, 135.6 um, ``u_event_merge.last[0]`` to ``rec_data[11]``
+   * - top
+     - hash and dispatch, slice boundary
+     - none
+     - 0
+     -
+   * - flat
+     - inside the slices (update loop, counters, memory read)
+     - -87.0, -72.6, -64.3 ps
+     - 2,956, 76, 540
+     - as in the slice alone
+   * - flat
+     - top classes, slice boundary
+     - as at the top alone; ports -20.1 ps (49)
+     - 5, 49, 2, 0
+     - as at the top alone
+
+The wire on the worst paths is short (under 14 ps), so the misses are logic
+depth, and the slice's classes need 8 to 10% less cell delay. Two things in
+the paths say that synthesis for the shorter clock comes first. The counters
+are 32-bit incrementers built as ripple chains of 20 OR gates, which the
+released synthesis could afford at 941 ps. And the loop's worst path already
+has half of its cells in SLVT, so SLVT alone on the released netlist would
+not gain the 82 ps. Nothing fails at the slice boundary or in the descriptor
+queue, so the slice's port budgets were not the limit.
+
+Attempt 1: synthesis for 833 ps
+-------------------------------
+
+The slice was synthesized again from the ECO sources, now with the length
+check's flop in the netlist and on a scan chain, against the 833.333 ps
+constraints and at high effort (``make grade-synth-slice``). The synthesis
+estimate missed by 15 ps, with 7.8% of the cells in SLVT. The layout ran the
+released stage scripts with two changes: the released pins, placed from a
+committed list (``flow/qpc_slice_1200/pins.tcl``, written by
+``scripts/slice_pins.py`` from the released DEF and checked against it by
+``make grade-check-pins``), and no second pin placement after global
+placement. Repair in every stage swaps Vt and sizes cells as in release 1.0.
+
+Sign-off timing of this layout (``signoff run --only
+timing,electrical``) passed: setup +19.9 ps at SS and hold +9.9 ps at FF. But
+the target check failed:
+
+.. code-block:: text
+
+   note: slice: SLVT on 2332 of 22799 cells, 10.2% (at most 35%)
+   FAIL utilization 54.0% is over the target of 54%
+
+The slice held 11,979.3 um2 of cells, taps and memories, 54.02% of the
+released outline, against 53.87% in release 1.0. Of the 32.5 um2 more, 17 um2
+was logic and 15 um2 buffers and inverters. The setup repair on the global
+routes had resized 7,985 cells (2,685 up, 4,327 to another Vt) against an
+estimate of -6.3 ps, which sign-off later read as +19.9 ps. A synthesis at
+the highest effort saved 12 um2 before layout and 2 um2 after it (54.01%),
+so the area comes from repair, not from synthesis.
+
+Attempt 2: repair within the outline
+------------------------------------
+
+The outline is the released one, so repair may use only the area that the
+target leaves. The grade's route stage (``flow/qpc_slice_1200/route.tcl``)
+caps setup repair on the global routes at 53.8% utilization, which leaves the
+hold repair that follows about 0.2% (44 um2). The repair then sized 1,437
+cells up, 1,974 down and 3,867 to another Vt, reached 0 ps at global route,
+and the hold repair added 469 buffers. The slice holds 11,946.4 um2, 53.87%.
+
+.. list-table:: Slice, before and after
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (941 ps)
+     - Attempt 1 (833 ps)
+     - Attempt 2 (833 ps)
+   * - Utilization
+     - 53.87%
+     - 54.02%
+     - 53.87%
+   * - SLVT share as placed
+     - 3.5%
+     - 11.0%
+     - 11.0%
+   * - Hold buffers, clock tree stage
+     - 2,258
+     - 2,176
+     - 2,176
+   * - Hold buffers, routing stage
+     - 364
+     - 436
+     - 469
+
+Hold buffers are counted from the layout logs (``Inserted N hold buffers``);
+the top of the speed grade took 2,545 at the clock tree stage and 1,869 on
+the global routes, against 2,798 and 1,985 in release 1.0.
+
+The other physical means were not needed. No class failed after synthesis,
+so the loop's cells keep the released placement settings and the clock tree
+has no useful skew. The slice's port budgets were derived again for the
+shorter cycle (specification, section "Speed grade"); they stay at 300 ps,
+since they follow the route from the top's registers, not the period.
