@@ -13,6 +13,7 @@ include flow/top.mk
 -include flow/grade.mk
 -include flow/equiv_final.mk
 -include flow/handoff.mk
+-include formal/formal.mk
 
 SIGNOFF ?= signoff
 LEVELS := qpc_slice qpc_top
