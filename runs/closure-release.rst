@@ -51,10 +51,12 @@ ECO RTL, and the slice's mutants check then caught 29 of 30 (``signoff run
 
 Survivor 96 forces the ring node's request low on a branch taken at the
 second byte of a frame that the node took, one cycle after the node was free,
-when the request is always low already. A k-induction proof (SymbiYosys, on a
-copy of ``qpc_ring_node`` with the core's acknowledge left free, not kept in
-the repository) showed the request low there, a cover reached the branch,
-and a false variant of the property failed. No test can catch it. Survivor 12
+when the request is always low already. A k-induction proof showed the
+request low there, a cover reached the branch, and a false variant of the
+property failed. No test can catch it. That first proof was not kept; the
+proof in ``formal/`` (``make formal-survivors``, run record "Formal proofs of
+mutant survivors 96 and 100") replaces it, binding its check into
+``qpc_ring_node`` as ``rtl/`` has it, with the core's acknowledge left free. Survivor 12
 removes the reset of the memories' write data register, which reaches a
 memory only under ``write_way``, itself reset, and we found no port that can
 show it. Survivors 90 and 106 take the reset out of the event register's
@@ -63,8 +65,10 @@ the interface gives ``evt_data`` a meaning only in a cycle with ``evt_valid``
 high, so the bench does not read it otherwise. Survivor 2 needs a counter
 past 2^21 events, which no short run reaches. The top's control survivor
 (19 of 20 caught) is survivor 100, ``'!rst_n' stuck at 0`` in the enable of
-the clock gate of ``u_event_merge.g_slice[3].g_entry[3]``, which was not
-traced.
+the clock gate of ``u_event_merge.g_slice[3].g_entry[3]``. It was traced
+later: a proof over two copies of the event merge shows that the mutant can't
+change the merge's outputs in functional mode (run record "Formal proofs of
+mutant survivors 96 and 100").
 
 Flat against block timing
 -------------------------
@@ -137,7 +141,10 @@ points of the slice in 10 s and 1,265 of 1,265 of the top in 8 s, nothing
 undecided. It compares at outputs, memory pins and the slices' pins, so the
 14 write data bits and the 23 event bits are checked directly and the 38
 decoder and ICRC bits through what they drive. A swapped gate in the gap count
-and in the tag decoder was found (exit 1). A swapped gate in the ICRC ended
+and in the tag decoder was found (exit 1). The gap count's swap was later
+found to depend on machine load and gave way to one in the next expected PSN
+(run record "Speed grade at 1.2 GHz", section "Equivalence self-test"). A
+swapped gate in the ICRC ended
 undecided after about 500 s (exit 2), so ``equiv-final-selftest-icrc`` stays a
 listed miss: the check shows no difference there.
 

@@ -162,3 +162,54 @@ so the loop's cells keep the released placement settings and the clock tree
 has no useful skew. The slice's port budgets were derived again for the
 shorter cycle (specification, section "Speed grade"); they stay at 300 ps,
 since they follow the route from the top's registers, not the period.
+
+Equivalence self-test
+---------------------
+
+The equivalence self-test on the slice's gap count depended on machine load.
+Its swap (``evt_data[20]``) shows only in a GAP record, which needs a hit on a
+stored flow and then a PSN beyond the window, and the checker reaches that
+state only through timed random walks from reset. It found the swap after 700
+and 1,068 frames on a quiet machine, and ended undecided under load (exit 2
+after 491 s in the release-1.0 run, and after 364 s in a rerun with the load
+rising to 5.8). The checker's only bound that does not count time
+(``budget_steps``) drops the synthesis-stage hints, and with it even the
+undamaged slice check ended undecided, so the bound stays in wall time. The
+gap-count case gave way to the next expected PSN that a new flow writes to
+the context memory (``write_ctx[0][100]``, a swapped XOR in the per-flow
+machine's PSN adder), which shows at ``g_way[0].u_ctx_ram.u_ram.wd_in[127]``
+on one of the first operations after the table clear. The decoder case
+stays, and the ICRC case stays a listed miss.
+
+.. code-block:: text
+
+   _31402_: XOR2x2_ASAP7_75t_L swapped for XNOR2x2_ASAP7_75t_L, 2 gates before \write_ctx[0][100]$_SDFF_PP0_
+   qpc_slice: NOT-EQUIVALENT (exit 1), 0 of 1032 compare points proved, 0 open, skipped or one-sided, 26.1 s wall, 59.0 s CPU
+     differs: g_way[0].u_ctx_ram.u_ram.wd_in[127] against g_way[0].u_ctx_ram.u_ram.wd_in[127], after 552 frames
+
+Three runs of ``make equiv-final-selftest`` in a row, while sign-off and
+layout runs of the speed grade shared the machine, found both swaps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Load (1 min)
+     - make
+     - Next PSN
+     - Decoder
+   * - 1
+     - 6.25
+     - exit 0, 66.1 s
+     - exit 1, 27.6 s
+     - exit 1, 35.3 s
+   * - 2
+     - 6.35
+     - exit 0, 61.5 s
+     - exit 1, 27.7 s
+     - exit 1, 30.9 s
+   * - 3
+     - 6.10
+     - exit 0, 58.6 s
+     - exit 1, 26.1 s
+     - exit 1, 29.7 s
