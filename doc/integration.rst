@@ -619,3 +619,48 @@ following.
 The slice's port budgets stay at 300 ps, derived as in "Port budgets" above
 from the route between the top's registers and the slice's pins, which does
 not depend on the period. Each side keeps 833.333 - 28 - 300 = 505 ps.
+
+The speed grade's figures come from its own sign-off runs, ``qpc_slice_1200``
+and ``qpc_top_1200``, and from its flat timing (``make grade-flat-timing``),
+all on the same layouts as the run named in the README.
+
+.. list-table:: Speed grade, functional mode
+   :header-rows: 1
+
+   * - Check
+     - Setup at SS
+     - Hold at FF
+   * - Slice alone
+     - +18.8 ps
+     - +9.8 ps
+   * - Top, slices as views
+     - +18.2 ps
+     - +12.7 ps
+   * - Flat, worst of all paths
+     - +18.6 ps
+     - +9.8 ps
+
+.. list-table:: Speed grade, flat timing in each placement (ps)
+   :header-rows: 1
+
+   * - Instance
+     - Setup inside, into, out of
+     - Hold inside, into, out of
+   * - ``u_slice0``
+     - 18.6, 41.1, 20.5
+     - 9.8, 42.0, 83.5
+   * - ``u_slice1``
+     - 18.6, 43.0, 64.6
+     - 9.8, 49.5, 69.3
+   * - ``u_slice2``
+     - 18.6, 58.7, 43.8
+     - 9.8, 38.2, 78.7
+   * - ``u_slice3``
+     - 18.6, 84.2, 40.0
+     - 9.8, 42.3, 69.7
+
+In shift mode the speed grade has at least +4,521.9 ps of setup and +9.8 ps
+of hold. The least setup at a slice boundary, 20.5 ps, is on the path from
+the last flop of ``u_slice0``'s chain 1 to the top's ``scan_out[1]``, which in
+functional mode has half the period as its budget. The worst path inside the
+slices (+18.6 ps) is the same memory read into ``way_hit`` in all four.
