@@ -49,3 +49,9 @@ record-slice-eco,2026-12-26,qpc_slice,eco,26.1,0.0,11.2,0,0,3434.7,22601,ECO sli
 record-top-eco,2026-12-26,qpc_top,eco,84.4,0.0,12.9,0,0,4524.6,27776,ECO top whole run with --record and the ECO slice's views; SIGNOFF PASS 29 checks
 flat-eco,2026-12-26,qpc_top,flat,20.9,0.0,11.1,,,,,ECO design's flat timing; per instance inside 20.9 to 26.1 setup and 11.1 hold; shift +4495.0 and +11.1
 release-1.0,2026-12-26,both,signoff,,,,,,,,make signoff from a clean clone of 8ab227d (records of 109c53b pulled before the tops) in 139 min; SIGNOFF PASS with the release bars at all four levels; every own check passed but equiv-final-selftest (undecided)
+grade-study,2026-12-26,both,signoff,-87.0,,,,,,,release 1.0 layouts timed at 833.333 ps (make grade-study); slice update loop -81.8 (739 ends); counters -72.6; memory read -64.4; top ingress -24.2; evt_tready -15.8; merge -8.6; hold and shift clean
+grade-slice-1,2026-12-26,qpc_slice_1200,route,19.9,0.0,9.9,0,0,11979.3,22799,synthesis for 833 ps at high effort with the released flow and pins; sign-off timing only; 54.02% utilization over the 54% target
+grade-slice-2,2026-12-26,qpc_slice_1200,signoff,18.8,0.0,9.8,0,0,11946.4,22889,setup repair on the global routes capped at 53.8%; 53.87%; whole run with --record; FAIL on the locked bench's resets watchdog (bench coverage mutants gatesim) before the pending rows
+grade-top-1,2026-12-26,qpc_top_1200,route,12.0,0.0,12.2,0,,,,released top flow with the grade's slice views; sign-off timing only; port_buffers failed on rst_n and ring_rst_n
+grade-top-2,2026-12-26,qpc_top_1200,signoff,18.2,0.0,12.7,0,0,4531.4,,repair keeps the input ports' buffers; whole run with --record; levels failed on the slice's FAIL report; bench coverage mutants gatesim open
+grade-flat,2026-12-26,qpc_top_1200,flat,18.6,0.0,9.8,,,,,speed grade's flat timing; inside each slice 18.6 setup and 9.8 hold; least at a boundary 20.5; shift +4521.9 and +9.8

@@ -157,6 +157,17 @@ Hold buffers are counted from the layout logs (``Inserted N hold buffers``);
 the top of the speed grade took 2,545 at the clock tree stage and 1,869 on
 the global routes, against 2,798 and 1,985 in release 1.0.
 
+Sign-off of the slice
+~~~~~~~~~~~~~~~~~~~~~
+
+The whole run of this layout (``signoff run signoff/qpc_slice_1200.toml
+--record``) passed 25 checks, among them ``frozen`` (pins, pin order and
+outline unchanged from the released DEF), ``equiv``, ``rtl``, ``crossings``,
+``drc``, ``ir`` (0.18% on VDD, 0.19% on VSS) and ``slack``: setup +18.8 ps at
+SS (a tag memory's read into ``way_hit[1]``) and hold +9.8 ps at FF. It failed
+``bench``, ``coverage``, ``mutants`` and ``gatesim``, all on one run of the
+locked bench (see "The bench's watchdog" below).
+
 The other physical means were not needed. No class failed after synthesis,
 so the loop's cells keep the released placement settings and the clock tree
 has no useful skew. The slice's port budgets were derived again for the
@@ -213,3 +224,92 @@ layout runs of the speed grade shared the machine, found both swaps:
      - exit 0, 58.6 s
      - exit 1, 26.1 s
      - exit 1, 29.7 s
+
+The top
+-------
+
+The top was laid out again with the released flow and floorplan, the
+grade's constraints and the grade's slice views. Sign-off timing passed at
+once (setup +12.0 ps, hold +12.2 ps), but ``electrical`` failed:
+
+.. code-block:: text
+
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: ring_rst_n, rst_n
+
+In release 1.0 each reset port drives one buffer that the placement's repair
+left (``rebuffer486`` for ``rst_n``). At 833 ps the setup repair of the clock
+tree stage took those buffers out, since the reset synchronizers' paths are
+bounded by one period, and the ports then met the synchronizers directly. The
+grade's clock tree and routing stages (``flow/qpc_top_1200/``) now mark each
+input port's lone buffer as not to be touched before repair. The whole run
+then passed 24 checks (setup +18.2 ps, hold +12.7 ps, drop 1.5%, 232.0 mW),
+with the four bench checks open for the same run of the bench, and failed
+``levels``, because the slice's report of that time said FAIL; the pending
+rows came after the slice's run. A top's ``levels`` check takes an OPEN
+slice run as open.
+
+Flat timing
+-----------
+
+``make grade-flat-timing`` reads both sign-off runs' netlists and per-corner
+parasitics. Every group passes in both modes at SS and FF: functional setup
++18.6 ps (inside every slice, the same memory read) and hold +9.8 ps, shift
+setup +4,521.9 ps and hold +9.8 ps. The slice boundary keeps at least 20.5 ps
+of setup and 38.2 ps of hold. The figures of each placement are in the
+integration notes, section "The speed grade".
+
+Checks of our own
+-----------------
+
+All of these passed on the grade's layouts in the working repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``grade-check-pins`` (and its self-test)
+     - 324 pins equal to the released DEF's
+   * - ``grade-scan-shift-slice``, ``grade-scan-shift-top``
+     - 4 of 4 and 20 of 20 chains shift; the slice's chains hold every scan
+       flop, the length check's too
+   * - ``grade-fourstate-netlist``
+     - slice 1,823 checks, top 3,502 checks, no unknown control output
+   * - ``grade-equiv-final-slice``, ``grade-equiv-final-top``
+     - 1,032 of 1,032 and 1,265 of 1,265 compare points proved
+   * - ``grade-check-targets``, ``grade-check-floorplan-slice``,
+       ``grade-check-floorplan-top``, ``grade-check-bumps``
+     - 0 failures; slice 53.9%, SLVT 12.2% (slice) and 7.9% (top)
+
+The four-state run of the RTL is that of the ECO design (``eco-fourstate``),
+since the grade's RTL is the ECO design's.
+
+The bench's watchdog
+--------------------
+
+The locked bench's ``resets`` run, with the random reset and seed 5 that
+sign-off gives it, failed at both levels:
+
+.. code-block:: text
+
+   [cycle 70634] a ring read of the top takes 210 clk cycles
+   BENCH FAIL: [cycle 400001] watchdog: run still going after 400000 cycles
+
+The run sweeps a core reset over every cycle of a ring read, so its length
+in ``clk`` cycles grows with the ratio of ``clk`` to the unchanged 200 MHz
+``ring_clk``. The same binary at 941.176 ps reads 186 cycles and ends after
+353,152 cycles. A copy of the bench with only the case's watchdog raised to
+600,000 cycles passes at 833.333 ps after 423,434 cycles, with 634 packets and
+71 records checked. The design is the released one and the fault is the
+bench's fixed cycle budget. The bench is locked for this job, so the items
+stand in ``signoff/pending`` under both grade levels, and the release bars
+can't pass while they do. Coverage and mutants of the grade's RTL are those of
+the ECO design, whose runs judged the same RTL with the same bench.
+
+Not run
+-------
+
+No attempt was made at the classes that the reading named beyond synthesis
+and the utilization cap, since none failed after them: no placement of the
+loop's cells between the macros, no useful skew and no RTL change. The grade's
+``--release`` runs were not made, since the pending rows bar them.
