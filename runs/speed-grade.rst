@@ -242,7 +242,7 @@ tree stage took those buffers out, since the reset synchronizers' paths are
 bounded by one period, and the ports then met the synchronizers directly. The
 grade's clock tree and routing stages (``flow/qpc_top_1200/``) now mark each
 input port's lone buffer as not to be touched before repair. The whole run
-then passed 24 checks (setup +18.2 ps, hold +12.7 ps, drop 1.5%, 232.0 mW),
+then passed 24 checks (setup +18.2 ps, hold +12.7 ps, drop 1.60%, 232.0 mW),
 with the four bench checks open for the same run of the bench, and failed
 ``levels``, because the slice's report of that time said FAIL; the pending
 rows came after the slice's run. A top's ``levels`` check takes an OPEN
