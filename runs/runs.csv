@@ -55,3 +55,4 @@ grade-slice-2,2026-12-26,qpc_slice_1200,signoff,18.8,0.0,9.8,0,0,11946.4,22889,s
 grade-top-1,2026-12-26,qpc_top_1200,route,12.0,0.0,12.2,0,,,,released top flow with the grade's slice views; sign-off timing only; port_buffers failed on rst_n and ring_rst_n
 grade-top-2,2026-12-26,qpc_top_1200,signoff,18.2,0.0,12.7,0,0,4531.4,,repair keeps the input ports' buffers; whole run with --record; levels failed on the slice's FAIL report; bench coverage mutants gatesim open
 grade-flat,2026-12-26,qpc_top_1200,flat,18.6,0.0,9.8,,,,,speed grade's flat timing; inside each slice 18.6 setup and 9.8 hold; least at a boundary 20.5; shift +4521.9 and +9.8
+release-1.1,2026-12-26,all,signoff,,,,,,,,make signoff from a clean clone of bbc9506 with the locked limits beside it in 155 min (rc 0); every step passed; SIGNOFF PASS with the release bars at the four release 1.0 levels; speed grade OPEN (locked bench watchdog)
