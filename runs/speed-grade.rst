@@ -313,3 +313,13 @@ No attempt was made at the classes that the reading named beyond synthesis
 and the utilization cap, since none failed after them: no placement of the
 loop's cells between the macros, no useful skew and no RTL change. The grade's
 ``--release`` runs were not made, since the pending rows bar them.
+
+The release run
+---------------
+
+``make signoff`` of bbc9506 in a clean clone (run ``release-1.1``, 155
+minutes) rebuilt the grade's layouts to the same hand-off set as the working
+repository's (``handoff-check-grade``, 36 files), passed every own check of
+the grade, and ended both grade levels ``SIGNOFF OPEN`` (slice 26 checks
+passed, top 25) with the figures above. The top's ``levels`` check was open,
+not failed, since the slice's run was open. The README gives its summary.
