@@ -94,11 +94,6 @@ SIGNOFF_NAMES := qpc_slice qpc_slice_eco qpc_slice_1200 qpc_top qpc_top_eco qpc_
 # every main figure must lie near its row in runs/signoff.csv. The rows are
 # written by runs of their own, with SIGNOFF_MODE=--record, and committed.
 SIGNOFF_MODE ?= --release
-# The speed grade's levels have rows in signoff/pending (the locked bench's
-# resets run outlasts its watchdog at 833 ps), and a release run allows none,
-# so they run whole and end SIGNOFF OPEN while those rows stand.
-GRADE_SIGNOFF_MODE ?=
-signoff-qpc_slice_1200 signoff-qpc_top_1200: SIGNOFF_MODE = $(GRADE_SIGNOFF_MODE)
 $(addprefix signoff-,$(SIGNOFF_NAMES)):
 	$(SIGNOFF) run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) --out build/signoff/$(@:signoff-%=%)
 

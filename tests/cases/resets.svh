@@ -210,6 +210,11 @@ task automatic test_resets();
   ring_access(0, 0, 8'h00, 32'h0, returned, reply);
   longest = int'(cycle) - duration;
   note($sformatf("a ring read of the top takes %0d clk cycles", longest));
+  // The sweep below has two passes of (longest + 2) / sweep_step + 1 steps, each a ring read cut by a core
+  // reset, the wait for ready and two ring writes; a step takes about 2.5 ring reads and 300 clk cycles.
+  // The ring reads set its length, so the watchdog follows the clk to ring_clk ratio: it allows 4 reads
+  // and 500 cycles a step, about 1.5 times the healthy run, and ends a hung sweep well within twice that.
+  watchdog_cycles = cycle + 64'(2 * ((longest + 2) / sweep_step + 1)) * 64'(4 * longest + 500);
   for (int delay = 0; delay <= longest + 2; delay += sweep_step) begin
     configure(32'd3, inject_setting);
     reset_during_read(0, 8'h00, 32'd3, delay, duration);
