@@ -52,6 +52,22 @@ build/signoff-%.bench.log: FORCE
 bench: eco-src
 	$(MAKE) -j4 --no-print-directory $(foreach config,$(BENCH_CONFIGS),build/signoff-$(config).bench.log)
 
+# The resets case's watchdog at 941 and 833 ps: the healthy run passes and a
+# bench whose ring clock stops is ended within twice its length. The self-test
+# gives it the case with its former fixed watchdog, which must fail at 833 ps.
+RESETS_CASE_FIXED := f915e60
+.PHONY: resets-watchdog resets-watchdog-selftest
+resets-watchdog: eco-src
+	scripts/resets_watchdog.sh build/eco/designs/qpc_top.json build/resets_watchdog
+
+resets-watchdog-selftest: eco-src
+	@rm -rf build/resets_watchdog_selftest && mkdir -p build/resets_watchdog_selftest/cases
+	git show $(RESETS_CASE_FIXED):tests/cases/resets.svh > build/resets_watchdog_selftest/cases/resets.svh
+	@if scripts/resets_watchdog.sh build/eco/designs/qpc_top.json build/resets_watchdog_selftest/run \
+	  build/resets_watchdog_selftest/cases; then \
+	  echo "resets-watchdog-selftest: FAIL, the fixed watchdog was not caught"; exit 1; \
+	else echo "resets-watchdog-selftest: pass, the fixed watchdog was caught"; fi
+
 # Constraints and taps of each level before routing, on its placed layout
 .PHONY: early
 early: place-slice place-top abstract-slice
