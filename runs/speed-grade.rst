@@ -306,6 +306,174 @@ stand in ``signoff/pending`` under both grade levels, and the release bars
 can't pass while they do. Coverage and mutants of the grade's RTL are those of
 the ECO design, whose runs judged the same RTL with the same bench.
 
+Slack correlation of the slice
+------------------------------
+
+Repair on the global routes aims at the flow's estimate, so the next job's
+repair targets depend on how far that estimate lies from sign-off. We timed
+the worst 20 setup endpoints of the grade's slice (func mode, SS) in three
+states, on the released grade layout (attempt 2; the layout of attempt 1,
+whose estimate of -6.3 ps sign-off read as +19.9 ps, is not kept):
+
+1. at global route, at the end of the route stage's repair, by sourcing the
+   grade's route stage from ``cts.odb`` with ``detailed_route`` replaced by a
+   report. It ended exactly as the stage's log (``wns max 0.0``, ``worst
+   slack min 10.7``), and the netlist it hands on is byte-identical to
+   ``final.v``. The worst setup slack there is +11.1 ps, which ``report_wns``
+   shows as 0.0 because it clips at zero;
+2. after detailed routing, on ``final.odb`` with the flow's own extraction
+   (``final.spef``);
+3. at sign-off, from the slack of every endpoint that the slice's sign-off
+   run writes beside its setup report (its worst five agree with the report).
+
+``scripts/correlation/run.sh`` runs every session (38 s at 4 threads) and
+prints the tables. Then we swapped one input at a time between states 1 and
+3 and timed the same endpoints again.
+
+.. list-table:: Setup slack (ps) of the slice's worst 20 endpoints at SS
+   :header-rows: 1
+
+   * - Endpoint
+     - Global route
+     - After route
+     - Sign-off
+   * - ``way_hit[1]``
+     - 12.32
+     - 15.35
+     - 18.77
+   * - ``way_hit[0]``
+     - 12.06
+     - 16.92
+     - 18.92
+   * - ``way_hit[3]``
+     - 11.13
+     - 15.78
+     - 19.08
+   * - ``way_hit[2]``
+     - 13.15
+     - 18.07
+     - 22.07
+   * - ``write_ctx[2][119]``
+     - 23.09
+     - 24.87
+     - 28.87
+   * - ``write_ctx[1][119]``
+     - 22.57
+     - 26.05
+     - 30.22
+   * - ``write_ctx[0][119]``
+     - 22.30
+     - 26.40
+     - 30.43
+   * - ``write_ctx[3][119]``
+     - 25.80
+     - 26.39
+     - 30.47
+   * - ``write_ctx[2][64]``
+     - 13.36
+     - 25.46
+     - 32.06
+   * - ``write_ctx[3][64]``
+     - 14.01
+     - 26.36
+     - 33.17
+   * - ``write_ctx[1][64]``
+     - 17.31
+     - 27.26
+     - 33.74
+   * - ``write_ctx[2][99]``
+     - 23.36
+     - 26.85
+     - 34.29
+   * - ``write_ctx[0][64]``
+     - 17.35
+     - 28.56
+     - 34.76
+   * - ``write_ctx[1][49]``
+     - 22.61
+     - 28.88
+     - 34.76
+   * - ``write_ctx[0][49]``
+     - 22.83
+     - 29.03
+     - 34.82
+   * - ``write_ctx[3][90]``
+     - 26.63
+     - 30.06
+     - 34.91
+   * - ``write_ctx[3][99]``
+     - 26.77
+     - 29.36
+     - 35.07
+   * - ``write_ctx[0][60]``
+     - 16.88
+     - 29.83
+     - 35.08
+   * - ``write_ctx[2][61]``
+     - 16.10
+     - 30.66
+     - 36.13
+   * - ``write_ctx[3][49]``
+     - 24.44
+     - 30.56
+     - 36.14
+   * - Mean of the 20
+     - 19.20
+     - 25.64
+     - 30.69
+
+.. list-table:: Where the gap from global route to sign-off comes from (ps)
+   :header-rows: 1
+
+   * - Swap
+     - Worst endpoint
+     - Mean of the 20
+   * - Clock nets, global-route estimate to the flow's extraction
+     - -1.82
+     - +0.77
+   * - Other nets, estimate to the flow's extraction
+     - +4.85
+     - +5.67
+   * - Clock nets, the flow's extraction to sign-off's
+     - -0.12
+     - -0.51
+   * - Other nets, the flow's extraction to sign-off's
+     - +3.38
+     - +5.48
+   * - Sign-off's Liberty files, derates and analysis settings
+     - 0.00
+     - 0.00
+   * - The layout tool's joint-input delay model off
+     - +0.03
+     - +0.05
+   * - Rest, between the two timers
+     - +0.13
+     - +0.03
+   * - Global route to sign-off
+     - +6.45
+     - +11.48
+
+The gap is parasitics. The global-route estimate is the most capacitive
+reading (47.8 pF in all, against 46.0 pF from the flow's extraction and
+43.0 pF from sign-off's), so the flow's estimate is pessimistic and never
+optimistic here. Sign-off's extraction gives 6.4% less capacitance than the
+flow's, with more of each net in coupling (the timers ground it in every
+state). Extracting ``final.odb`` again, once as the finish stage does and
+once with sign-off's cut resistances, gave a SPEF byte-identical to
+``final.spef``, so the difference is between the two extractors and not
+their rules or via values. The derates are the constraints' own in every
+state (0.95 and 1.05, memories 0.90 and 1.10), and the Liberty files that
+sign-off adds differ from the flow's only off these paths.
+
+Clock latency nearly cancels. The estimate puts the clock 11 to 13 ps later
+at both the launching and the capturing register, and the clock nets move
+the mean of the 20 by +0.26 ps (-1.94 ps at the worst endpoint, a tag
+memory's read into ``way_hit[1]`` behind the lookup clock gate). For the
+next job, repair on the global routes can aim at about 6 ps less than the
+slack that sign-off must show on the slice's worst paths, and about 11 ps
+less on the rest of the worst 20. Hold, the FF corner, the shift mode and
+the top were not correlated.
+
 Not run
 -------
 
