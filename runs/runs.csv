@@ -56,3 +56,6 @@ grade-top-1,2026-12-26,qpc_top_1200,route,12.0,0.0,12.2,0,,,,released top flow w
 grade-top-2,2026-12-26,qpc_top_1200,signoff,18.2,0.0,12.7,0,0,4531.4,,repair keeps the input ports' buffers; whole run with --record; levels failed on the slice's FAIL report; bench coverage mutants gatesim open
 grade-flat,2026-12-26,qpc_top_1200,flat,18.6,0.0,9.8,,,,,speed grade's flat timing; inside each slice 18.6 setup and 9.8 hold; least at a boundary 20.5; shift +4521.9 and +9.8
 release-1.1,2026-12-26,all,signoff,,,,,,,,make signoff from a clean clone of bbc9506 with the locked limits beside it in 155 min (rc 0); every step passed; SIGNOFF PASS with the release bars at the four release 1.0 levels; speed grade OPEN (locked bench watchdog)
+resets-watchdog,2026-12-26,qpc_top,bench,,,,,,,,make resets-watchdog: resets case healthy at 941.176 ps (353152 of 533161 cycles) and 833.333 ps (423434 of 641474); ring clock stopped in mid-sweep ended by the watchdog at 1.51 times the healthy run; self-test with the f915e60 case fails at 833 ps as it must
+grade-slice-3,2026-12-26,qpc_slice_1200,signoff,18.8,0.0,9.8,0,0,11946.4,22889,whole run with --record after the resets case's watchdog fix; SIGNOFF PASS 29 checks; bench 12 runs; coverage 99.81/99.60%; mutants 29/30 and 17/20; runs/signoff.csv unchanged
+grade-correlation,2026-12-26,qpc_slice_1200,route,11.1,,,,,,,scripts/correlation/run.sh on the grade slice; worst 20 setup endpoints: global route mean 19.20 ps; after route 25.64; sign-off 30.69; worst endpoint 12.32 / 15.35 / 18.77; gap is parasitics

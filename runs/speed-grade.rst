@@ -161,12 +161,19 @@ Sign-off of the slice
 ~~~~~~~~~~~~~~~~~~~~~
 
 The whole run of this layout (``signoff run signoff/qpc_slice_1200.toml
---record``) passed 25 checks, among them ``frozen`` (pins, pin order and
-outline unchanged from the released DEF), ``equiv``, ``rtl``, ``crossings``,
-``drc``, ``ir`` (0.18% on VDD, 0.19% on VSS) and ``slack``: setup +18.8 ps at
-SS (a tag memory's read into ``way_hit[1]``) and hold +9.8 ps at FF. It failed
-``bench``, ``coverage``, ``mutants`` and ``gatesim``, all on one run of the
-locked bench (see "The bench's watchdog" below).
+--record``) first passed 25 checks and failed ``bench``, ``coverage``,
+``mutants`` and ``gatesim``, all on one run of the bench (see "The resets
+case's watchdog" below). With the case's watchdog fixed, the whole run
+again with ``--record`` gave ``SIGNOFF PASS``, 29 checks, among them
+``frozen`` (pins, pin order and outline unchanged from the released DEF),
+``equiv``, ``rtl``, ``crossings``, ``drc``, ``ir`` and ``slack``: setup
++18.8 ps at SS (a tag memory's read into ``way_hit[1]``) and hold +9.8 ps at
+FF. The grade's own bench passed all 12 runs (16 items), gate-level
+simulation of the synthesis and final netlists 24 items, coverage 99.81% of
+lines and 99.60% of branches, and mutants 29 of 30 (all) and 17 of 20
+(control). The survivors are 13, 90, 96 and 106, as in the ECO design's run,
+whose RTL and bench are the same. Its 15 figures equal the committed rows of
+``runs/signoff.csv`` exactly, so the file did not change.
 
 The other physical means were not needed. No class failed after synthesis,
 so the loop's cells keep the released placement settings and the clock tree
@@ -284,27 +291,130 @@ All of these passed on the grade's layouts in the working repository:
 The four-state run of the RTL is that of the ECO design (``eco-fourstate``),
 since the grade's RTL is the ECO design's.
 
-The bench's watchdog
---------------------
+The resets case's watchdog
+-------------------------
 
-The locked bench's ``resets`` run, with the random reset and seed 5 that
-sign-off gives it, failed at both levels:
+The bench's ``resets`` run, with the random reset and seed 5 that sign-off
+gives it, first failed at both grade levels:
 
 .. code-block:: text
 
    [cycle 70634] a ring read of the top takes 210 clk cycles
    BENCH FAIL: [cycle 400001] watchdog: run still going after 400000 cycles
 
-The run sweeps a core reset over every cycle of a ring read, so its length
-in ``clk`` cycles grows with the ratio of ``clk`` to the unchanged 200 MHz
-``ring_clk``. The same binary at 941.176 ps reads 186 cycles and ends after
-353,152 cycles. A copy of the bench with only the case's watchdog raised to
-600,000 cycles passes at 833.333 ps after 423,434 cycles, with 634 packets and
-71 records checked. The design is the released one and the fault is the
-bench's fixed cycle budget. The bench is locked for this job, so the items
-stand in ``signoff/pending`` under both grade levels, and the release bars
-can't pass while they do. Coverage and mutants of the grade's RTL are those of
-the ECO design, whose runs judged the same RTL with the same bench.
+The run sweeps a core reset over every cycle of a ring read, of the top and
+of a slice, so its length in ``clk`` cycles grows with the ratio of ``clk`` to
+the unchanged 200 MHz ``ring_clk``. The fault was the case's fixed cycle
+budget, not the design. The case now sets its watchdog when the sweep starts,
+from the ring read's length L that it already measures, and nothing else in
+it changed (stimulus, seeds, checks and messages):
+
+.. code-block:: diff
+
+   @@ -210,6 +210,11 @@ task automatic test_resets();
+      ring_access(0, 0, 8'h00, 32'h0, returned, reply);
+      longest = int'(cycle) - duration;
+      note($sformatf("a ring read of the top takes %0d clk cycles", longest));
+   +  // The sweep below has two passes of (longest + 2) / sweep_step + 1 steps, each a ring read cut by a core
+   +  // reset, the wait for ready and two ring writes; a step takes about 2.5 ring reads and 300 clk cycles.
+   +  // The ring reads set its length, so the watchdog follows the clk to ring_clk ratio: it allows 4 reads
+   +  // and 500 cycles a step, about 1.5 times the healthy run, and ends a hung sweep well within twice that.
+   +  watchdog_cycles = cycle + 64'(2 * ((longest + 2) / sweep_step + 1)) * 64'(4 * longest + 500);
+      for (int delay = 0; delay <= longest + 2; delay += sweep_step) begin
+        configure(32'd3, inject_setting);
+        reset_during_read(0, 8'h00, 32'd3, delay, duration);
+
+That is the whole of ``git diff f915e60 -- tests/cases/resets.svh``. The
+first part of the run keeps its watchdog of 400,000 cycles.
+
+The step length came from a copy of the case that printed the cycle after
+each step, run at four periods (not kept):
+
+.. list-table:: The sweep at four clk periods (seed 5)
+   :header-rows: 1
+
+   * - clk period
+     - Ring read L
+     - Sweep starts
+     - Run ends
+     - Cycles a step
+   * - 0.750 ns
+     - 233
+     - 78,185
+     - 496,912
+     - 887
+   * - 0.833 ns
+     - 210
+     - 70,634
+     - 423,434
+     - 828
+   * - 0.941 ns
+     - 186
+     - 62,929
+     - 353,152
+     - 768
+   * - 1.250 ns
+     - 140
+     - 48,235
+     - 234,895
+     - 653
+
+A step takes 2.5 L + 300 cycles to within a few cycles, so the watchdog's
+4 L + 500 a step gives 1.50 to 1.52 times the healthy run at all four
+periods. At the two clocks that sign-off and CI run:
+
+.. list-table:: The new watchdog
+   :header-rows: 1
+
+   * - clk period
+     - Healthy run
+     - Watchdog
+     - Margin
+   * - 941.176 ps
+     - 353,152
+     - 533,161
+     - 51%
+   * - 833.333 ps
+     - 423,434
+     - 641,474
+     - 51%
+
+``make resets-watchdog`` shows that the watchdog stops a hung run. It builds
+the bench twice, as it is and with a deliberate fault, a ring clock that
+stops 200 us into the run (inside the sweep at both clocks), so that every
+ring access waits forever while ``clk`` runs on. The healthy runs pass, and
+the watchdog ends each faulted run at 1.51 times the healthy run's length:
+
+.. code-block:: text
+
+   0.941176 ns: ring read 186 cycles, healthy run 353152 cycles; faulted run ended at cycle 533162 (limit 533161, 1.51 of the healthy run): pass
+   BENCH FAIL: [cycle 533162] watchdog: run still going after 533161 cycles
+   0.833333 ns: ring read 210 cycles, healthy run 423434 cycles; faulted run ended at cycle 641475 (limit 641474, 1.51 of the healthy run): pass
+   BENCH FAIL: [cycle 641475] watchdog: run still going after 641474 cycles
+
+Its self-test (``make resets-watchdog-selftest``) gives it the case as it
+was at f915e60, and fails as it must, on the healthy run at 833 ps:
+
+.. code-block:: text
+
+   FAIL: healthy run at 0.833333 ns: BENCH FAIL: [cycle 400001] watchdog: run still going after 400000 cycles
+   resets-watchdog-selftest: pass, the fixed watchdog was caught
+
+The table below gives every bench run's cycles against its case's watchdog,
+from the bench runs with the new case (``scripts/bench_cycles.py`` over the
+logs of ``signoff run signoff/qpc_slice_eco.toml --only bench``,
+``signoff run signoff/qpc_slice.toml --only bench`` and the grade slice's
+whole run). The top levels run the same bench and cases. For ``resets`` the
+limit is the one the case sets at the sweep, computed from the run's note of
+L; for ``immediates,lengths`` it is the first case's 100,000 (the second
+sets 200,000).
+
+.. list-table:: Bench runs: clk cycles used against the case's watchdog
+   :header-rows: 1
+
+No case comes within 15% of its limit at either clock, so none is listed as
+a weakness. The closest is ``ecc`` at 76.9% of its 1,000,000 cycles at
+833.333 ps (74.5% at 941.176 ps), then ``table`` at 68.6%.
 
 Slack correlation of the slice
 ------------------------------
