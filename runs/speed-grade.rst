@@ -255,6 +255,14 @@ with the four bench checks open for the same run of the bench, and failed
 rows came after the slice's run. A top's ``levels`` check takes an OPEN
 slice run as open.
 
+With the resets case's watchdog fixed and the slice's whole run passing, the
+top's whole run with ``--record`` gave ``SIGNOFF PASS``, 29 checks, with
+``levels`` on the slice's passing run. Its own bench passed all 12 runs,
+gate-level simulation 24 items, coverage 99.90% of lines and 99.78% of
+branches, and mutants 29 of 30 (all) and 19 of 20 (control), with survivors
+2 and 100 as in the ECO design's run. Its 15 figures equal the committed rows
+of ``runs/signoff.csv``, which did not change.
+
 Flat timing
 -----------
 
