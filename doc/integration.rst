@@ -622,7 +622,8 @@ not depend on the period. Each side keeps 833.333 - 28 - 300 = 505 ps.
 
 The speed grade's figures come from its own sign-off runs, ``qpc_slice_1200``
 and ``qpc_top_1200``, and from its flat timing (``make grade-flat-timing``),
-all on the same layouts as the run named in the README.
+all on the same layouts as the run named in the README. Both levels pass the
+sign-off command's release bars, as release 1.0's do.
 
 .. list-table:: Speed grade, functional mode
    :header-rows: 1
