@@ -60,3 +60,4 @@ resets-watchdog,2026-12-26,qpc_top,bench,,,,,,,,make resets-watchdog: resets cas
 grade-slice-3,2026-12-26,qpc_slice_1200,signoff,18.8,0.0,9.8,0,0,11946.4,22889,whole run with --record after the resets case's watchdog fix; SIGNOFF PASS 29 checks; bench 12 runs; coverage 99.81/99.60%; mutants 29/30 and 17/20; runs/signoff.csv unchanged
 grade-correlation,2026-12-26,qpc_slice_1200,route,11.1,,,,,,,scripts/correlation/run.sh on the grade slice; worst 20 setup endpoints: global route mean 19.20 ps; after route 25.64; sign-off 30.69; worst endpoint 12.32 / 15.35 / 18.77; gap is parasitics
 grade-top-3,2026-12-26,qpc_top_1200,signoff,18.2,0.0,12.7,0,0,4531.4,,whole run with --record after the resets case's watchdog fix and the slice's passing run; SIGNOFF PASS 29 checks with levels; coverage 99.90/99.78%; mutants 29/30 and 19/20; runs/signoff.csv unchanged
+release-1.1b,2026-12-26,all,signoff,,,,,,,,make signoff from a clean clone of d32254b with the locked limits beside it in 180 min (rc 0); every step passed; SIGNOFF PASS with the release bars at all six levels (grade slice and top 30 checks each); flat timing of the three designs clean; hand-off sets match

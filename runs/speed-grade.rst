@@ -597,15 +597,35 @@ Not run
 
 No attempt was made at the classes that the reading named beyond synthesis
 and the utilization cap, since none failed after them: no placement of the
-loop's cells between the macros, no useful skew and no RTL change. The grade's
-``--release`` runs were not made, since the pending rows bar them.
+loop's cells between the macros, no useful skew and no RTL change. The slack
+correlation covers setup at SS on the slice only. ``make resets-watchdog``
+and its self-test run outside CI and outside ``make signoff``; the step
+lengths at 0.75 and 1.25 ns came from a scratch copy of the case that is not
+kept.
 
-The release run
----------------
+The release runs
+----------------
 
-``make signoff`` of bbc9506 in a clean clone (run ``release-1.1``, 155
-minutes) rebuilt the grade's layouts to the same hand-off set as the working
-repository's (``handoff-check-grade``, 36 files), passed every own check of
-the grade, and ended both grade levels ``SIGNOFF OPEN`` (slice 26 checks
-passed, top 25) with the figures above. The top's ``levels`` check was open,
-not failed, since the slice's run was open. The README gives its summary.
+The first ``make signoff``, of bbc9506 in a clean clone (155 minutes), ended
+both grade levels ``SIGNOFF OPEN`` on the case's fixed watchdog (slice 26
+checks passed, top 25), with the figures above.
+
+The second, of d32254b in a clean clone with the locked limits beside it and
+nothing pulled in (run ``release-1.1``, 180 minutes, exit 0), ran every level
+with the release bars and passed every step. All six levels gave ``SIGNOFF
+PASS`` with ``lock`` and ``record`` judged, the grade's with 30 checks each:
+
+.. code-block:: text
+
+   SIGNOFF PASS qpc_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS qpc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qpc_slice_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS qpc_top-eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS qpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS qpc_top_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every main figure equals the working repository's. The grade's flat timing
+passed in both modes (functional setup +18.6 ps at SS, hold +9.8 ps at FF;
+shift setup +4,521.9 ps), and its rebuilt hand-off set matches
+``handoff/grade.manifest`` file for file (36 files); the committed manifests
+now name this run. The README gives the whole summary.
