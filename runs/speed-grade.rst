@@ -606,9 +606,9 @@ kept.
 The release runs
 ----------------
 
-The first ``make signoff``, of bbc9506 in a clean clone (run ``release-1.1``, 155 minutes), ended
-both grade levels ``SIGNOFF OPEN`` on the case's fixed watchdog (slice 26
-checks passed, top 25), with the figures above.
+The first ``make signoff``, of bbc9506 in a clean clone (run ``release-1.1``,
+155 minutes), ended both grade levels ``SIGNOFF OPEN`` on the case's fixed
+watchdog (slice 26 checks passed, top 25), with the figures above.
 
 The second, of d32254b in a clean clone with the locked limits beside it and
 nothing pulled in (run ``release-1.1b``, 180 minutes, exit 0), ran every level
