@@ -46,6 +46,7 @@ def read_runs(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", required=True, help="folder of the cases (*.svh)")
+    parser.add_argument("--title", help="title of the table")
     parser.add_argument("runs", nargs="+", help="LABEL=FOLDER of a sign-off bench group")
     args = parser.parse_args()
     limits = case_limits(args.cases)
@@ -56,7 +57,7 @@ def main():
     names = sorted(set().union(*(runs.keys() for _, runs in columns)))
 
     near = []
-    print(".. list-table::")
+    print(".. list-table::" + (f" {args.title}" if args.title else ""))
     print("   :header-rows: 1\n")
     print("   * - Run")
     for label, _ in columns:
