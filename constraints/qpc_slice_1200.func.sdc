@@ -31,10 +31,19 @@ set_load 10 [get_ports {ring_out_* scan_out*}]
 # of skew between the top's register and ours and round up to 300 ps, in
 # both directions.
 #
-# For hold we take the nearest slice, whose top register sits at the pin. An
-# input then arrives after 27 ps (FF clock to output, early derate) less the
-# 30 ps of skew, which we round to 0. An output has to outlast the top
-# register's hold time at FF (9 ps with derate) plus the skew, so -40 ps.
+# For hold the released slice took the nearest slice, whose top register
+# sits at the pin, with the same 30 ps of skew: an input arrived after 27 ps
+# (FF clock to output, early derate) less the skew, rounded to 0, and an
+# output had to outlast the top register's hold time at FF (9 ps with
+# derate) plus the skew, -40 ps. In the top as built, the registers at the
+# slice ports lie in the spine and are clocked from the slices' own tree
+# branches. Timed with the slice's views at FF, its data reached every slice
+# input at least 49 ps after the slice needed it (descriptors; 54 ps for the
+# event credit) and the slice outputs reached the top's registers at least
+# 71 ps after they needed them (release 1.1). The grade takes 20 ps of each
+# into its budgets, so descriptors and credits in have a minimum of 20 ps and
+# events, credits and ring data out one of -20 ps. The top's own hold check
+# at every slice pin, through these views, holds the top to them.
 #
 # Ring hops run from one slice's register to the next slice's, the longest
 # from u_slice1 to u_slice2 across the spine: 412 um, 420 ps with repeaters
@@ -47,15 +56,15 @@ set ring [at_mean_arrival ring_clk]
 
 # Descriptors in, credits out
 set_input_delay {*}$core -max 300 [get_ports {op_data* op_valid}]
-set_input_delay {*}$core -min 0 [get_ports {op_data* op_valid}]
+set_input_delay {*}$core -min 20 [get_ports {op_data* op_valid}]
 set_output_delay {*}$core -max 300 [get_ports op_credit]
-set_output_delay {*}$core -min -40 [get_ports op_credit]
+set_output_delay {*}$core -min -20 [get_ports op_credit]
 
 # Events out, credits in
 set_output_delay {*}$core -max 300 [get_ports {evt_data* evt_valid}]
-set_output_delay {*}$core -min -40 [get_ports {evt_data* evt_valid}]
+set_output_delay {*}$core -min -20 [get_ports {evt_data* evt_valid}]
 set_input_delay {*}$core -max 300 [get_ports evt_credit]
-set_input_delay {*}$core -min 0 [get_ports evt_credit]
+set_input_delay {*}$core -min 20 [get_ports evt_credit]
 
 # Core reset, from the top's distribution register
 set_input_delay {*}$core -max 300 [get_ports rst_n]
@@ -65,7 +74,7 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$ring -max 2750 [get_ports {ring_in_* ring_rst_n}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_* ring_rst_n}]
 set_output_delay {*}$ring -max 2750 [get_ports ring_out_*]
-set_output_delay {*}$ring -min -40 [get_ports ring_out_*]
+set_output_delay {*}$ring -min -20 [get_ports ring_out_*]
 
 # Scan ports, half of their chain's period (chains 0 to 2 on clk, 3 on ring_clk)
 set_input_delay {*}$core -max 416.667 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]

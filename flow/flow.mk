@@ -52,6 +52,7 @@ SLICE_JSON := designs/qpc_slice.json
 SLICE_RTL := $(if $(wildcard $(SLICE_JSON)),$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_JSON)),rtl/common/qpc_pkg.sv $(filter-out rtl/common/qpc_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/slice/*.sv))
 SLICE := build/qpc_slice
 SLICE_SDC := constraints/qpc_slice.func.sdc
+SLICE_SHIFT_SDC := constraints/qpc_slice.shift.sdc
 
 # Settings and stage scripts. The speed grade's make call names its own, and
 # any further scripts that its stages read in SLICE_FLOW_EXTRA.
@@ -109,13 +110,13 @@ floorplan-slice: $(SLICE)/floorplan.odb
 
 # Placement
 $(SLICE)/stamps/place.sha: $(SLICE)/floorplan.odb FORCE
-	$(call stamp,$(SLICE)/floorplan.odb $(SLICE_SDC) constraints/qpc_slice.shift.sdc $(FLOW_SCRIPTS) flow/place.tcl \
+	$(call stamp,$(SLICE)/floorplan.odb $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(FLOW_SCRIPTS) flow/place.tcl \
 		flow/scan_stitch.tcl flow/report_shift.tcl,$(SLICE_FLOW_ENV) $(DONT_USE))
 
 $(SLICE)/placed.odb: $(SLICE)/stamps/place.sha
 	$(SLICE_FLOW_ENV) FLOW_DONT_USE="$(DONT_USE)" $(PNR) -log $(SLICE)/place.log $(SLICE_PLACE_TCL) > /dev/null \
 		|| { tail -20 $(SLICE)/place.log; exit 1; }
-	$(SLICE_FLOW_ENV) FLOW_SHIFT_SDC=constraints/qpc_slice.shift.sdc $(PNR) -log $(SLICE)/place_shift.log \
+	$(SLICE_FLOW_ENV) FLOW_SHIFT_SDC=$(SLICE_SHIFT_SDC) $(PNR) -log $(SLICE)/place_shift.log \
 		flow/report_shift.tcl > /dev/null || { tail -20 $(SLICE)/place_shift.log; exit 1; }
 
 .PHONY: place-slice

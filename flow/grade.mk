@@ -72,15 +72,17 @@ grade-designs: $(GRADE)/designs/qpc_slice.json $(GRADE)/designs/qpc_top.json
 GRADE_SLICE_DIR := flow/qpc_slice_1200
 GRADE_SYNTH_EFFORT ?= high
 GRADE_VARS = SLICE=$(GRADE)/qpc_slice TOP=$(GRADE)/qpc_top \
-	SLICE_SDC=$(GRADE_SLICE_SDC) TOP_SDC=$(GRADE_TOP_SDC) \
+	SLICE_SDC=$(GRADE_SLICE_SDC) SLICE_SHIFT_SDC=constraints/qpc_slice_1200.shift.sdc TOP_SDC=$(GRADE_TOP_SDC) \
 	SLICE_JSON=$(GRADE)/designs/qpc_slice.json TOP_JSON=$(GRADE)/designs/qpc_top.json \
 	SLICE_SETTINGS=$(GRADE_SLICE_DIR)/settings.tcl \
 	SLICE_FLOORPLAN_TCL=$(GRADE_SLICE_DIR)/floorplan.tcl SLICE_PLACE_TCL=$(GRADE_SLICE_DIR)/place.tcl \
-	SLICE_ROUTE_TCL=$(GRADE_SLICE_DIR)/route.tcl TOP_STAGES=flow/qpc_top_1200 \
-	TOP_FLOW_EXTRA="flow/qpc_top_1200/port_buffers.tcl flow/qpc_top/floorplan.tcl flow/qpc_top/place.tcl \
+	SLICE_CTS_TCL=$(GRADE_SLICE_DIR)/cts.tcl SLICE_ROUTE_TCL=$(GRADE_SLICE_DIR)/route.tcl TOP_STAGES=flow/qpc_top_1200 \
+	TOP_FLOW_EXTRA="flow/qpc_top_1200/port_buffers.tcl flow/grade_stages.tcl tools/pnr_grade.tcl \
+		flow/qpc_top/floorplan.tcl flow/qpc_top/place.tcl \
 		flow/qpc_top/cts.tcl flow/qpc_top/route.tcl" \
 	SLICE_FLOW_EXTRA="flow/qpc_slice/settings.tcl flow/qpc_slice/pdn.tcl $(GRADE_SLICE_DIR)/pins.tcl \
-		$(GRADE_SLICE_DIR)/floorplan.tcl $(GRADE_SLICE_DIR)/place.tcl $(GRADE_SLICE_DIR)/route.tcl \
+		$(GRADE_SLICE_DIR)/floorplan.tcl $(GRADE_SLICE_DIR)/place.tcl $(GRADE_SLICE_DIR)/cts.tcl \
+		$(GRADE_SLICE_DIR)/route.tcl flow/grade_stages.tcl tools/pnr_grade.tcl \
 		flow/floorplan.tcl flow/place.tcl flow/route.tcl" \
 	SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT) SCAN_TOP=$(GRADE)/scan_top FOURSTATE_NETLIST_DIR=$(GRADE)/fourstate-netlist \
 	EQUIV_FINAL=$(GRADE)/equiv_final FLAT_TOP_RUN=build/signoff/qpc_top_1200 FLAT_SLICE_RUN=build/signoff/qpc_slice_1200
@@ -123,3 +125,67 @@ grade-early: grade-place-slice
 	@mkdir -p $(GRADE)
 	$(SIGNOFF) run signoff/qpc_slice_1200.toml --early $(GRADE)/qpc_slice/placed.def > $(GRADE)/early_slice.log 2>&1; \
 	  rc=$$?; tail -3 $(GRADE)/early_slice.log; exit $$rc
+
+# Hold buffers of the grade by class of the endpoint that each serves, at the
+# clock tree and routing stages (scripts/hold/). HOLD_BUILD names another
+# build's grade folder, such as that of a release run.
+HOLD_BUILD ?= $(GRADE)
+HOLD := $(GRADE)/hold
+HOLD_ABSTRACT = $(HOLD_BUILD)/qpc_top/abstract
+HOLD_SDC_qpc_slice := $(GRADE_SLICE_SDC)
+HOLD_SDC_qpc_top := $(GRADE_TOP_SDC)
+HOLD_MARGIN_qpc_slice ?= 10
+HOLD_MARGIN_qpc_top ?= 10
+HOLD_VIEWS_qpc_slice :=
+HOLD_VIEWS_qpc_top = HOLD_LEFS="$(LEFS) $(HOLD_ABSTRACT)/qpc_slice.lef" \
+	HOLD_LIBS_SS="$(LIBS_SS) $(HOLD_ABSTRACT)/qpc_slice_ss.lib" HOLD_LIBS_FF="$(LIBS_FF) $(HOLD_ABSTRACT)/qpc_slice_ff.lib"
+hold_run = HOLD_LEFS="$(LEFS)" HOLD_LIBS_SS="$(LIBS_SS)" HOLD_LIBS_FF="$(LIBS_FF)" $(HOLD_VIEWS_$(1)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) HOLD_SDC=$(HOLD_SDC_$(1)) HOLD_DB=$(HOLD_BUILD)/$(1)/$(2).odb \
+	HOLD_PARASITICS=$(3) HOLD_LIST_OUT=$(HOLD)/$(1)_$(2).list HOLD_OUT=$(HOLD)/$(1)_$(2).tsv $(4) \
+	$(PNR) -log $(HOLD)/$(1)_$(2).log scripts/hold/hold_classes.tcl > /dev/null || { tail -5 $(HOLD)/$(1)_$(2).log; exit 1; }
+
+.PHONY: grade-hold grade-hold-selftest
+grade-hold: $(foreach level,qpc_slice qpc_top,$(HOLD)/$(level).txt)
+
+$(HOLD)/%.txt: scripts/hold/hold_classes.tcl scripts/hold/hold_table.py FORCE
+	@mkdir -p $(HOLD)
+	$(call hold_run,$*,cts,placement,)
+	$(call hold_run,$*,routed,global_routing,HOLD_BEFORE_LIST=$(HOLD)/$*_cts.list)
+	$(PYTHON) scripts/hold/hold_table.py tree=$(HOLD)/$*_cts.tsv route=$(HOLD)/$*_routed.tsv \
+		--margin $(HOLD_MARGIN_$*) --title "$*_1200 ($(HOLD_BUILD))" > $@
+	$(PYTHON) scripts/hold/hold_table.py tree=$(HOLD)/$*_cts.tsv route=$(HOLD)/$*_routed.tsv \
+		--margin $(HOLD_MARGIN_$*) --rst --title "Hold buffers of $*_1200 by class" > $(HOLD)/$*.rst
+	@cat $@
+
+# The table must refuse a list with a cut line and one with no buffers
+grade-hold-selftest: $(HOLD)/qpc_slice.txt
+	head -c 2000 $(HOLD)/qpc_slice_cts.tsv > $(HOLD)/cut.tsv
+	! $(PYTHON) scripts/hold/hold_table.py tree=$(HOLD)/cut.tsv > $(HOLD)/selftest.txt 2>&1
+	head -1 $(HOLD)/qpc_slice_cts.tsv > $(HOLD)/empty.tsv
+	! $(PYTHON) scripts/hold/hold_table.py tree=$(HOLD)/empty.tsv >> $(HOLD)/selftest.txt 2>&1
+	@cat $(HOLD)/selftest.txt
+
+# Power of the grade's sign-off runs by group, and leakage by threshold
+# voltage (scripts/power_groups.py). POWER_RUNS names another build's
+# sign-off folder, such as that of a release run.
+POWER_RUNS ?= build/signoff
+POWER := $(GRADE)/power
+.PHONY: grade-power grade-power-selftest
+grade-power:
+	@mkdir -p $(POWER)
+	$(PYTHON) scripts/power_groups.py $(POWER_RUNS)/qpc_slice_1200 --config signoff/qpc_slice_1200.toml > $(POWER)/qpc_slice.txt
+	$(PYTHON) scripts/power_groups.py $(POWER_RUNS)/qpc_top_1200 --config signoff/qpc_top_1200.toml > $(POWER)/qpc_top.txt
+	$(PYTHON) scripts/power_groups.py $(POWER_RUNS)/qpc_slice_1200 --config signoff/qpc_slice_1200.toml --rst > $(POWER)/qpc_slice.rst
+	$(PYTHON) scripts/power_groups.py $(POWER_RUNS)/qpc_top_1200 --config signoff/qpc_top_1200.toml --rst > $(POWER)/qpc_top.rst
+	@cat $(POWER)/qpc_slice.txt $(POWER)/qpc_top.txt
+
+# The breakdown must refuse a run whose instance list lost a memory's line
+grade-power-selftest:
+	@rm -rf $(POWER)/selftest && mkdir -p $(POWER)/selftest/power
+	for item in report.json layout; do ln -s $(abspath $(POWER_RUNS))/qpc_slice_1200/$$item $(POWER)/selftest/$$item; done
+	for item in $(abspath $(POWER_RUNS))/qpc_slice_1200/power/*; do ln -s $$item $(POWER)/selftest/power/; done
+	rm $(POWER)/selftest/power/instances.tsv
+	awk '!(/fakeram_256x128/ && !done) { print; next } { done = 1 }' $(POWER_RUNS)/qpc_slice_1200/power/instances.tsv \
+		> $(POWER)/selftest/power/instances.tsv
+	! $(PYTHON) scripts/power_groups.py $(POWER)/selftest --config signoff/qpc_slice_1200.toml > $(POWER)/selftest/report.txt 2>&1
+	@tail -2 $(POWER)/selftest/report.txt

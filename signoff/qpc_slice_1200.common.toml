@@ -14,15 +14,16 @@ sdc = ["constraints/qpc_slice_1200.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/qpc_slice.shift.sdc"]
+sdc = ["constraints/qpc_slice_1200.shift.sdc"]
 
 # Port budgets of the slice, derived from the top's floorplan in the
-# functional constraints: setup from the farthest slice, hold from the nearest.
+# functional constraints: setup from the farthest slice, hold from the top's
+# hold margin at the slice pins as built.
 [[timing.port]]
 name = ["op_*", "evt_*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [-0.040, 0.300]
+input_ns = [0.020, 0.300]
+output_ns = [-0.020, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -30,7 +31,7 @@ load_ff = 5.0
 name = ["ring_in_*", "ring_out_*", "ring_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 2.75]
-output_ns = [-0.040, 2.75]
+output_ns = [-0.020, 2.75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
@@ -47,6 +48,16 @@ name = ["*"]
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The top's registers drive these in shift mode too, so their inputs keep the
+# functional minimum.
+[[timing.port]]
+name = ["op_*", "evt_credit"]
+modes = ["shift"]
+input_ns = [0.020, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
 
 [[timing.port]]
 name = ["*"]
