@@ -31,19 +31,19 @@ qpc_slice-eco,timed_endpoints,16464
 qpc_slice-eco,wire_length_um,247269
 qpc_slice_1200,bench_event_latency_cycles,16
 qpc_slice_1200,bench_hot_qp_mpps,266.73
-qpc_slice_1200,cell_area_um2,3426.14
+qpc_slice_1200,cell_area_um2,3315.51
 qpc_slice_1200,core_area_um2,22176.2
 qpc_slice_1200,die_area_um2,22176.2
 qpc_slice_1200,excepted_endpoints,261
 qpc_slice_1200,exceptions,11
-qpc_slice_1200,hold_slack_ns,0.009812
+qpc_slice_1200,hold_slack_ns,0.009647
 qpc_slice_1200,max_delays_ns,14.4167
 qpc_slice_1200,period_ns,0.833333
-qpc_slice_1200,power_mw,50.6491
-qpc_slice_1200,setup_slack_ns,0.018772
+qpc_slice_1200,power_mw,50.6438
+qpc_slice_1200,setup_slack_ns,0.02558
 qpc_slice_1200,synth_cells,18082
 qpc_slice_1200,timed_endpoints,16466
-qpc_slice_1200,wire_length_um,243796
+qpc_slice_1200,wire_length_um,244046
 qpc_top,bench_event_latency_cycles,16
 qpc_top,bench_hot_qp_mpps,236.16
 qpc_top,cell_area_um2,4524.6
