@@ -2,6 +2,7 @@
 """Power of a sign-off run by group, and its leakage by threshold voltage."""
 
 import argparse
+import collections
 import json
 import re
 import shlex
@@ -155,6 +156,7 @@ def classify(rows, cells, pins, tree, macro_mw, block_mw):
     leakage = {name: 0.0 for name in ["LVT", "RVT", "SLVT", "memories", "slices"]}
     counts = {"LVT": 0, "RVT": 0, "SLVT": 0}
     named_clock = set()
+    hold_masters = collections.Counter()
     for instance, cell, internal, switching, leak, total in rows:
         given = 0.0
         vt = threshold(cell)
@@ -179,8 +181,7 @@ def classify(rows, cells, pins, tree, macro_mw, block_mw):
                 group = "registers"
             elif instance.startswith("hold"):
                 group = "hold buffers"
-                if not cell.startswith("BUF"):
-                    notes.append(f"hold cell {instance} is a {cell}")
+                hold_masters[re.sub(r"_ASAP7_75t_\w+$", "", cell)] += 1
             else:
                 group = "other logic"
             counts[vt] += 1
@@ -192,6 +193,8 @@ def classify(rows, cells, pins, tree, macro_mw, block_mw):
         row[0] += 1
         for column, value in enumerate((internal, switching, leak, given, total + given), start=1):
             row[column] += value
+    if hold_masters:
+        notes.append("hold cells: " + ", ".join(f"{count} {name}" for name, count in sorted(hold_masters.items())))
     for instance in sorted(named_clock - tree):
         notes.append(f"{instance} is named as a clock cell but drives no clock pin")
     for instance in sorted(tree - named_clock):
