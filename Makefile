@@ -39,13 +39,16 @@ unit:
 
 # Sign-off groups that need only the sources, at each level of both designs:
 # design, bench, mutants and coverage. The ECO design's read the patched copy
-# of the sources. The four run side by side.
+# of the sources. The four run side by side on 8 cores each. With 3 or 4, a
+# run's Verilator builds wait behind its mutant proofs, and the run takes
+# minutes longer.
 BENCH_GROUPS ?= lock,design,bench,mutants,coverage
 BENCH_CONFIGS := $(LEVELS) qpc_slice_eco qpc_top_eco
+BENCH_JOBS ?= 8
 
 build/signoff-%.bench.log: FORCE
 	@mkdir -p build
-	@$(SIGNOFF) run signoff/$*.toml --only $(BENCH_GROUPS) --out build/signoff/$*.bench > $@ 2>&1; \
+	@$(SIGNOFF) run signoff/$*.toml -j $(BENCH_JOBS) --only $(BENCH_GROUPS) --out build/signoff/$*.bench > $@ 2>&1; \
 	  rc=$$?; tail -n 12 $@; exit $$rc
 
 .PHONY: bench
@@ -68,20 +71,45 @@ resets-watchdog-selftest: eco-src
 	  echo "resets-watchdog-selftest: FAIL, the fixed watchdog was not caught"; exit 1; \
 	else echo "resets-watchdog-selftest: pass, the fixed watchdog was caught"; fi
 
-# Constraints and taps of each level before routing, on its placed layout
-.PHONY: early
-early: place-slice place-top abstract-slice
-	@mkdir -p build
-	@fail=0; for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --early build/$$level/placed.def \
-	    > build/signoff-$$level.early.log 2>&1; rc=$$?; tail -3 build/signoff-$$level.early.log; \
-	  test $$rc -eq 0 || fail=1; \
-	done; test $$fail -eq 0
+# Constraints and taps of each level before routing, on its placed layout.
+# The ECO slice, which CI does not lay out, is read as its netlist, and the
+# ECO top is the frozen top's layout with the ECO slice's views.
+EARLY_LEVELS := qpc_slice qpc_slice_eco qpc_slice_1200 qpc_top qpc_top_eco qpc_top_1200
+EARLY_JOBS ?= 2
+EARLY_INPUT_qpc_slice := $(SLICE)/placed.def
+EARLY_INPUT_qpc_slice_eco := $(ECO_SLICE)/synth.v
+EARLY_INPUT_qpc_slice_1200 := $(GRADE)/qpc_slice/placed.def
+EARLY_INPUT_qpc_top := $(TOP)/placed.def
+EARLY_INPUT_qpc_top_eco := $(TOP)/placed.def
+EARLY_INPUT_qpc_top_1200 := $(GRADE)/qpc_top/placed.def
 
-# What CI runs on every landing
+.PHONY: early $(addprefix early-,$(EARLY_LEVELS))
+early: $(addprefix early-,$(EARLY_LEVELS))
+
+$(addprefix early-,$(EARLY_LEVELS)): early-%:
+	@mkdir -p build
+	@$(SIGNOFF) run signoff/$*.toml -j $(EARLY_JOBS) --early $(EARLY_INPUT_$*) > build/signoff-$*.early.log 2>&1; \
+	  rc=$$?; tail -3 build/signoff-$*.early.log; exit $$rc
+
+early-qpc_slice: place-slice
+early-qpc_slice_eco: $(ECO_SLICE)/synth.v
+early-qpc_slice_1200 early-qpc_top_1200: grade-ci-layouts
+early-qpc_top: place-top abstract-slice
+early-qpc_top_eco: place-top eco-views
+
+# What CI runs on every landing. The four sign-off runs above take longest,
+# so the layouts and their checks run beside them, three steps at a time. The
+# layout and equivalence steps take 4 threads, and the layouts come out the
+# same as at the flow's 8.
+CI_STEPS := $(foreach config,$(BENCH_CONFIGS),build/signoff-$(config).bench.log) unit eco-unit \
+	place-slice-ci place-slice-ci-selftest equiv-slice check-floorplan-slice check-floorplan-top \
+	check-floorplan-selftest early
+CI_JOBS ?= 7
+CI_PNR_THREADS ?= 4
+
 .PHONY: ci
-ci: unit eco-unit bench place-slice-ci place-slice-ci-selftest equiv-slice grade-place-slice-ci grade-early \
-	check-floorplan-slice check-floorplan-top check-floorplan-selftest early
+ci: eco-src
+	$(MAKE) -j$(CI_JOBS) --output-sync=target --no-print-directory PNR_THREADS=$(CI_PNR_THREADS) $(CI_STEPS)
 
 # Sign-off of every level of the three designs, the frozen one, the ECO and
 # the 1.2 GHz speed grade, from the sources to GDS: the layouts, the checks of

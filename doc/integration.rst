@@ -620,6 +620,23 @@ The slice's port budgets stay at 300 ps, derived as in "Port budgets" above
 from the route between the top's registers and the slice's pins, which does
 not depend on the period. Each side keeps 833.333 - 28 - 300 = 505 ps.
 
+From release 1.2 the grade's slice has tighter minimum budgets, 20 ps on
+``op_data``, ``op_valid`` and ``evt_credit`` (in functional and shift mode)
+and -20 ps on ``op_credit``, ``evt_data``, ``evt_valid`` and
+``ring_out_*``, in place of 0 ps and -40 ps (specification, section "Speed
+grade"). They bind the top, not the chip: the top must launch those inputs
+no earlier than 20 ps after the slice registers' mean clock at FF, and must
+not need those outputs held past 20 ps after it. The released top meets
+both with room (at least 49 ps and 71 ps in release 1.1), and the top's
+sign-off checks them at every slice pin through the slice's views, so a
+chip that places the top as delivered needs nothing new. The top's own
+ports keep their budgets, 0 ps at minimum, as the locked limits give them.
+
+The grade's hold repair may use the kit's delay cells HB1xp67 to HB4xp67,
+which release 1.1 kept out, so the slice's and the top's netlists contain
+them. They are plain buffers with a longer delay and need nothing at
+integration.
+
 The speed grade's figures come from its own sign-off runs, ``qpc_slice_1200``
 and ``qpc_top_1200``, and from its flat timing (``make grade-flat-timing``),
 all on the same layouts as the run named in the README. Both levels pass the

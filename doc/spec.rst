@@ -604,11 +604,12 @@ The budgets that follow from the shorter cycle are these.
      - 300 ps
    * - Slice ports on ``clk`` (min)
      - 0 ps in, -40 ps out
-     - 0 ps in, -40 ps out
+     - 20 ps in (descriptors, event credit; also in shift mode), 0 ps
+       (``rst_n``, scan), -20 ps out
    * - Slice's own part of a port path at SS
      - 613 ps
      - 505 ps
-   * - Ring ports
+   * - Ring ports (max; min 0 ps in, -40 ps out, grade -20 ps out)
      - 2,750 ps
      - 2,750 ps
    * - Bound from ``ring_rst_n`` into ``clk``
@@ -632,6 +633,16 @@ budgets stay. What changes is the time that each side keeps for itself, 833.333
 - 28 - 300 = 505 ps. The ring clock is unchanged, so the ring budgets are too.
 The reset of the ring still may arrive as late as its ring budget and then
 needs one core period, hence 2,750 + 833.333 ps.
+
+The grade's minimum budgets come from the top as built rather than from a
+top register placed at the pin. Timed with the slices' views at FF, release
+1.1's top delivered descriptors and the event credit to every slice at
+least 49 ps after the slice needed them, and took the slice's events,
+credits and ring data at least 71 ps after its own registers needed them. The grade moves 20 ps of that into the slice's
+budgets, so the top must deliver descriptors and the event credit no earlier
+than 20 ps after the slice registers' mean clock, and must need the slice's
+events, credits and ring data for no longer than 20 ps after it. The top's
+sign-off checks both at every slice pin.
 
 Throughput and latency count in cycles, so the event latency stays at 16
 cycles and the hot queue pair gains with the clock. The run record "Speed

@@ -119,12 +119,12 @@ grade-check-bumps:
 grade-bumps-check: $(TOP)/final.odb
 	$(BUMPS) --check signoff/qpc_top_1200.common.toml
 
-# Early sign-off of the grade's placed slice, for CI
-.PHONY: grade-early
-grade-early: grade-place-slice
-	@mkdir -p $(GRADE)
-	$(SIGNOFF) run signoff/qpc_slice_1200.toml --early $(GRADE)/qpc_slice/placed.def > $(GRADE)/early_slice.log 2>&1; \
-	  rc=$$?; tail -3 $(GRADE)/early_slice.log; exit $$rc
+# The grade's layouts that CI checks, in one make call: the slice through
+# global placement with its checks and through placement, and the top placed
+# on the slice's views
+.PHONY: grade-ci-layouts
+grade-ci-layouts: eco-src grade-designs
+	$(MAKE) --no-print-directory $(GRADE_VARS) place-slice-ci place-slice place-top abstract-slice
 
 # Hold buffers of the grade by class of the endpoint that each serves, at the
 # clock tree and routing stages (scripts/hold/). HOLD_BUILD names another

@@ -61,3 +61,12 @@ grade-slice-3,2026-12-26,qpc_slice_1200,signoff,18.8,0.0,9.8,0,0,11946.4,22889,w
 grade-correlation,2026-12-26,qpc_slice_1200,route,11.1,,,,,,,scripts/correlation/run.sh on the grade slice; worst 20 setup endpoints: global route mean 19.20 ps; after route 25.64; sign-off 30.69; worst endpoint 12.32 / 15.35 / 18.77; gap is parasitics
 grade-top-3,2026-12-26,qpc_top_1200,signoff,18.2,0.0,12.7,0,0,4531.4,,whole run with --record after the resets case's watchdog fix and the slice's passing run; SIGNOFF PASS 29 checks with levels; coverage 99.90/99.78%; mutants 29/30 and 19/20; runs/signoff.csv unchanged
 release-1.1b,2026-12-26,all,signoff,,,,,,,,make signoff from a clean clone of d32254b with the locked limits beside it in 180 min (rc 0); every step passed; SIGNOFF PASS with the release bars at all six levels (grade slice and top 30 checks each); flat timing of the three designs clean; hand-off sets match
+grade-hold-before,2026-12-26,qpc_slice_1200,route,,,,,,,,make grade-hold on the layouts of run release-1.1b with release 1.1's constraints: slice 2645 hold buffers (2176 tree + 469 route); memory write data 1715; descriptors 364; output ports 235; scan 213; register to register 109
+grade-hold-before-top,2026-12-26,qpc_top_1200,route,,,,,,,,make grade-hold on the layouts of run release-1.1b (margin 15 ps): top 4479 hold buffers (2566 + 1913); packet and completion inputs 2255; memory pins 774; register to register 684; scan 579; outputs 135
+grade-hold-slice-trials,2026-12-26,qpc_slice_1200,grt,0.0,0.0,10.1,,,,,global-route trials at 4 threads: few-cells setup repair 2546; port minimums 20/-20 ps 2154; delay cells 1931; margin 6 ps 2639; memories 20/30/40 ps ahead 1248/1024/1005 but register tree 20 to 76 ps later and the top 32 ps short; memories off their leaf 1794; write-data registers late 2302/2603; delay cells with port buffers free 1346 but slower slice inputs
+grade-hold-top-trials,2026-12-26,qpc_top_1200,grt,12.6,0.0,10.5,,,,,global-route trials: few-cells setup repair -279.6 ps; 15 ps input minimum 3877 (locked limit is 0 ps); with the new slice: release flow 4376 (-15.0 ps); delay cells 3475; plus margin 10 ps 2967 at 4 threads and 2240 (+13.6 ps) at 8; memories 40 ps ahead 2555 at 4 threads but 3274 (-18.6 ps) at 8; final make flow 2297 (+12.6 ps)
+grade-quick-12,2026-12-26,qpc_slice_1200,signoff,25.6,0.0,9.6,,,,,signoff run --only sdc slack clocks electrical on the new grade slice: all pass; 1530 hold buffers (1096 + 434)
+grade-quick-12-top,2026-12-26,qpc_top_1200,signoff,37.6,0.0,6.1,,,,,signoff run --only sdc slack clocks electrical on the new grade top: all pass; 2297 hold buffers (1083 + 1214)
+grade-slice-12,2026-12-27,qpc_slice_1200,signoff,25.6,0.0,9.6,0,0,11836.0,21799,whole run with --record after the hold and repair changes; SIGNOFF PASS 29 checks; 1530 hold buffers (1096 + 434); power 50.644 mW; SLVT 10.7%; 53.4% as routed
+grade-top-12,2026-12-27,qpc_top_1200,signoff,37.6,0.0,6.1,0,0,4280.2,25476,whole run with --record on the slice of grade-slice-12 (a first attempt ended in error at ir since the slice's run had not finished); SIGNOFF PASS 29 checks with levels; 2297 hold buffers (1083 + 1214); power 231.706 mW; SLVT 8.9%
+grade-flat-12,2026-12-27,all,flat,-1.0,-1.0,6.2,,,,,make grade-flat-timing on grade-slice-12 and grade-top-12: func SS -1.0 ps out of u_slice0 (scan_out[0] port path against the flat mean of all registers) and +3.3 ps out of u_slice2; every other group passes; hold 6.2 ps; shift clean (+4526.3 / +6.2 ps)

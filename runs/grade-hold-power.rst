@@ -1,0 +1,724 @@
+Release 1.2: hold buffers and power of the speed grade
+======================================================
+
+Release 1.1 met 833.333 ps at both levels, but hold repair put 2,645
+buffers into the slice and 4,479 into the top. This record counts them by
+the endpoint that each one serves, breaks the power down by group, and
+follows each fix from global route to sign-off. The outline, pins, clocks,
+limits and floorplan are those of release 1.1, and the RTL is unchanged.
+
+Where the hold buffers were
+---------------------------
+
+``scripts/hold/hold_classes.tcl`` takes a stage's database, finds the
+buffers that its hold repair added (``hold*``, less those of the stage
+before), and follows every timing path through each one to its endpoints.
+It then takes the stage's buffers out, times the design again at FF, and
+counts each buffer for the endpoint behind it that has the least slack
+without them. ``scripts/hold/hold_table.py`` groups the endpoints into
+memory input pins, registers behind input ports, scan shift paths,
+register-to-register paths and output ports. The tables below are its
+output on release 1.1's layouts, the build folder of run ``release-1.1b``,
+with release 1.1's slice constraints (``make grade-hold
+HOLD_BUILD=<release build>/grade HOLD=build/grade/hold-release-1.1
+HOLD_SDC_qpc_slice=<release 1.1 constraints> HOLD_MARGIN_qpc_top=15``).
+
+.. list-table:: qpc_slice_1200, release 1.1 (repair margin 10 ps)
+   :header-rows: 1
+
+   * - Class
+     - Group
+     - Buffers, tree
+     - Buffers, route
+     - Endpoints
+     - Worst slack before (ps)
+     - Median (ps)
+     - Buffers on endpoints within the 10 ps margin
+   * - memory input pins
+     - write data
+     - 1531
+     - 184
+     - 825
+     - -14.2
+     - 6.5
+     - 1150
+   * - memory input pins
+     - write enable
+     - 3
+     - 1
+     - 4
+     - 19.7
+     - 21.2
+     - 4
+   * - input-port registers
+     - descriptors
+     - 326
+     - 38
+     - 201
+     - -15.7
+     - -13.4
+     - 38
+   * - input-port registers
+     - event credits
+     - 2
+     - 1
+     - 2
+     - -15.4
+     - 2.2
+     - 1
+   * - input-port registers
+     - resets
+     - 0
+     - 2
+     - 2
+     - 26.1
+     - 26.5
+     - 2
+   * - scan shift paths
+     - flop to flop
+     - 160
+     - 45
+     - 205
+     - -3.0
+     - 5.4
+     - 201
+   * - scan shift paths
+     - from scan_in port
+     - 4
+     - 4
+     - 7
+     - -3.5
+     - 7.8
+     - 6
+   * - functional register to register
+     - data
+     - 0
+     - 109
+     - 109
+     - 10.9
+     - 14.8
+     - 109
+   * - output ports
+     - events
+     - 140
+     - 73
+     - 186
+     - -6.5
+     - 17.7
+     - 187
+   * - output ports
+     - register ring
+     - 8
+     - 10
+     - 17
+     - 8.8
+     - 14.6
+     - 18
+   * - output ports
+     - descriptor credits
+     - 2
+     - 2
+     - 2
+     - -2.9
+     - 7.6
+     - 2
+   * - All
+     -  
+     - 2176
+     - 469
+     -  
+     -  
+     -  
+     -
+
+.. list-table:: qpc_top_1200, release 1.1 (repair margin 15 ps)
+   :header-rows: 1
+
+   * - Class
+     - Group
+     - Buffers, tree
+     - Buffers, route
+     - Endpoints
+     - Worst slack before (ps)
+     - Median (ps)
+     - Buffers on endpoints within the 15 ps margin
+   * - memory input pins
+     - write data
+     - 584
+     - 137
+     - 389
+     - -18.7
+     - 2.5
+     - 338
+   * - memory input pins
+     - address
+     - 40
+     - 0
+     - 8
+     - 0.2
+     - 2.5
+     - 40
+   * - memory input pins
+     - chip enable
+     - 4
+     - 4
+     - 5
+     - 6.5
+     - 21.2
+     - 8
+   * - memory input pins
+     - write enable
+     - 4
+     - 1
+     - 3
+     - -13.8
+     - 18.6
+     - 2
+   * - input-port registers
+     - packet stream
+     - 978
+     - 547
+     - 581
+     - -25.4
+     - 5.7
+     - 552
+   * - input-port registers
+     - completions
+     - 312
+     - 418
+     - 257
+     - -32.1
+     - -1.9
+     - 414
+   * - input-port registers
+     - register ring
+     - 30
+     - 7
+     - 16
+     - -37.2
+     - -17.0
+     - 7
+   * - input-port registers
+     - event stream
+     - 3
+     - 12
+     - 10
+     - 9.1
+     - 20.9
+     - 15
+   * - scan shift paths
+     - flop to flop
+     - 427
+     - 143
+     - 480
+     - -25.6
+     - 12.9
+     - 474
+   * - scan shift paths
+     - from scan_in port
+     - 5
+     - 4
+     - 5
+     - -37.2
+     - 7.6
+     - 5
+   * - functional register to register
+     - data
+     - 171
+     - 513
+     - 575
+     - 5.3
+     - 16.5
+     - 684
+   * - output ports
+     - event stream
+     - 8
+     - 127
+     - 74
+     - 18.0
+     - 23.2
+     - 135
+   * - All
+     -  
+     - 2566
+     - 1913
+     -  
+     -  
+     -  
+     -
+
+These counts are the buffers in each stage's database. The repair logs
+count 2,557 and 1,824 inserted at the top's two main passes, and a few that
+later setup repair took out again are in neither figure. Many buffers serve
+endpoints whose slack without them lies above the repair margin: the repair
+aims past its margin on estimated wires, and a buffer ahead of a fork is
+counted once, for one endpoint.
+
+The slice's buffers sit mostly on the memories' write data (65%), whose pins
+ask 50 ps of hold at FF, and on the descriptor inputs and event outputs,
+whose minimum budgets (0 ps in, -40 ps out) assumed a top register right at
+the pin with 30 ps of skew. At the top, the packet and completion inputs
+take half (2,255 of 4,479), because the locked limits give those ports a minimum
+delay of 0 ps, counted from the registers' mean clock arrival.
+
+Where the power goes
+--------------------
+
+``scripts/power_groups.py`` splits the sign-off command's power report of
+each instance (TT, the workload run's activity) into groups, finds the
+clock tree by tracing back from the clock pins, and takes each memory's
+fixed figure from the sign-off settings and each slice from its own run.
+The groups must add up to the report's total within 0.1%. Output of
+``make grade-power POWER_RUNS=<release build>/signoff`` on run
+``release-1.1b``:
+
+.. list-table:: Power of release 1.1, TT (mW)
+   :header-rows: 1
+
+   * - Group
+     - qpc_slice_1200
+     - qpc_top_1200
+   * - Slices (their own runs)
+     -
+     - 202.596
+   * - Memories (estimate, typical-only views)
+     - 48.851
+     - 21.479
+   * - Clock tree (290 buffers and 13 gates; 483 and 31)
+     - 0.761
+     - 2.220
+   * - Registers
+     - 0.799
+     - 3.775
+   * - Hold buffers
+     - 0.006
+     - 0.376
+   * - Other logic
+     - 0.233
+     - 1.519
+   * - Total
+     - 50.649
+     - 231.967
+   * - Leakage: LVT, SLVT, memories
+     - 0.035, 0.036, 1.031
+     - 0.045, 0.033, 0.516
+   * - SLVT share of standard cells
+     - 12.2% of 22,889
+     - 7.9% of 27,737
+
+The memories are 96% of the slice's power, and both their internal power and
+their fixed adder rest on typical-only views, so they are estimates. What
+the layout can change is the 1.8 mW of the slice's clock tree, registers and
+logic and the 7.9 mW of the top's own cells.
+
+Fixes, one at a time
+--------------------
+
+Each idea was first judged at global route, on the released placement of
+the grade, with copies of the stage scripts in a scratch folder (not kept)
+and four threads. The counts add the tree and route stages. The slice runs
+used release 1.1's top; the top runs used the slice named in the table.
+
+.. list-table:: The slice at global route
+   :header-rows: 1
+
+   * - Change
+     - Hold buffers
+     - Outcome
+   * - Release 1.1's flow
+     - 2,645
+     - the reference
+   * - Setup repair on the cells of failing paths only
+     - 2,546
+     - 86 and 132 cells resized at the two stages, against 4,574 and 7,278
+       (3,301 and 3,867 of them to another threshold voltage); kept
+   * - Minimum port delays of 20 ps in and -20 ps out (below)
+     - 2,154
+     - kept
+   * - Delay cells for hold repair, port buffers kept
+     - 1,931
+     - kept
+   * - Repair margin 6 ps in place of 10 ps
+     - 2,639
+     - no gain; not kept
+   * - Memories clocked ahead by the tree (latency of -20, -30, -40 ps on
+       their clock pins, built as skew), with the three above
+     - 1,248, 1,024, 1,005
+     - the tree delayed the registers instead (mean 209 ps at SS went to 229,
+       241 and 285 ps; spread 40 to 52, 63 and 77 ps); not kept, see below
+   * - Memories taken off their own leaf buffer after the tree
+     - 1,794
+     - the memories came later, not earlier (write data -39.7 ps before
+       repair); not kept
+   * - Write-data registers clocked 15 or 25 ps late
+     - 2,302, 2,603
+     - more buffers on the paths into them; not kept
+   * - Delay cells with the port buffers free
+     - 1,346
+     - hold repair sized input port buffers down to HB1xp67, which drives the
+       pin's wire slowly at SS; the top then missed setup on the slices' scan
+       inputs (-10.8 ps at global route); not kept
+
+The memory clock schedule was measured on both sides. Inside the slice it
+pays, since the write data paths have 34 ps of setup to spare and the reads
+gain: the -30 ps slice signed off at +20.7 ps of setup against +18.8 ps.
+But the tree reaches it by clocking every register later, and the top times
+the slice through its views. With the -30 ps slice, release 1.1's top flow
+ended global route at -32 ps of setup with 5,124 hold buffers, and with the
+-20 ps slice at -34 ps with 5,125. The grade keeps the memories on the
+register tree.
+
+.. list-table:: The top at global route
+   :header-rows: 1
+
+   * - Change
+     - Slice
+     - Hold buffers
+     - Setup at global route
+     - Outcome
+   * - Release 1.1's flow
+     - release 1.1
+     - 4,479
+     - +10.2 ps
+     - the reference
+   * - Setup repair on failing paths only, both stages
+     - release 1.1
+     - (not reached)
+     - -279.6 ps
+     - a scan output 370 ps short after the tree, which only new buffers
+       close; not kept
+   * - The same at the route stage only
+     - release 1.1
+     - 4,396
+     - -16.3 ps
+     - not kept
+   * - Minimum input delay of 15 ps on the packet, completion and event
+       ports
+     - release 1.1
+     - 3,877
+     - +3.9 ps
+     - the locked limits give these ports a minimum of 0 ps
+       (``input_ns = [0.0, ...]``); not kept
+   * - Release 1.1's flow
+     - release 1.2
+     - 4,376
+     - -15.0 ps
+     - the reference for the rows below
+   * - Delay cells for hold repair
+     - release 1.2
+     - 3,475
+     - -11.8 ps
+     - kept
+   * - Delay cells, repair margin 10 ps in place of 15 ps
+     - release 1.2
+     - 2,967
+     - -8.9 ps
+     - kept; 2,240 and +13.6 ps at eight threads, the flow's count
+   * - The same, memories clocked 40 ps ahead
+     - release 1.2
+     - 2,555
+     - +12.2 ps
+     - at eight threads 3,274 and -18.6 ps (``cpl_valid`` into the
+       completion intake's clock gate, which the later register tree leaves
+       short); -20 ps gave 3,755 and -28.8 ps; not kept
+   * - Input registers of the packet and completion ports clocked 15 ps
+       early
+     - release 1.1
+     - 6,436
+     - -52.0 ps
+     - the paths behind them took the buffers instead; not kept
+
+The top's results move with the thread count by several hundred buffers and
+about 20 ps of setup, so each figure is that of one run, and the flow's own
+runs use eight threads as before.
+
+Port budgets of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's minimum budgets are counted from its registers' mean clock, and
+release 1.1 took them from a top register placed at the pin with 30 ps of
+skew. In the top as built, timed with the slices' views at FF, the top's
+data reached every slice input at least 49 ps after the slice needed it
+(54 ps at ``evt_credit``, 39 ps at the ring inputs), and the slice outputs
+reached the top's registers at least 71 ps after those needed them. Flat
+timing of release 1.1 gave at least 38.2 ps into each slice and 69.3 ps out
+of it. The grade now budgets 20 ps in (descriptors, event credit) and
+-20 ps out (events, credits, ring data), in functional mode and, for the
+inputs, in shift mode too, where the same top registers drive them. The
+top's sign-off times every slice pin through the slices' views, so it holds
+the top to these figures at every layout.
+
+Delay cells
+~~~~~~~~~~~
+
+The released flow keeps every ``*xp*`` cell out, which bars the kit's delay
+cells HB1xp67 to HB4xp67 too. At FF an HB4xp67 gives 28 ps for the area of
+a BUFx4, which gives 16 ps. The grade lets hold repair use them and keeps
+the ports' own buffers out of its reach, as above.
+
+Result
+------
+
+The grade's flow is that of release 1.1 with the kept changes above
+(``flow/grade_stages.tcl``, the grade's stage scripts, constraints and
+sign-off settings). Counted by ``make grade-hold`` on the working
+repository's layouts, at eight threads:
+
+.. list-table:: Hold buffers, release 1.1 and the grade now
+   :header-rows: 1
+
+   * - Class
+     - Slice, 1.1
+     - Slice, now
+     - Top, 1.1
+     - Top, now
+   * - Memory input pins
+     - 1,719
+     - 943
+     - 774
+     - 480
+   * - Input-port registers
+     - 369
+     - 164
+     - 2,307
+     - 949
+   * - Scan shift paths
+     - 213
+     - 273
+     - 579
+     - 294
+   * - Register to register
+     - 109
+     - 118
+     - 684
+     - 333
+   * - Output ports
+     - 235
+     - 32
+     - 135
+     - 241
+   * - All (tree + route stage)
+     - 2,645 (2,176 + 469)
+     - 1,530 (1,096 + 434)
+     - 4,479 (2,566 + 1,913)
+     - 2,297 (1,083 + 1,214)
+   * - Share of release 1.1
+     - 100%
+     - 57.8%
+     - 100%
+     - 51.3%
+
+By class and group, from the same command:
+
+.. list-table:: qpc_slice_1200 now (repair margin 10 ps)
+   :header-rows: 1
+
+   * - Class
+     - Group
+     - Buffers, tree
+     - Buffers, route
+     - Endpoints
+     - Worst slack before (ps)
+     - Median (ps)
+     - Buffers on endpoints within the 10 ps margin
+   * - memory input pins
+     - write data
+     - 765
+     - 175
+     - 869
+     - -14.3
+     - 6.5
+     - 685
+   * - memory input pins
+     - write enable
+     - 3
+     - 0
+     - 3
+     - 18.5
+     - 20.2
+     - 3
+   * - input-port registers
+     - descriptors
+     - 163
+     - 0
+     - 163
+     - 4.4
+     - 6.2
+     - 163
+   * - input-port registers
+     - event credits
+     - 1
+     - 0
+     - 1
+     - 4.6
+     - 4.6
+     - 1
+   * - scan shift paths
+     - flop to flop
+     - 159
+     - 108
+     - 267
+     - -3.0
+     - 7.5
+     - 262
+   * - scan shift paths
+     - from scan_in port
+     - 5
+     - 1
+     - 4
+     - -3.5
+     - 1.7
+     - 4
+   * - functional register to register
+     - data
+     - 0
+     - 118
+     - 118
+     - 10.1
+     - 14.4
+     - 118
+   * - output ports
+     - events
+     - 0
+     - 31
+     - 25
+     - 8.2
+     - 15.4
+     - 31
+   * - output ports
+     - descriptor credits
+     - 0
+     - 1
+     - 1
+     - 12.3
+     - 12.3
+     - 1
+   * - All
+     -  
+     - 1096
+     - 434
+     -  
+     -  
+     -  
+     -
+
+.. list-table:: qpc_top_1200 now (repair margin 10 ps)
+   :header-rows: 1
+
+   * - Class
+     - Group
+     - Buffers, tree
+     - Buffers, route
+     - Endpoints
+     - Worst slack before (ps)
+     - Median (ps)
+     - Buffers on endpoints within the 10 ps margin
+   * - memory input pins
+     - write data
+     - 256
+     - 190
+     - 445
+     - -8.8
+     - -3.2
+     - 201
+   * - memory input pins
+     - address
+     - 17
+     - 7
+     - 19
+     - 6.0
+     - 16.7
+     - 24
+   * - memory input pins
+     - chip enable
+     - 3
+     - 7
+     - 4
+     - 10.2
+     - 13.1
+     - 10
+   * - input-port registers
+     - packet stream
+     - 295
+     - 311
+     - 584
+     - -22.9
+     - 7.6
+     - 317
+   * - input-port registers
+     - completions
+     - 185
+     - 126
+     - 232
+     - -31.2
+     - -3.4
+     - 128
+   * - input-port registers
+     - register ring
+     - 10
+     - 15
+     - 18
+     - -32.7
+     - 4.4
+     - 16
+   * - input-port registers
+     - event stream
+     - 0
+     - 7
+     - 4
+     - 17.6
+     - 21.8
+     - 7
+   * - scan shift paths
+     - flop to flop
+     - 195
+     - 94
+     - 284
+     - -19.1
+     - 6.5
+     - 268
+   * - scan shift paths
+     - from scan_in port
+     - 2
+     - 3
+     - 3
+     - -32.9
+     - 1.3
+     - 3
+   * - functional register to register
+     - data
+     - 21
+     - 312
+     - 287
+     - 4.4
+     - 17.4
+     - 333
+   * - output ports
+     - event stream
+     - 99
+     - 142
+     - 169
+     - 5.1
+     - 20.5
+     - 241
+   * - All
+     -  
+     - 1083
+     - 1214
+     -  
+     -  
+     -  
+     -
+
+Neither level reaches half. At the slice, the memories' write data still
+take 940 buffers, one delay cell or so on each pin: clocking the memories
+ahead is the fix at the cause, and it costs the top more than it saves, as
+measured above. At the top, the packet and completion inputs keep 917 with
+their locked 0 ps minimum, where a 15 ps minimum alone saved 602.
+
+The layouts signed off in the quick checks (``signoff run --only
+sdc,slack,clocks,electrical``): the slice at +25.6 ps of setup and +9.6 ps
+of hold, the top at +37.6 ps and +6.1 ps. The own checks passed on them:
+pins against release 1.1's DEF, floorplan and targets, scan shift through
+all 4 and 20 chains, four-state reset on both netlists, and equivalence of
+both final netlists.
