@@ -98,18 +98,22 @@ early-qpc_top: place-top abstract-slice
 early-qpc_top_eco: place-top eco-views
 
 # What CI runs on every landing. The four sign-off runs above take longest,
-# so the layouts and their checks run beside them, three steps at a time. The
-# layout and equivalence steps take 4 threads, and the layouts come out the
-# same as at the flow's 8.
-CI_STEPS := $(foreach config,$(BENCH_CONFIGS),build/signoff-$(config).bench.log) unit eco-unit \
-	place-slice-ci place-slice-ci-selftest equiv-slice check-floorplan-slice check-floorplan-top \
-	check-floorplan-selftest early
-CI_JOBS ?= 7
+# so the layouts and their checks run beside them, three steps at a time and
+# at a lower priority, since they end long before the runs do. The layout and
+# equivalence steps take 4 threads, and the layouts come out the same as at
+# the flow's 8.
+CI_BENCH := $(foreach config,$(BENCH_CONFIGS),build/signoff-$(config).bench.log)
+CI_STEPS := unit eco-unit place-slice-ci place-slice-ci-selftest equiv-slice check-floorplan-slice \
+	check-floorplan-top check-floorplan-selftest early
+CI_JOBS ?= 3
 CI_PNR_THREADS ?= 4
 
 .PHONY: ci
 ci: eco-src
-	$(MAKE) -j$(CI_JOBS) --output-sync=target --no-print-directory PNR_THREADS=$(CI_PNR_THREADS) $(CI_STEPS)
+	@$(MAKE) -j4 --output-sync=target --no-print-directory $(CI_BENCH) & bench=$$!; \
+	nice -n 15 $(MAKE) -j$(CI_JOBS) --output-sync=target --no-print-directory PNR_THREADS=$(CI_PNR_THREADS) $(CI_STEPS); \
+	steps=$$?; wait $$bench; bench=$$?; \
+	echo "ci: sign-off runs exit $$bench, other steps exit $$steps"; test $$bench -eq 0 -a $$steps -eq 0
 
 # Sign-off of every level of the three designs, the frozen one, the ECO and
 # the 1.2 GHz speed grade, from the sources to GDS: the layouts, the checks of

@@ -716,9 +716,134 @@ ahead is the fix at the cause, and it costs the top more than it saves, as
 measured above. At the top, the packet and completion inputs keep 917 with
 their locked 0 ps minimum, where a 15 ps minimum alone saved 602.
 
-The layouts signed off in the quick checks (``signoff run --only
-sdc,slack,clocks,electrical``): the slice at +25.6 ps of setup and +9.6 ps
-of hold, the top at +37.6 ps and +6.1 ps. The own checks passed on them:
-pins against release 1.1's DEF, floorplan and targets, scan shift through
-all 4 and 20 chains, four-state reset on both netlists, and equivalence of
-both final netlists.
+Sign-off, power and flat timing
+-------------------------------
+
+Both levels then passed whole sign-off runs with ``--record``, which wrote
+their rows of ``runs/signoff.csv``: ``qpc_slice_1200`` with 29 checks
+(run ``grade-slice-12``) and ``qpc_top_1200`` with 29 checks, ``levels``
+included (run ``grade-top-12``). A first top run ended in error at ``ir``,
+since it had started before the slice's run had written its report; the top
+ran again from the start. The own checks passed on these layouts: pins
+against release 1.1's DEF, floorplan and targets, scan shift through all 4
+and 20 chains, four-state reset on both netlists, and equivalence of both
+final netlists.
+
+.. list-table:: Release 1.1 (run ``release-1.1b``) and now (runs ``grade-slice-12``, ``grade-top-12``)
+   :header-rows: 1
+
+   * - Figure
+     - Slice, 1.1
+     - Slice, now
+     - Top, 1.1
+     - Top, now
+   * - Setup at SS, hold at FF
+     - +18.8, +9.8 ps
+     - +25.6, +9.6 ps
+     - +18.2, +12.7 ps
+     - +37.6, +6.1 ps
+   * - Cell area (sign-off figure)
+     - 3,426.1 um2
+     - 3,315.5 um2
+     - 4,531.4 um2
+     - 4,280.2 um2
+   * - Utilization as routed (target 54%)
+     - 53.87%
+     - 53.4% (11,836 um2)
+     -
+     -
+   * - SLVT share of standard cells
+     - 12.2% (2,785)
+     - 10.7% (2,328)
+     - 7.9% (2,182)
+     - 8.9% (2,264)
+   * - Power, TT workload
+     - 50.649 mW
+     - 50.644 mW
+     - 231.967 mW
+     - 231.706 mW
+
+.. list-table:: Power by group, now, TT (mW; ``make grade-power``)
+   :header-rows: 1
+
+   * - Group
+     - Slice
+     - Change
+     - Top
+     - Change
+   * - Slices (their own runs)
+     -
+     -
+     - 202.575
+     - -0.021
+   * - Memories (estimate)
+     - 48.851
+     - 0.000
+     - 21.479
+     - 0.000
+   * - Clock tree
+     - 0.763
+     - +0.002
+     - 2.333
+     - +0.113
+   * - Registers
+     - 0.799
+     - 0.000
+     - 3.802
+     - +0.027
+   * - Hold buffers
+     - 0.001
+     - -0.005
+     - 0.059
+     - -0.317
+   * - Other logic
+     - 0.230
+     - -0.003
+     - 1.457
+     - -0.062
+   * - Leakage, LVT and SLVT
+     - 0.031, 0.034
+     - -0.004, -0.002
+     - 0.039, 0.032
+     - -0.006, -0.001
+
+Power fell at both levels, by 0.005 mW at the slice and 0.261 mW at the top.
+At the top the saving is the hold buffers' (0.376 to 0.059 mW), less a
+larger clock tree. At the slice
+the hold buffers carried almost no activity before, and the SLVT cells that
+setup repair no longer swaps in saved 2 uW of leakage. The memories, 96%
+of the slice, did not change, and their figures are estimates on
+typical-only views. The slice's hold cells are now 1,443 delay cells and
+87 buffers, the top's 2,274 and 23.
+
+Flat timing (``make grade-flat-timing``, run ``grade-flat-12``) fails by
+1.0 ps of setup at SS on one path out of ``u_slice0``: from the end of its
+chain 0 through the slice's ``scan_out[0]`` pin to the top's ``scan_out[0]``
+port, whose budget in functional mode is half the period. The same path out
+of ``u_slice2`` has +3.3 ps. The top's own sign-off times that path at
++37.7 ps. Both read the top's constraints, but the port budgets count from
+the mean clock arrival at the registers, and flat timing takes the mean over
+every register, the slices' included (reference
+``u_slice3/u_regs.uncorrected[8]``, 356.2 ps at SS), while sign-off leaves
+the slices out (reference ``u_dispatch.g_op[1].op_data_q[161]``, 410.4 ps).
+The slice's own arc to ``scan_out[0]`` is that of release 1.1 within 2 ps,
+and release 1.1's flat timing had +20.5 ps on this kind of path, so the
+larger offset comes from the top's new tree and repair. It has not been
+traced further. Every other group passes in both modes: hold in flat is
++6.2 ps at FF, into the slices +26.5 to +45.6 ps, out of them +45.0 to
++53.6 ps, and shift mode has +4,526.3 ps of setup.
+
+What is open
+------------
+
+* Hold buffers are not halved: 57.8% of release 1.1's at the slice and
+  51.3% at the top, after the attempts above. The limits are the memories'
+  write data at the slice and the locked 0 ps input minimum at the top.
+* Flat timing of the grade fails by 1.0 ps, as above, and is listed in
+  ``signoff/pending``. The grade's hand-off set waits for it and for a
+  clean-checkout release run, so ``handoff/grade.manifest`` is still release
+  1.1's and ``handoff-check-grade`` is listed too.
+* The experiments ran at four threads on scratch copies of the stage
+  scripts, which are not kept. The top moved by several hundred buffers
+  between four and eight threads.
+* Release 1.2's clean-checkout ``make signoff`` has not been run.
