@@ -70,3 +70,4 @@ grade-quick-12-top,2026-12-26,qpc_top_1200,signoff,37.6,0.0,6.1,,,,,signoff run 
 grade-slice-12,2026-12-27,qpc_slice_1200,signoff,25.6,0.0,9.6,0,0,11836.0,21799,whole run with --record after the hold and repair changes; SIGNOFF PASS 29 checks; 1530 hold buffers (1096 + 434); power 50.644 mW; SLVT 10.7%; 53.4% as routed
 grade-top-12,2026-12-27,qpc_top_1200,signoff,37.6,0.0,6.1,0,0,4280.2,25476,whole run with --record on the slice of grade-slice-12 (a first attempt ended in error at ir since the slice's run had not finished); SIGNOFF PASS 29 checks with levels; 2297 hold buffers (1083 + 1214); power 231.706 mW; SLVT 8.9%
 grade-flat-12,2026-12-27,all,flat,-1.0,-1.0,6.2,,,,,make grade-flat-timing on grade-slice-12 and grade-top-12: func SS -1.0 ps out of u_slice0 (scan_out[0] port path against the flat mean of all registers) and +3.3 ps out of u_slice2; every other group passes; hold 6.2 ps; shift clean (+4526.3 / +6.2 ps)
+ci-55d326b,2026-12-27,all,ci,,,,,,,,.ci/run in a clean clone of 55d326b on a quiet machine: 1329 s (rc 0); the four sign-off runs in one make call with -j 8 each and the other steps beside them at nice 15; the single make -j7 of fec2351 took 1428 s and the runs at the command's own core count 1434 s; the aim is 1200 s
