@@ -3,7 +3,8 @@ source $::env(FLOW_SETTINGS)
 
 foreach lef $::env(FLOW_LEFS) { read_lef $lef }
 foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
-read_db $::env(FLOW_OUT)/routed.odb
+# The routed database, or that of an ECO stage after routing
+read_db [expr {[info exists ::env(FLOW_FINISH_DB)] ? $::env(FLOW_FINISH_DB) : "$::env(FLOW_OUT)/routed.odb"}]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -77,6 +77,7 @@ GRADE_VARS = SLICE=$(GRADE)/qpc_slice TOP=$(GRADE)/qpc_top \
 	SLICE_SETTINGS=$(GRADE_SLICE_DIR)/settings.tcl \
 	SLICE_FLOORPLAN_TCL=$(GRADE_SLICE_DIR)/floorplan.tcl SLICE_PLACE_TCL=$(GRADE_SLICE_DIR)/place.tcl \
 	SLICE_CTS_TCL=$(GRADE_SLICE_DIR)/cts.tcl SLICE_ROUTE_TCL=$(GRADE_SLICE_DIR)/route.tcl TOP_STAGES=flow/qpc_top_1200 \
+	TOP_ECO_TCL=flow/qpc_top_1200/eco.tcl \
 	TOP_FLOW_EXTRA="flow/qpc_top_1200/port_buffers.tcl flow/grade_stages.tcl tools/pnr_grade.tcl \
 		flow/qpc_top/floorplan.tcl flow/qpc_top/place.tcl \
 		flow/qpc_top/cts.tcl flow/qpc_top/route.tcl" \

@@ -137,12 +137,27 @@ $(TOP)/routed.odb: $(TOP)/stamps/route.sha
 .PHONY: route-top
 route-top: $(TOP)/routed.odb
 
+# ECO on the routed top, where a level names a script for it in TOP_ECO_TCL;
+# the finish stage then reads its database
+TOP_ECO_TCL ?=
+TOP_FINISH_DB = $(if $(TOP_ECO_TCL),$(TOP)/eco.odb,$(TOP)/routed.odb)
+
+$(TOP)/stamps/eco.sha: $(TOP)/routed.odb FORCE
+	$(call stamp,$(TOP)/routed.odb $(TOP_SDC) $(TOP_FLOW_SCRIPTS) $(PNR_HOOKS) $(TOP_ECO_TCL),$(TOP_LATE_ENV))
+
+$(TOP)/eco.odb: $(TOP)/stamps/eco.sha
+	$(TOP_LATE_ENV) $(PNR) -log $(TOP)/eco.log $(TOP_ECO_TCL) > /dev/null \
+		|| { tail -20 $(TOP)/eco.log; exit 1; }
+
+.PHONY: eco-stage-top
+eco-stage-top: $(TOP_FINISH_DB)
+
 # Fill, final database, DEF, netlist and parasitics, by the slice's script
-$(TOP)/stamps/finish.sha: $(TOP)/routed.odb FORCE
-	$(call stamp,$(TOP)/routed.odb $(TOP_SDC) $(TOP_FLOW_SCRIPTS) $(PNR_HOOKS) flow/finish.tcl,$(TOP_FLOW_ENV))
+$(TOP)/stamps/finish.sha: $(TOP_FINISH_DB) FORCE
+	$(call stamp,$(TOP_FINISH_DB) $(TOP_SDC) $(TOP_FLOW_SCRIPTS) $(PNR_HOOKS) flow/finish.tcl,$(TOP_FLOW_ENV))
 
 $(TOP)/final.odb: $(TOP)/stamps/finish.sha
-	$(TOP_FLOW_ENV) FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -log $(TOP)/finish.log flow/finish.tcl > /dev/null \
+	$(TOP_FLOW_ENV) FLOW_FINISH_DB=$(TOP_FINISH_DB) FLOW_HOOKS=$(PNR_HOOKS) $(PNR) -log $(TOP)/finish.log flow/finish.tcl > /dev/null \
 		|| { tail -20 $(TOP)/finish.log; exit 1; }
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
