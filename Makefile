@@ -42,13 +42,23 @@ unit:
 # of the sources. The four run side by side on 8 cores each. With 3 or 4, a
 # run's Verilator builds wait behind its mutant proofs, and the run takes
 # minutes longer.
+# The ECO top adds nothing to them here: its mutants and coverage are drawn
+# over the top's own modules, which the late change leaves as they are (its
+# package gains one constant that they don't use), and its bench differs from
+# the ECO slice's, which CI runs, only in where the probes sit: on the top's
+# ports, which the late change leaves as they are too.
+# So CI runs its design group alone, and make signoff runs every group at
+# every level. The four groups cost 4,650 CPU-seconds at the ECO top, and
+# CI's whole run about 17,900.
 BENCH_GROUPS ?= lock,design,bench,mutants,coverage
+BENCH_GROUPS_qpc_top_eco ?= lock,design
 BENCH_CONFIGS := $(LEVELS) qpc_slice_eco qpc_top_eco
 BENCH_JOBS ?= 8
 
 build/signoff-%.bench.log: FORCE
 	@mkdir -p build
-	@$(SIGNOFF) run signoff/$*.toml -j $(BENCH_JOBS) --only $(BENCH_GROUPS) --out build/signoff/$*.bench > $@ 2>&1; \
+	@$(SIGNOFF) run signoff/$*.toml -j $(BENCH_JOBS) --only $(or $(BENCH_GROUPS_$*),$(BENCH_GROUPS)) \
+	  --out build/signoff/$*.bench > $@ 2>&1; \
 	  rc=$$?; tail -n 12 $@; exit $$rc
 
 .PHONY: bench
