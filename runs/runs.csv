@@ -71,3 +71,8 @@ grade-slice-12,2026-12-27,qpc_slice_1200,signoff,25.6,0.0,9.6,0,0,11836.0,21799,
 grade-top-12,2026-12-27,qpc_top_1200,signoff,37.6,0.0,6.1,0,0,4280.2,25476,whole run with --record on the slice of grade-slice-12 (a first attempt ended in error at ir since the slice's run had not finished); SIGNOFF PASS 29 checks with levels; 2297 hold buffers (1083 + 1214); power 231.706 mW; SLVT 8.9%
 grade-flat-12,2026-12-27,all,flat,-1.0,-1.0,6.2,,,,,make grade-flat-timing on grade-slice-12 and grade-top-12: func SS -1.0 ps out of u_slice0 (scan_out[0] port path against the flat mean of all registers) and +3.3 ps out of u_slice2; every other group passes; hold 6.2 ps; shift clean (+4526.3 / +6.2 ps)
 ci-55d326b,2026-12-27,all,ci,,,,,,,,.ci/run in a clean clone of 55d326b on a quiet machine: 1329 s (rc 0); the four sign-off runs in one make call with -j 8 each and the other steps beside them at nice 15; the single make -j7 of fec2351 took 1428 s and the runs at the command's own core count 1434 s; the aim is 1200 s
+grade-eco-top-12,2026-12-27,qpc_top_1200,eco,0.6,0.0,,,0,,,ECO stage on the routed grade top (flow/qpc_top_1200/eco.tcl): every output's maximum budget raised by 25 ps; -16.0 ps before and +0.6 ps after against the raised budgets at SS with the flow's extraction; 10 buffers upsized (few-cells repair) and 17 nets routed again with no violation; flat with the flow's extraction of the top: +31.6 ps out of u_slice0 (was -1.0)
+grade-top-13,2026-12-27,qpc_top_1200,signoff,39.9,0.0,4.7,0,0,4280.7,,whole run with --record after the ECO stage (4624 s at -j 8); SIGNOFF PASS 29 checks with levels; hold worst now cpl_valid into u_cpl_intake.in_valid against a new reference register; power 231.71 mW
+grade-flat-13,2026-12-27,all,flat,21.6,0.0,5.8,,,,,make grade-flat-timing on grade-slice-12 and grade-top-13: func SS +21.6 ps (top group); out of the slices +31.0 +31.7 +21.9 +32.4 ps; hold +5.8 ps at FF; shift +4526.2 / +5.8 ps; every group passes
+ci-d549651,2026-12-27,all,ci,,,,,,,,.ci/run under /usr/bin/time in a clean clone of d549651 beside the grade top's sign-off run: 1640 s; 17913 CPU-s (16960 user + 953 system); the other steps alone (make -j3 at 4 layout threads) took 2358 CPU-s
+cpu-top-eco,2026-12-27,qpc_top_eco,bench,,,,,,,,sign-off groups of the ECO top one at a time under /usr/bin/time at -j 8: design and bench 683 CPU-s (9:15), coverage 832 CPU-s (9:40), mutants 3132 CPU-s (15:40)

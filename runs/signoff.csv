@@ -76,16 +76,16 @@ qpc_top-eco,timed_endpoints,27674
 qpc_top-eco,wire_length_um,344636
 qpc_top_1200,bench_event_latency_cycles,16
 qpc_top_1200,bench_hot_qp_mpps,266.73
-qpc_top_1200,cell_area_um2,4280.24
+qpc_top_1200,cell_area_um2,4280.67
 qpc_top_1200,core_area_um2,115911
 qpc_top_1200,die_area_um2,126081
 qpc_top_1200,excepted_endpoints,228
 qpc_top_1200,exceptions,18
-qpc_top_1200,hold_slack_ns,0.006148
+qpc_top_1200,hold_slack_ns,0.004688
 qpc_top_1200,max_delays_ns,15.8333
 qpc_top_1200,period_ns,0.833333
 qpc_top_1200,power_mw,231.706
-qpc_top_1200,setup_slack_ns,0.03761
+qpc_top_1200,setup_slack_ns,0.039937
 qpc_top_1200,synth_cells,18991
 qpc_top_1200,timed_endpoints,27674
-qpc_top_1200,wire_length_um,343386
+qpc_top_1200,wire_length_um,343384
