@@ -640,7 +640,9 @@ integration.
 The speed grade's figures come from its own sign-off runs, ``qpc_slice_1200``
 and ``qpc_top_1200``, and from its flat timing (``make grade-flat-timing``),
 all on the same layouts as the run named in the README. Both levels pass the
-sign-off command's release bars, as release 1.0's do.
+sign-off command's release bars, as release 1.0's do. The figures below are
+release 1.2's (runs ``grade-slice-12``, ``grade-top-13`` and
+``grade-flat-13``).
 
 .. list-table:: Speed grade, functional mode
    :header-rows: 1
@@ -649,14 +651,14 @@ sign-off command's release bars, as release 1.0's do.
      - Setup at SS
      - Hold at FF
    * - Slice alone
-     - +18.8 ps
-     - +9.8 ps
+     - +25.6 ps
+     - +9.6 ps
    * - Top, slices as views
-     - +18.2 ps
-     - +12.7 ps
+     - +39.9 ps
+     - +4.7 ps
    * - Flat, worst of all paths
-     - +18.6 ps
-     - +9.8 ps
+     - +21.6 ps
+     - +5.8 ps
 
 .. list-table:: Speed grade, flat timing in each placement (ps)
    :header-rows: 1
@@ -665,20 +667,29 @@ sign-off command's release bars, as release 1.0's do.
      - Setup inside, into, out of
      - Hold inside, into, out of
    * - ``u_slice0``
-     - 18.6, 41.1, 20.5
-     - 9.8, 42.0, 83.5
+     - 25.2, 61.0, 31.0
+     - 9.6, 45.6, 53.6
    * - ``u_slice1``
-     - 18.6, 43.0, 64.6
-     - 9.8, 49.5, 69.3
+     - 25.4, 61.0, 31.7
+     - 9.6, 30.4, 49.4
    * - ``u_slice2``
-     - 18.6, 58.7, 43.8
-     - 9.8, 38.2, 78.7
+     - 25.2, 59.0, 21.9
+     - 9.6, 26.4, 45.0
    * - ``u_slice3``
-     - 18.6, 84.2, 40.0
-     - 9.8, 42.3, 69.7
+     - 23.2, 68.0, 32.4
+     - 9.6, 32.8, 47.8
 
-In shift mode the speed grade has at least +4,521.9 ps of setup and +9.8 ps
-of hold. The least setup at a slice boundary, 20.5 ps, is on the path from
-the last flop of ``u_slice0``'s chain 1 to the top's ``scan_out[1]``, which in
-functional mode has half the period as its budget. The worst path inside the
-slices (+18.6 ps) is the same memory read into ``way_hit`` in all four.
+In shift mode the speed grade has at least +4,526.2 ps of setup and +5.8 ps
+of hold. The least setup at a slice boundary, 21.9 ps, is on a scan output
+of ``u_slice2`` (``scan_out[8]``), which in functional mode has half the
+period as its budget.
+
+The top's output budgets are met as flat timing counts them, from the early
+arrival of the register that the constraints name as the budgets' reference,
+which lies below the registers' mean arrival; the sign-off's timer counts
+them from its late arrival, above the mean, and so reads the top's outputs
+up to about 53 ps better at SS. Release 1.2's top has an ECO stage after
+routing that repairs its outputs to flat timing's count with a margin (run
+record "Release 1.2: hold buffers and power of the speed grade", section
+"Flat timing: the reference register, and an ECO"). Nothing changes at the
+chip's side.

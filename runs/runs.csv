@@ -76,3 +76,4 @@ grade-top-13,2026-12-27,qpc_top_1200,signoff,39.9,0.0,4.7,0,0,4280.7,,whole run 
 grade-flat-13,2026-12-27,all,flat,21.6,0.0,5.8,,,,,make grade-flat-timing on grade-slice-12 and grade-top-13: func SS +21.6 ps (top group); out of the slices +31.0 +31.7 +21.9 +32.4 ps; hold +5.8 ps at FF; shift +4526.2 / +5.8 ps; every group passes
 ci-d549651,2026-12-27,all,ci,,,,,,,,.ci/run under /usr/bin/time in a clean clone of d549651 beside the grade top's sign-off run: 1640 s; 17913 CPU-s (16960 user + 953 system); the other steps alone (make -j3 at 4 layout threads) took 2358 CPU-s
 cpu-top-eco,2026-12-27,qpc_top_eco,bench,,,,,,,,sign-off groups of the ECO top one at a time under /usr/bin/time at -j 8: design and bench 683 CPU-s (9:15), coverage 832 CPU-s (9:40), mutants 3132 CPU-s (15:40)
+ci-b36fc6c,2026-12-27,all,ci,,,,,,,,.ci/run under /usr/bin/time in a clean clone of b36fc6c on a quiet machine: 984 s (rc 0); 11247 CPU-s (10702 user + 545 system); the ECO top runs its design group alone; the last to end was qpc_top's mutants
