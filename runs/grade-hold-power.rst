@@ -873,7 +873,8 @@ nets again.
 * The top's whole sign-off run with ``--record`` again (run
   ``grade-top-13``, 4,624 s at 8 jobs): SIGNOFF PASS with 29 checks,
   ``levels`` included; setup +39.9 ps at SS (was +37.6), hold +4.7 ps at FF
-  (was +6.1), cell area 4,280.7 um2 (+0.4), power 231.71 mW. The worst
+  (was +6.1), cell area 4,280.7 um2 (+0.4), power 231.706 mW as before,
+  SLVT 8.9% (2,265 cells, one more). The worst
   hold path is an input's, ``cpl_valid`` into ``u_cpl_intake.in_valid``,
   whose budget counts from the reference register
   ``u_event_merge.rec_data[11]``. The ECO touched no wire of it, and why
@@ -886,6 +887,77 @@ nets again.
 For the chip, the outputs therefore meet their maximum budgets counted from
 the reference register's early arrival, which lies below the mean, and the
 sign-off figures for outputs are those of the late arrival, above it.
+
+The release run
+---------------
+
+Release 1.2 is commit 7f553b4. ``make signoff`` ran once from it in a clean
+clone, with ``build/`` empty, the locked limits beside it and nothing pulled
+in (run ``release-1.2``). It took 195 minutes (11,692 s), with the three
+levels of each kind side by side, and exited 0: every step passed, the
+release bars passed at all six levels, flat timing of the three designs
+passed, and the three hand-off sets matched their committed manifests. The
+grade's figures equal those of the recording runs (``grade-slice-12``,
+``grade-top-13``) and of ``grade-flat-13``, and its rebuilt hand-off set
+matched the manifest written on the working repository's layouts file for
+file, so ``handoff/grade.manifest`` now carries the release run's header.
+Its summary:
+
+.. code-block:: text
+
+   commit 7f553b4
+   layouts: pass in 437 s
+   check-bumps: pass in 2 s
+   check-bumps-selftest: pass in 2 s
+   check-floorplan-slice: pass in 2 s
+   check-floorplan-top: pass in 2 s
+   check-floorplan-selftest: pass in 3 s
+   check-targets: pass in 24 s
+   check-targets-selftest: pass in 54 s
+   check-eco-abstract: pass in 1 s
+   scan-shift-slice: pass in 38 s
+   scan-shift-slice-selftest: pass in 39 s
+   scan-shift-top: pass in 212 s
+   scan-shift-top-selftest: pass in 212 s
+   scan-shift-slice-eco: pass in 39 s
+   scan-shift-top-eco: pass in 209 s
+   fourstate: pass in 1 s
+   fourstate-selftest: pass in 2 s
+   fourstate-netlist: pass in 14 s
+   fourstate-netlist-selftest: pass in 13 s
+   fourstate-netlist-eco: pass in 15 s
+   eco-unit: pass in 5 s
+   eco-fourstate: pass in 2 s
+   equiv-final-slice: pass in 12 s
+   equiv-final-top: pass in 11 s
+   equiv-final-selftest: pass in 88 s
+   equiv-final-slice-eco: pass in 13 s
+   grade-check-pins: pass in 3 s
+   grade-check-pins-selftest: pass in 1 s
+   grade-check-bumps: pass in 3 s
+   grade-check-targets: pass in 25 s
+   grade-check-floorplan-slice: pass in 3 s
+   grade-check-floorplan-top: pass in 2 s
+   grade-scan-shift-slice: pass in 40 s
+   grade-scan-shift-top: pass in 200 s
+   grade-fourstate-netlist: pass in 15 s
+   grade-equiv-final-slice: pass in 11 s
+   grade-equiv-final-top: pass in 11 s
+   signoff-slices: pass in 3353 s
+   signoff-tops: pass in 6460 s
+   flat-timing: pass in 27 s
+   flat-timing-eco: pass in 29 s
+   grade-flat-timing: pass in 29 s
+   handoff-check-frozen: pass in 8 s
+   handoff-check-eco: pass in 8 s
+   handoff-check-grade: pass in 8 s
+   handoff-check-selftest: pass in 3 s
+   SIGNOFF PASS qpc_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS qpc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qpc_slice_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS qpc_top-eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS qpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS qpc_top_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 What is open
 ------------
