@@ -78,3 +78,4 @@ ci-d549651,2026-12-27,all,ci,,,,,,,,.ci/run under /usr/bin/time in a clean clone
 cpu-top-eco,2026-12-27,qpc_top_eco,bench,,,,,,,,sign-off groups of the ECO top one at a time under /usr/bin/time at -j 8: design and bench 683 CPU-s (9:15), coverage 832 CPU-s (9:40), mutants 3132 CPU-s (15:40)
 ci-b36fc6c,2026-12-27,all,ci,,,,,,,,.ci/run under /usr/bin/time in a clean clone of b36fc6c on a quiet machine: 984 s (rc 0); 11247 CPU-s (10702 user + 545 system); the ECO top runs its design group alone; the last to end was qpc_top's mutants
 release-1.2,2026-12-27,all,signoff,,,,,,,,make signoff in a clean clone of 7f553b4 with the lock beside it and build/ empty: 11692 s (195 min) rc 0; 46 steps pass; SIGNOFF PASS with the release bars at all six levels; flat timing of the three designs and the three hand-off checks pass; grade figures equal grade-slice-12 grade-top-13 grade-flat-13
+ci-fb726cc,2026-12-27,all,ci,,,,,,,,.ci/run under /usr/bin/time in a clean clone of fb726cc (release 1.2 docs on main): 1013 s (rc 0); 11758 CPU-s (11189 user + 568 system)
