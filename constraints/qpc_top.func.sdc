@@ -75,9 +75,11 @@ set_output_delay {*}$ring -max 2500 [get_ports $ring_scan_out]
 set_output_delay {*}$ring -min 0 [get_ports $ring_scan_out]
 
 # Asynchronous resets
-# Both resets assert at once through the reset synchronizers and release on
-# their clock, so they have no input delay. We bound the assertion to one
-# period of its clock and drop hold, since the release is synchronized.
+# Each reset asserts at once at its synchronizer, whose core output also
+# clears the ready and valid flops at the core ports, and reaches the rest of
+# the logic through two register stages. The release is synchronized, so the
+# ports have no input delay. We bound the assertion to one period of its clock
+# and drop hold.
 set_max_delay 941.176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]

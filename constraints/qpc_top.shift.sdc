@@ -49,9 +49,10 @@ set_output_delay {*}$ring -max 5000 [get_ports $ring_outputs]
 set_output_delay {*}$ring -min 0 [get_ports $ring_outputs]
 
 # Asynchronous resets
-# Both assert at once through the reset synchronizers and release on their
-# clock. We bound the assertion to one shift period and drop hold, since the
-# release is synchronized.
+# Each reset asserts at once at its synchronizer, whose core output also
+# clears the ready and valid flops at the core ports, and reaches the rest of
+# the logic through two register stages. We bound the assertion to one shift
+# period and drop hold, since the release is synchronized.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]

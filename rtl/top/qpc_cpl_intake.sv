@@ -9,6 +9,7 @@ module qpc_cpl_intake
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              arst_n,
   input  logic              scan_en,
   input  logic              enable,
 
@@ -110,7 +111,6 @@ module qpc_cpl_intake
       wr_ptr      <= 1'b0;
       rd_ptr      <= 1'b0;
       count       <= '0;
-      cpl_ready   <= 1'b0;
       cnt_dropped <= 1'b0;
     end else begin
       if (push)
@@ -118,9 +118,19 @@ module qpc_cpl_intake
       if (pop)
         rd_ptr <= !rd_ptr;
       count       <= count_next;
-      cpl_ready   <= enable && (count_next + 2'(take)) < 2'(QUEUE_DEPTH);
       cnt_dropped <= in_valid && !accept;
     end
+  end
+
+  // Ready is also cleared at once by arst_n, which asserts with the core
+  // reset, so no record is taken at a clk edge at which rst_n is low.
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n)
+      cpl_ready <= 1'b0;
+    else if (!rst_n)
+      cpl_ready <= 1'b0;
+    else
+      cpl_ready <= enable && (count_next + 2'(take)) < 2'(QUEUE_DEPTH);
   end
 
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue

@@ -12,6 +12,7 @@ module qpc_event_fifo
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             arst_n,
   input  logic             scan_en,
 
   input  logic             in_valid,
@@ -241,13 +242,10 @@ module qpc_event_fifo
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      evt_tvalid <= 1'b0;
       buf_head   <= '0;
       buf_tail   <= '0;
       buf_count  <= '0;
     end else begin
-      if (out_load)
-        evt_tvalid <= out_from_buf || out_from_push;
       if (out_from_buf)
         buf_head <= buf_next(buf_head);
       if (buf_writes == 2'd1)
@@ -256,6 +254,17 @@ module qpc_event_fifo
         buf_tail <= buf_next(buf_next(buf_tail));
       buf_count  <= buf_count_next;
     end
+  end
+
+  // Valid is also cleared at once by arst_n, which asserts with the core
+  // reset, so no record is handed out at a clk edge at which rst_n is low.
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n)
+      evt_tvalid <= 1'b0;
+    else if (!rst_n)
+      evt_tvalid <= 1'b0;
+    else if (out_load)
+      evt_tvalid <= out_from_buf || out_from_push;
   end
 
   logic [EVT_W-1:0] buf_head_data;

@@ -10,6 +10,7 @@ module qpc_ingress
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              arst_n,
 
   input  logic [255:0]      pkt_tdata,
   input  logic [31:0]       pkt_tkeep,
@@ -473,13 +474,21 @@ module qpc_ingress
   assign reserved_next = reserved_q + {1'b0, frame_start} - {1'b0, drop} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       reserved_q <= '0;
-      pkt_tready <= 1'b0;
-    end else begin
+    else
       reserved_q <= reserved_next;
+  end
+
+  // Ready is also cleared at once by arst_n, which asserts with the core
+  // reset, so no beat is taken at a clk edge at which rst_n is low.
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n)
+      pkt_tready <= 1'b0;
+    else if (!rst_n)
+      pkt_tready <= 1'b0;
+    else
       pkt_tready <= ingress_enable & (open_next | reserved_next < 2'd2);
-    end
   end
 
 endmodule

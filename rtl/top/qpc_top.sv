@@ -44,8 +44,11 @@ module qpc_top
   qpc_reset_sync u_core_reset_sync (.clk(clk), .arst_n(rst_n), .rst_n(core_rst_sync_n));
   qpc_reset_sync u_ring_reset_sync (.clk(ring_clk), .arst_n(ring_rst_n), .rst_n(ring_rst_sync_n));
 
-  // Stage 1 feeds the slices, which register it once more at their ports.
-  // Stage 2 feeds the top logic, so all five partitions leave reset together.
+  // Each reset passes two register stages after its synchronizer. Stage 1
+  // feeds the slices' registers and stage 2 the top logic, so a slice enters
+  // and leaves each reset one cycle before the top logic. The core
+  // synchronizer's output also clears pkt_tready, cpl_ready and evt_tvalid at
+  // once, so no transfer completes at a clk edge at which rst_n is low.
   always_ff @(posedge clk) begin
     core_rst_stage1_n <= core_rst_sync_n;
     core_rst_stage2_n <= core_rst_stage1_n;
@@ -69,6 +72,7 @@ module qpc_top
   qpc_ingress u_ingress (
     .clk            (clk),
     .rst_n          (core_rst_stage2_n),
+    .arst_n         (core_rst_sync_n),
     .pkt_tdata      (pkt_tdata),
     .pkt_tkeep      (pkt_tkeep),
     .pkt_tlast      (pkt_tlast),
@@ -94,6 +98,7 @@ module qpc_top
   qpc_cpl_intake u_cpl_intake (
     .clk         (clk),
     .rst_n       (core_rst_stage2_n),
+    .arst_n      (core_rst_sync_n),
     .scan_en     (scan_en),
     .enable      (ingress_enable),
     .cpl_data    (cpl_data),
@@ -246,6 +251,7 @@ module qpc_top
   qpc_event_fifo u_event_fifo (
     .clk        (clk),
     .rst_n      (core_rst_stage2_n),
+    .arst_n     (core_rst_sync_n),
     .scan_en    (scan_en),
     .in_valid   (merge_valid),
     .in_data    (merge_data),

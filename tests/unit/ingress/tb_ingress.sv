@@ -21,6 +21,10 @@ module tb_ingress;
 
   always #1 clk = ~clk;
 
+  // The unit's asynchronous clear of its port handshake follows the reset here
+  logic arst_n;
+  assign arst_n = rst_n;
+
   qpc_ingress dut (.*);
 
   // Frame contents and the outcome that the interface document gives

@@ -20,6 +20,10 @@ module tb_cpl_intake;
   logic [1:0]        desc_slice;
   logic              cnt_dropped;
 
+  // The unit's asynchronous clear of its port handshake follows the reset here
+  logic arst_n;
+  assign arst_n = rst_n;
+
   qpc_cpl_intake dut (.*);
 
   task automatic check(input bit ok, input string what);

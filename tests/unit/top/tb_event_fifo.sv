@@ -19,6 +19,10 @@ module tb_event_fifo;
 
   logic scan_en = 1'b0;
 
+  // The unit's asynchronous clear of its port handshake follows the reset here
+  logic arst_n;
+  assign arst_n = rst_n;
+
   qpc_event_fifo dut (.*);
 
   task automatic check(input bit ok, input string what);
