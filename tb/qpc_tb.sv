@@ -371,7 +371,8 @@ module qpc_tb;
     else
       reset_low_cycles = 0;
     flush_count = 0;
-    if ((reset_low_cycles > 5 || (!core_in_reset && cycle < core_release_cycle + 256)) &&
+    // The power-up reset gives the synchronizers no edge at time zero, so it is judged from its sixth cycle
+    if ((reset_low_cycles > (core_release_cycle == 0 ? 5 : 0) || (!core_in_reset && cycle < core_release_cycle + 256)) &&
         (pkt_tready !== 1'b0 || cpl_ready !== 1'b0 || evt_tvalid !== 1'b0))
       fail($sformatf("pkt_tready %b, cpl_ready %b, evt_tvalid %b %0s", pkt_tready, cpl_ready, evt_tvalid,
                      core_in_reset ? "in reset" : "while the tables clear"));
