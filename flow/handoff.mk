@@ -16,6 +16,7 @@ HANDOFF_TOP_GDS ?= $(TOP)/final.gds
 HANDOFF_VIEWS ?= $(ABSTRACT)
 HANDOFF_SLICE_RUN ?= build/signoff/qpc_slice
 HANDOFF_TOP_RUN ?= build/signoff/qpc_top
+HANDOFF_CONFIGS ?= qpc_slice=signoff/qpc_slice.toml qpc_top=signoff/qpc_top.toml
 HANDOFF_FLAT ?= $(FLAT_OUT)
 else ifeq ($(HANDOFF),eco)
 HANDOFF_SLICE ?= build/eco/qpc_slice
@@ -23,6 +24,7 @@ HANDOFF_TOP_GDS ?= build/eco/qpc_top/final.gds
 HANDOFF_VIEWS ?= build/eco/qpc_top/abstract
 HANDOFF_SLICE_RUN ?= build/signoff/qpc_slice_eco
 HANDOFF_TOP_RUN ?= build/signoff/qpc_top_eco
+HANDOFF_CONFIGS ?= qpc_slice=signoff/qpc_slice_eco.toml qpc_top=signoff/qpc_top_eco.toml
 HANDOFF_FLAT ?= build/eco/qpc_top/flat
 else ifeq ($(HANDOFF),grade)
 HANDOFF_SLICE ?= build/grade/qpc_slice
@@ -31,8 +33,9 @@ HANDOFF_TOP_GDS ?= build/grade/qpc_top/final.gds
 HANDOFF_VIEWS ?= build/grade/qpc_top/abstract
 HANDOFF_SLICE_RUN ?= build/signoff/qpc_slice_1200
 HANDOFF_TOP_RUN ?= build/signoff/qpc_top_1200
+HANDOFF_CONFIGS ?= qpc_slice=signoff/qpc_slice_1200.toml qpc_top=signoff/qpc_top_1200.toml
 HANDOFF_FLAT ?= build/grade/qpc_top/flat
-HANDOFF_FUNC_SDC_SUFFIX := _1200
+HANDOFF_SDC_SUFFIX := _1200
 else
 $(error HANDOFF is frozen, eco or grade, not $(HANDOFF))
 endif
@@ -47,9 +50,9 @@ handoff_level = $(1)/layout/final.odb=$(2)/final.odb $(1)/layout/final.v=$(4)/la
 		$(1)/timing/$(mode)/SS/setup.rpt=$(4)/timing/$(mode)/SS/setup.rpt \
 		$(1)/timing/$(mode)/FF/hold.rpt=$(4)/timing/$(mode)/FF/hold.rpt)
 
-# The speed grade's functional constraints carry its own clock, under the
-# released names in the set
-handoff_sdc = constraints/$(1)$(if $(filter func,$(2)),$(HANDOFF_FUNC_SDC_SUFFIX)).$(2).sdc
+# The speed grade's constraints go under the released names in the set,
+# each mode's own file where the grade has one
+handoff_sdc = $(firstword $(wildcard constraints/$(1)$(HANDOFF_SDC_SUFFIX).$(2).sdc) constraints/$(1).$(2).sdc)
 HANDOFF_VIEW_FILES := qpc_slice.lef qpc_slice_ss.lib qpc_slice_tt.lib qpc_slice_ff.lib
 HANDOFF_FLAT_FILES = $(foreach run,$(FLAT_RUNS),$(run)_summary.txt) \
 	$(foreach run,$(filter %_SS,$(FLAT_RUNS)),$(run)_setup.txt) $(foreach run,$(filter %_FF,$(FLAT_RUNS)),$(run)_hold.txt)
@@ -130,19 +133,26 @@ handoff-manifest:
 	  ! grep -q "^# commit .*, with local changes" $$manifest || { echo "handoff: $$manifest was written with local changes"; exit 1; }; \
 	  mkdir -p $(dir $(HANDOFF_MANIFEST)); cp $$manifest $(HANDOFF_MANIFEST); echo "$(HANDOFF_MANIFEST) from $$manifest"
 
+# Each level's constraint files must also be those that its sign-off
+# configuration names for each mode
+HANDOFF_LEVELS = $(addprefix --level ,$(HANDOFF_CONFIGS))
 handoff-check: $(HANDOFF_OUT)/MANIFEST
 	$(HANDOFF_SCRIPT) check $(HANDOFF_OUT) --manifest $(HANDOFF_MANIFEST)
+	$(HANDOFF_SCRIPT) constraints --root $(HANDOFF_OUT) $(HANDOFF_LEVELS)
 
 # The check must pass on a linked copy of the set and fail on a damaged one,
 # naming each damage: a changed report, a changed byte of the slice's GDS,
-# a missing view and a stray file. Damaged files are copies, never links, so
-# the set itself stays whole.
+# a missing view and a stray file. The constraints check must pass on the
+# copy and fail once the slice's shift constraints are swapped for its
+# functional ones. Damaged files are copies, never links, so the set itself
+# stays whole.
 HANDOFF_DAMAGED := build/handoff/selftest-$(HANDOFF)
 handoff-check-selftest: $(HANDOFF_OUT)/MANIFEST
 	rm -rf $(HANDOFF_DAMAGED)
 	mkdir -p $(HANDOFF_DAMAGED)
 	cp -rs $(abspath $(HANDOFF_OUT)) $(HANDOFF_DAMAGED)/set
 	$(HANDOFF_SCRIPT) check $(HANDOFF_DAMAGED)/set --manifest $<
+	$(HANDOFF_SCRIPT) constraints --root $(HANDOFF_DAMAGED)/set $(HANDOFF_LEVELS)
 	rm $(HANDOFF_DAMAGED)/set/qpc_slice/timing/func/SS/setup.rpt $(HANDOFF_DAMAGED)/set/qpc_slice/layout/final.gds
 	sed '1s/^S/s/' $(HANDOFF_OUT)/qpc_slice/timing/func/SS/setup.rpt > $(HANDOFF_DAMAGED)/set/qpc_slice/timing/func/SS/setup.rpt
 	cp $(HANDOFF_OUT)/qpc_slice/layout/final.gds $(HANDOFF_DAMAGED)/set/qpc_slice/layout/final.gds
@@ -156,3 +166,10 @@ handoff-check-selftest: $(HANDOFF_OUT)/MANIFEST
 		grep -q "$$symptom" $(HANDOFF_DAMAGED)/report.txt || { echo "not reported: $$symptom"; exit 1; }; \
 		echo "reported: $$symptom"; \
 	done
+	rm $(HANDOFF_DAMAGED)/set/qpc_slice/constraints/qpc_slice.shift.sdc
+	cp $(HANDOFF_OUT)/qpc_slice/constraints/qpc_slice.func.sdc $(HANDOFF_DAMAGED)/set/qpc_slice/constraints/qpc_slice.shift.sdc
+	! $(HANDOFF_SCRIPT) constraints --root $(HANDOFF_DAMAGED)/set $(HANDOFF_LEVELS) > $(HANDOFF_DAMAGED)/constraints.txt
+	@cat $(HANDOFF_DAMAGED)/constraints.txt
+	@grep -q "qpc_slice/constraints/qpc_slice.shift.sdc: differs from" $(HANDOFF_DAMAGED)/constraints.txt || \
+		{ echo "not reported: the slice's swapped shift constraints"; exit 1; }
+	@echo "reported: the slice's swapped shift constraints"

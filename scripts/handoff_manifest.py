@@ -8,6 +8,7 @@ import json
 import os
 import subprocess
 import sys
+import tomllib
 
 MANIFEST = "MANIFEST"
 
@@ -147,6 +148,68 @@ def signed(args):
     return 1 if failed else 0
 
 
+def config_modes(path, seen=None):
+    seen = set() if seen is None else seen
+    if path in seen:
+        return []
+    seen.add(path)
+    with open(path, "rb") as stream:
+        config = tomllib.load(stream)
+    includes = config.get("include", [])
+    modes = list(config.get("mode", []))
+    for include in [includes] if isinstance(includes, str) else includes:
+        modes += config_modes(include, seen)
+    return modes
+
+
+def constraints(args):
+    if args.manifest:
+        try:
+            listed = read_manifest(args.manifest)
+        except (OSError, ValueError) as error:
+            print(f"handoff constraints: {error}")
+            return 1
+        source = args.manifest
+    else:
+        source = args.root
+    problems = []
+    compared = 0
+    for entry in args.level:
+        level, _, config = entry.partition("=")
+        try:
+            modes = config_modes(config)
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            problems.append(f"{level}: {config} can't be read: {error}")
+            continue
+        if not modes:
+            problems.append(f"{level}: {config} names no mode")
+        for mode in modes:
+            files = mode.get("sdc", [])
+            path = f"{level}/constraints/{level}.{mode.get('name')}.sdc"
+            if len(files) != 1:
+                problems.append(f"{path}: {config} names {len(files)} constraint files for mode {mode.get('name')}, not one")
+                continue
+            if args.manifest:
+                digest = listed[path][1] if path in listed else None
+            else:
+                full = os.path.join(args.root, path)
+                digest = sha256(full) if os.path.exists(full) else None
+            if digest is None:
+                problems.append(f"{path}: missing from {source}")
+            elif digest != sha256(files[0]):
+                problems.append(f"{path}: differs from {files[0]}, which {config} names")
+            else:
+                compared += 1
+                print(f"handoff constraints: {path} is {files[0]}")
+    for problem in problems:
+        print(f"handoff constraints: {problem}")
+    if problems:
+        print(f"handoff constraints: FAIL, {len(problems)} of the constraint files in {source} are not those signed off")
+        return 1
+    print(f"handoff constraints: {compared} constraint files in {source} are those signed off")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -165,6 +228,13 @@ def main():
     command.add_argument("root")
     command.add_argument("--manifest", required=True)
     command.set_defaults(action=check)
+
+    command = commands.add_parser("constraints")
+    where = command.add_mutually_exclusive_group(required=True)
+    where.add_argument("--root", help="a hand-off set")
+    where.add_argument("--manifest", help="a manifest, whose digests stand for the set's files")
+    command.add_argument("--level", action="append", required=True, help="LEVEL=CONFIG: a level and its sign-off configuration")
+    command.set_defaults(action=constraints)
 
     command = commands.add_parser("signed")
     command.add_argument("report")
