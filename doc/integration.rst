@@ -459,6 +459,12 @@ needs to know them.
        is a ``DUPLICATE``
      - ``DUPLICATE``
      - specification, section "Limits of the per-flow machine"
+   * - A datagram with immediate on the key of an RC or UC flow with an open
+       message, or a message that a sender starts in order while its last is
+       open, breaks the transport
+     - The open message's length can be wrong without ``length_invalid``, and
+       the record carries the completion's byte count beside it
+     - specification, section "Limits of the per-flow machine"
 
 Sign-off also left some things to estimates. Timing and power through the
 memories rest on their typical-only views with 10% derates, the DRC ran on a
@@ -608,9 +614,12 @@ following.
   completion and event ports has 108 ps less than before (specification,
   section "Speed grade").
 * The hand-off set: ``make handoff HANDOFF=grade`` copies it into
-  ``build/handoff/grade``, with the same files as release 1.0's and the
-  grade's functional constraints under the released names.
-  ``handoff/grade.manifest`` lists it.
+  ``build/handoff/grade``, with the same files as release 1.0's. For the slice
+  it carries ``constraints/qpc_slice_1200.func.sdc`` and
+  ``constraints/qpc_slice_1200.shift.sdc`` under the names
+  ``qpc_slice.func.sdc`` and ``qpc_slice.shift.sdc``, and for the top
+  ``constraints/qpc_top_1200.func.sdc`` under ``qpc_top.func.sdc`` and the
+  released ``qpc_top.shift.sdc``. ``handoff/grade.manifest`` lists it.
 * The slice's Liberty views, GDS and netlist, all new. The LEF is the
   released one, byte for byte.
 * The scan chains: the slice's chain 1 holds one more flop, the length

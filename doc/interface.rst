@@ -36,11 +36,15 @@ Clocks and resets
      - in
      - Scan shift enable, 0 in functional mode
 
-At ``qpc_top`` both resets are asynchronous inputs. Each is synchronized once
-(asynchronous assertion, synchronous release, two flops) and then passed
-through two register stages in its own domain to the top logic and to the four
-slices, so all five partitions leave reset in the same cycle. At ``qpc_slice``
-the two reset ports are therefore synchronous resets of their own domains.
+At ``qpc_top`` both resets are asynchronous inputs. Each is synchronized
+(asynchronous assertion, synchronous release, two flops) and then passes two
+register stages in its own domain. The first stage feeds the slices' registers
+directly and the second the top logic, so a slice enters and leaves each reset
+one cycle before the top logic. The core synchronizer's output also clears
+``pkt_tready``, ``cpl_ready`` and ``evt_tvalid`` at once as ``rst_n`` asserts,
+so these three are low at every ``clk`` edge at which ``rst_n`` is low. At
+``qpc_slice`` the two reset ports are therefore synchronous resets of their
+own domains.
 
 .. list-table:: Reset lengths and effects
    :header-rows: 1
@@ -56,7 +60,8 @@ the two reset ports are therefore synchronous resets of their own domains.
        descriptor credits. ``pkt_tready`` and ``cpl_ready`` stay low until
        every slice has returned its credits. The ring side keeps running, and
        an access that reaches a node while its core is in reset or clearing is
-       answered with status 2 (core in reset).
+       answered with status 2 (core in reset). The top's node answers status 2
+       until every slice has returned its credits.
    * - ``ring_rst_n`` alone
      - 8 cycles of ``ring_clk``
      - Clears the ring side of every node and the core-side responder of the
@@ -155,7 +160,10 @@ of ``rst_n`` the ingress drops beats up to and including the first beat with
 
 The handshakes follow AXI4-Stream rules: once valid is high it stays high, with
 its data unchanged, until ready is high in the same cycle. Ready may depend on
-nothing but internal state. Every output is driven from a flop.
+nothing but internal state. Every output is driven from a flop. While every
+slice has descriptor credits, the ingress takes a beat in every cycle within a
+frame and a minimum-size frame every three cycles, and the completion port
+takes at least two records in every three cycles.
 
 ``qpc_slice`` ports
 -------------------
@@ -235,12 +243,14 @@ ingress accepts a frame as RoCEv2 when all of these hold:
 * not a fragment (MF = 0 and fragment offset 0)
 * UDP destination port 4791
 * BTH transport version 0
+* the frame reaches the end of its BTH
 
 Any other frame is counted in ``TOP_NON_ROCE`` and dropped. A RoCEv2 frame is
 malformed, counted in ``TOP_MALFORMED`` and dropped, when the IPv4 total length
 is less than 20 + 8 + 12 + its extension headers + pad + 4, or when the
 IPv4 total length reaches past the frame's last byte. A malformed frame raises
-no event.
+no event. The checks above and the opcode are read from the frame's bytes
+whatever its total length, and a frame that fails them is never malformed.
 
 The opcodes below are handled. Their extension headers follow the BTH in the
 order given.
@@ -306,7 +316,8 @@ order given.
      - read
    * - 0x0D to 0x12
      - READ responses, ACK, ATOMIC ACK
-     - AETH (and AtomicAckETH)
+     - AETH (and AtomicAckETH); READ Response Middle has none, but 4 bytes
+       are taken for it too
      - response
    * - 0x13, 0x14
      - CmpSwap, FetchAdd
@@ -435,7 +446,7 @@ Every event leaves as one 128-bit beat on ``evt_tdata``.
      - Flag ``length_invalid``: the reported length misses the bytes of early
        packets that could not be counted
    * - [109]
-     - Flag ``open_dropped``: an open message was dropped by this operation
+     - Flag ``open_dropped``: a ``GAP`` dropped an open message
    * - [108]
      - Reserved, 0
    * - [107:104]
@@ -537,10 +548,11 @@ it arrived, except a frame that arrives answered with hop count 0, which leaves
 two cycles after it arrived (bit 7 lies in its second byte). An answer from
 node *k* therefore returns to the master with hop count *k* - 4 modulo 256. A
 frame cut short is abandoned by the node it addresses and passed on as it is
-by the others. The ring master sends one frame
-at a time and waits for its return before the next. A node holds a frame from its first byte until its answer has been sent and
-the handshake has returned to idle, and drops any frame, passing or addressed,
-that arrives in that time.
+by the others. A frame cut before its command byte is abandoned by a node that
+it reaches with hop count 0. The ring master sends one frame at a time and
+waits for its return before the next. A node holds a frame from its first byte
+until its answer has been sent and the handshake has returned to idle, and
+drops any frame, passing or addressed, that arrives in that time.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -601,7 +613,8 @@ Slice registers (nodes 1 to 4)
      - RW
      - Error injection: [0] armed, [3:1] target (0 to 3 tag way, 4 to 7
        context way), [4] flip a second bit, [14:8] first bit, [22:16] second
-       bit. Bit numbers count in the stored word, 0 to 63 or 0 to 127.
+       bit. With both bit numbers equal, that bit is flipped once. Bit numbers
+       count in the stored word, 0 to 63 or 0 to 127.
        The next write to the target macro flips the chosen bits, and [0] then
        clears. A bit number beyond the word flips nothing.
    * - 0x01
@@ -629,7 +642,8 @@ Slice registers (nodes 1 to 4)
      - RO
      - Event records raised
 
-Counters are 32 bits, wrap, and are cleared by ``rst_n``. A write to a
+Counters are 32 bits, wrap, and are cleared by ``rst_n``. Bits outside the
+listed fields read as 0, and writing them has no effect. A write to a
 read-only register is answered with status 0 and changes nothing. Any address
 not listed is answered with status 1 and read data 0.
 
@@ -668,8 +682,11 @@ Where requests meet
        had already taken.
    * - A frame that starts in the ``ring_clk`` cycle in which ``ring_rst_n``
        rises
-     - Lost, since that cycle still counts as reset; a frame that starts one
-       or more cycles later is answered.
+     - At ``qpc_top``, a frame whose first byte is sampled at the first
+       ``ring_clk`` edge that sees ``ring_rst_n`` high is lost, and one that
+       starts a cycle later is answered. At ``qpc_slice``, whose
+       ``ring_rst_n`` is synchronous, a frame whose first byte is sampled with
+       ``ring_rst_n`` high is answered.
    * - ``rst_n`` asserted during a packet or completion transfer
      - The transfer is lost. Ready falls with the reset and rises only when
        the tables are clear.

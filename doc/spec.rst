@@ -109,8 +109,10 @@ one would. Nothing older than the previous operation can
 be in flight, so the bypass is one 2:1 multiplexer per way behind the
 decoders.
 
-An operation writes the way that it hit or allocated, and also every other
-way of the bucket whose read showed an error: corrected data for a
+An operation writes the way that it hit or allocated when it changes it (a
+``DUPLICATE``, an ``UNMATCHED`` completion, a silent packet, a response, a
+datagram without immediate and a packet with a bad ICRC do not), and also
+every other way of the bucket whose read showed an error: corrected data for a
 single-bit error, and an all-zero word (an invalid tag) for a double-bit error
 in the tag or in the context of a valid way. Each error is therefore counted
 and reported once. A context error of a way whose tag is invalid is ignored.
@@ -331,17 +333,21 @@ An ``OVERRUN`` carries ``length_invalid`` = ``pend_invalid`` of the released
 message, whether a request or a datagram released it; ``pend_invalid`` clears
 on release and on ``MATCH``. A datagram with immediate that allocates starts
 its context as a request would, then replaces the offset with its length
-without ``open_dropped``. A packet with a bad ICRC pulses no counter of the
-slice. An opcode that the slice does not handle raises nothing and changes
-nothing. The immediate class comes from the opcode, not from the descriptor's
-immediate bit.
+without ``open_dropped``. A packet with a bad ICRC is counted in
+``SLICE_PACKETS`` and its record in ``SLICE_EVENTS``, and the errors that it
+finds are counted as for any operation, but it is not counted in
+``SLICE_UNTRACKED``. An opcode that the slice does not handle changes no flow
+state; it is counted in ``SLICE_PACKETS``, and errors in its bucket are
+handled as for any operation. The top never sends one. The immediate class
+comes from the opcode, not from the descriptor's immediate bit.
 
 Limits of the per-flow machine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flow model (murphi/, ``make model``) checks these rules against a mirror
 that reorders within the window, a peer that retransmits and a host that
-completes. It holds every reported length correct or flagged, every message
+completes. The guarantees below hold for a peer that keeps the transport's
+rules. The machine holds every reported length correct or flagged, every message
 with immediate matched, released or pending, no false ``GAP`` or
 ``DUPLICATE``, closing in PSN order, and progress, with these limits
 accepted:
@@ -358,6 +364,11 @@ accepted:
 * A replaced LAST loses its immediate without a record of its own.
 * The part of an early READ's span beyond the window is dropped, so a peer
   whose READ span crosses the window can raise a false ``GAP``.
+* A datagram with immediate on the key of an RC or UC flow with an open
+  message, or a message that a sender starts in order while its last is open,
+  breaks the transport; the open message's length can then be wrong without
+  ``length_invalid``, and the record carries the completion's byte count
+  beside it.
 
 * An early LAST with immediate beyond the recorded LAST is not counted and
   loses its immediate. Its completion is ``UNMATCHED``, and the loss shows as
@@ -389,9 +400,10 @@ Evictions and errors
 ~~~~~~~~~~~~~~~~~~~~
 
 ``EVICT`` reports the evicted flow's address, QP and expected PSN. Its pending
-immediate and open message are lost with it. A double-bit error invalidates
-its way, sets that way's bit in the record's double-bit field, and raises
-``ECC`` when the operation has no code of its own. A packet whose flow was in
+immediate and open message are lost with it, and the record carries no flag
+for them. A double-bit error invalidates its way, sets that way's bit in the
+record's double-bit field, and raises ``ECC`` when the operation has no code
+of its own. A packet whose flow was in
 a way invalidated in this operation misses and allocates.
 
 Length check
@@ -504,7 +516,9 @@ Scan uses flops with synchronous reset, swapped to scan flops after the
 floorplan, with each chain on one clock. A slice has four chains (three on
 ``clk``, one on ``ring_clk``), and the top four of its own. Clock gates take
 ``scan_en`` on their test enable. No chain ends on a synchronizer's first
-stage.
+stage. The reset synchronizers and the ready and valid flops of the top's
+packet, completion and event ports clear asynchronously, so they stay plain
+flops off the chains.
 
 Sizes
 -----
