@@ -53,6 +53,10 @@ read_sdc $::env(FLOW_SDC)
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# Registers on port paths that the tree lands early at SS
+source [file join [file dirname $::env(FLOW_SETTINGS)] clock_report.tcl]
+delay_early_port_registers ss $port_register_patterns $port_register_window
+
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 report_clock_skew -digits 1 > $reports/cts_skew_before_repair.txt
@@ -80,7 +84,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
-source [file join [file dirname $::env(FLOW_SETTINGS)] clock_report.tcl]
 report_port_registers $reports/cts_port_registers.txt {ss ff} $port_register_patterns
 
 # Database and DEF

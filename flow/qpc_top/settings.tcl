@@ -92,6 +92,11 @@ set clock_cluster_diameter 40
 # Ports whose registers must sit near the mean arrival of their clock
 set port_register_patterns {pkt_* cpl_* evt_* ring_in_* ring_out_* scan_in* scan_out*}
 
+# A port register more than this early against the mean after the tree gets
+# a leaf buffer in front of it (ps, at SS). Sign-off allows 5% of the period
+# (41.7 ps at 833 ps), and one leaf stage adds about 40 ps.
+set port_register_window 30
+
 # Repair after the tree, in ps, at SS for setup and at FF for hold
 set setup_margin 10
 set hold_margin 15
