@@ -297,21 +297,21 @@ both levels (run ``freeze``, scan-shift-top and scan-shift-slice).
    * - 16
      - top
      - ``clk``
-     - 2,054
+     - 2,053
    * - 17
      - top
      - ``clk``
-     - 2,052
+     - 2,051
    * - 18
      - top
      - ``clk``
-     - 2,053
+     - 2,052
    * - 19
      - top
      - ``ring_clk``
      - 155
 
-That makes 20,774 scan flops. The chain lengths come from the layouts' chain
+That makes 20,771 scan flops. The chain lengths come from the layouts' chain
 records (``scan_chains.txt`` in the reports of each level's build), not from
 a run record, and they change whenever a layout is stitched again.
 
