@@ -470,3 +470,14 @@ index f34c353..ba585af 100644
 +rtl/slice/qpc_length_check.sv
  rtl/slice/qpc_slice.sv
  tests/unit/slice/tb_slice_serial.sv
+diff --git a/tests/unit/top/tb_top_reset.f b/tests/unit/top/tb_top_reset.f
+--- a/tests/unit/top/tb_top_reset.f
++++ b/tests/unit/top/tb_top_reset.f
+@@ -11,6 +11,7 @@ rtl/slice/qpc_alloc_rule.sv
+ rtl/slice/qpc_flow_update.sv
+ rtl/slice/qpc_desc_queue.sv
+ rtl/slice/qpc_slice_regs.sv
++rtl/slice/qpc_length_check.sv
+ rtl/slice/qpc_slice.sv
+ rtl/top/qpc_cpl_intake.sv
+ rtl/top/qpc_dispatch.sv
