@@ -36,7 +36,8 @@ fourstate:
 	test $$fail -eq 0
 
 # Self-test: each level's bench runs on a copy of the RTL in which one
-# control output's flop has lost its reset, and must fail naming it
+# control output's flop holds its value wherever it was reset, and must fail
+# naming it
 FOURSTATE_CUT_FILE_slice   := rtl/slice/qpc_slice.sv
 FOURSTATE_CUT_OUTPUT_slice := op_credit
 FOURSTATE_CUT_FILE_top     := rtl/top/qpc_event_fifo.sv
@@ -59,11 +60,11 @@ $(FOURSTATE_SELFTESTS): fourstate-selftest-%:
 	file=$$copy/$(FOURSTATE_CUT_FILE_$*); \
 	log=$$copy/qpc_$*.log; \
 	rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
-	if [ "$$(grep -c '$(call fourstate_reset_line,$*)' $$file)" != 1 ]; then \
-	  echo "fourstate-selftest qpc_$*: FAIL (no single reset line of $(FOURSTATE_CUT_OUTPUT_$*) in $(FOURSTATE_CUT_FILE_$*))"; \
+	if [ "$$(grep -c '$(call fourstate_reset_line,$*)' $$file)" = 0 ]; then \
+	  echo "fourstate-selftest qpc_$*: FAIL (no reset line of $(FOURSTATE_CUT_OUTPUT_$*) in $(FOURSTATE_CUT_FILE_$*))"; \
 	  exit 1; \
 	fi; \
-	sed -i '/$(call fourstate_reset_line,$*)/d' $$file; \
+	sed -i 's/$(call fourstate_reset_line,$*)/$(FOURSTATE_CUT_OUTPUT_$*) <= $(FOURSTATE_CUT_OUTPUT_$*);/' $$file; \
 	sed 's|^rtl/|'$$copy'/rtl/|' tests/fourstate/tb_fourstate_$*.f > $$copy/files.f; \
 	$(call fourstate_run,$*,$$copy/files.f,$$log); \
 	if [ $$passed -eq 0 ] && grep -q 'FOURSTATE FAIL: $(FOURSTATE_CUT_OUTPUT_$*) unknown' $$log; then \
