@@ -371,11 +371,11 @@ sign-off").
      - +31.8 ps
      - +11.4 ps
    * - Top, slices as views
-     - +84.4 ps
-     - +12.9 ps
+     - +85.7 ps
+     - +3.5 ps
    * - Flat, worst of all paths
      - +28.0 ps
-     - +11.4 ps
+     - +7.8 ps
 
 Margins of each placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,7 +383,8 @@ Margins of each placement
 Worst slack of the frozen design's flat timing in functional mode, setup at
 SS and hold at FF, in ps. Inside means both ends in the slice, into means
 ending in it, out of means starting in it. In shift mode every path has at
-least +4,495 ps of setup and the same hold figures as below.
+least +4,477 ps of setup (+4,520 ps at a slice's boundary) and the same hold
+figures as below.
 
 .. list-table::
    :header-rows: 1
@@ -392,17 +393,17 @@ least +4,495 ps of setup and the same hold figures as below.
      - Setup inside, into, out of
      - Hold inside, into, out of
    * - ``u_slice0`` (north, west, R0)
-     - 30.9, 111.6, 97.7
-     - 11.4, 48.6, 73.3
+     - 30.9, 106.3, 69.5
+     - 11.4, 38.2, 92.4
    * - ``u_slice1`` (north, east, R0)
-     - 28.0, 101.5, 121.0
-     - 11.4, 50.0, 62.0
+     - 28.0, 106.4, 133.6
+     - 11.4, 43.8, 78.5
    * - ``u_slice2`` (south, west, MX)
-     - 28.3, 122.5, 84.8
-     - 11.4, 38.4, 69.5
+     - 28.3, 108.0, 126.5
+     - 11.4, 36.5, 85.1
    * - ``u_slice3`` (south, east, MX)
-     - 30.9, 131.8, 133.4
-     - 11.4, 33.5, 76.9
+     - 30.9, 120.2, 96.3
+     - 11.4, 33.9, 79.6
 
 The slice keeps its own sign-off slack as its margin for the context: no
 placement gives its clock pin a slower edge or a wider window than its own
@@ -564,11 +565,11 @@ the run named in the README.
      - +26.1 ps
      - +11.2 ps
    * - Top, slices as views
-     - +84.4 ps
-     - +12.9 ps
+     - +85.7 ps
+     - +3.5 ps
    * - Flat, worst of all paths
      - +20.9 ps
-     - +11.1 ps
+     - +7.8 ps
 
 .. list-table:: ECO design, flat timing in each placement (ps)
    :header-rows: 1
@@ -577,21 +578,22 @@ the run named in the README.
      - Setup inside, into, out of
      - Hold inside, into, out of
    * - ``u_slice0``
-     - 26.1, 112.7, 120.4
-     - 11.1, 48.7, 73.3
+     - 26.1, 106.9, 51.9
+     - 11.1, 38.2, 92.4
    * - ``u_slice1``
-     - 20.9, 102.7, 115.8
-     - 11.1, 50.0, 62.5
+     - 20.9, 106.9, 143.9
+     - 11.1, 43.8, 82.5
    * - ``u_slice2``
-     - 21.2, 123.6, 98.9
-     - 11.1, 38.4, 69.5
+     - 21.2, 108.6, 117.9
+     - 11.1, 36.5, 85.1
    * - ``u_slice3``
-     - 26.1, 132.8, 105.2
-     - 11.1, 33.6, 77.3
+     - 26.1, 120.8, 106.6
+     - 11.1, 33.9, 79.2
 
-In shift mode the ECO design has at least +4,495.0 ps of setup and +11.1 ps
-of hold. The code bits' new logic after the event register shows in the
-paths out of each slice, which keep at least 98.9 ps of setup at SS.
+In shift mode the ECO design has at least +4,477.4 ps of setup (+4,520.5 ps
+at a slice's boundary) and +7.8 ps of hold. The code bits' new logic after
+the event register shows in the paths out of each slice, which keep at least
+51.9 ps of setup at SS.
 
 The speed grade
 ---------------
@@ -650,8 +652,9 @@ The speed grade's figures come from its own sign-off runs, ``qpc_slice_1200``
 and ``qpc_top_1200``, and from its flat timing (``make grade-flat-timing``),
 all on the same layouts as the run named in the README. Both levels pass the
 sign-off command's release bars, as release 1.0's do. The figures below are
-release 1.2's (runs ``grade-slice-12``, ``grade-top-13`` and
-``grade-flat-13``).
+release 1.3's: the slice's from run ``grade-slice-12``, whose layout release
+1.3 keeps, the top's from run ``record-grade-top-13`` and flat timing's from
+run ``flat-13``.
 
 .. list-table:: Speed grade, functional mode
    :header-rows: 1
@@ -663,11 +666,11 @@ release 1.2's (runs ``grade-slice-12``, ``grade-top-13`` and
      - +25.6 ps
      - +9.6 ps
    * - Top, slices as views
-     - +39.9 ps
-     - +4.7 ps
+     - +8.2 ps
+     - +9.3 ps
    * - Flat, worst of all paths
-     - +21.6 ps
-     - +5.8 ps
+     - +20.4 ps
+     - +9.3 ps
 
 .. list-table:: Speed grade, flat timing in each placement (ps)
    :header-rows: 1
@@ -676,28 +679,28 @@ release 1.2's (runs ``grade-slice-12``, ``grade-top-13`` and
      - Setup inside, into, out of
      - Hold inside, into, out of
    * - ``u_slice0``
-     - 25.2, 61.0, 31.0
-     - 9.6, 45.6, 53.6
+     - 25.2, 68.5, 25.9
+     - 9.6, 39.1, 63.5
    * - ``u_slice1``
-     - 25.4, 61.0, 31.7
-     - 9.6, 30.4, 49.4
+     - 25.4, 78.8, 54.3
+     - 9.6, 22.0, 62.3
    * - ``u_slice2``
-     - 25.2, 59.0, 21.9
-     - 9.6, 26.4, 45.0
+     - 25.2, 46.8, 42.3
+     - 9.6, 29.0, 42.8
    * - ``u_slice3``
-     - 23.2, 68.0, 32.4
-     - 9.6, 32.8, 47.8
+     - 23.2, 60.9, 40.0
+     - 9.6, 23.5, 52.1
 
-In shift mode the speed grade has at least +4,526.2 ps of setup and +5.8 ps
-of hold. The least setup at a slice boundary, 21.9 ps, is on a scan output
-of ``u_slice2`` (``scan_out[8]``), which in functional mode has half the
+In shift mode the speed grade has at least +4,522.7 ps of setup and +9.3 ps
+of hold. The least setup at a slice boundary, 25.9 ps, is on a scan output
+of ``u_slice0`` (``scan_out[1]``), which in functional mode has half the
 period as its budget.
 
 The top's output budgets are met as flat timing counts them, from the early
 arrival of the register that the constraints name as the budgets' reference,
 which lies below the registers' mean arrival; the sign-off's timer counts
 them from its late arrival, above the mean, and so reads the top's outputs
-up to about 53 ps better at SS. Release 1.2's top has an ECO stage after
+up to about 53 ps better at SS. The grade's top has an ECO stage after
 routing that repairs its outputs to flat timing's count with a margin (run
 record "Release 1.2: hold buffers and power of the speed grade", section
 "Flat timing: the reference register, and an ECO"). Nothing changes at the

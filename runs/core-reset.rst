@@ -60,3 +60,105 @@ check on the same floorplan, so the difference comes from the new placement,
 not from a rule. The top's tree stage now times every port register after
 the tree and puts a buffer of the leaf driver's size in front of those more
 than 30 ps early, in up to three rounds, before timing repair.
+
+At the grade top this step added 48 buffers (36, 11 and 1 a round), and the
+sign-off clock check then passed with the worst port register 31.9 ps from
+the mean at SS. The frozen top has no port register beyond the window
+(worst -22.5 ps at the tree stage), so its layout came out byte for byte as
+it did without the step.
+
+.. list-table:: The tops, release 1.2 and 1.3 (record runs and flat timing of release 1.3 in the working repository)
+   :header-rows: 1
+
+   * - Figure
+     - Frozen and ECO top, 1.2
+     - 1.3
+     - Grade top, 1.2
+     - 1.3
+   * - Setup at SS, hold at FF (sign-off)
+     - +84.4, +12.9 ps
+     - +85.7, +3.5 ps
+     - +39.9, +4.7 ps
+     - +8.2, +9.3 ps
+   * - Flat timing, setup at SS, hold at FF
+     - +28.0, +11.4 ps
+     - +28.0, +7.8 ps
+     - +21.6, +5.8 ps
+     - +20.4, +9.3 ps
+   * - Worst port register against the mean, SS
+     -
+     - -22.5 ps (tree stage)
+     -
+     - +31.9 ps
+   * - Cells after synthesis
+     - 19,000
+     - 19,415
+     - 18,991
+     - 18,993
+   * - Cell area
+     - 4,524.6 um2
+     - 4,438.9 um2
+     - 4,280.7 um2
+     - 4,481.1 um2
+   * - Hold buffers, tree + route stage
+     - 2,798 + 1,985
+     - 2,478 + 1,188
+     - 2,297 in all
+     - 2,531 + 2,411
+
+The worst hold paths are input ports against the 0 ps minimum:
+``cpl_data[70]`` into ``u_cpl_intake.in_data[70]`` at FF (+3.5 ps) in the
+frozen top, where the layout tool's own repair aimed at 15 ps, and the grade
+top's worst setup, +8.2 ps at SS, is ``cpl_data[19]`` through the delay cells
+of its own hold repair.
+
+Where the grade top's hold buffers went
+---------------------------------------
+
+The grade top took 4,942 hold buffers, twice release 1.2's 2,297. Following
+each buffer chain to the register that it ends at (a script over the final
+netlist) puts 2,218 of them before ``u_event_merge``'s entry registers, 1,951
+on their functional inputs, and 512 before the dispatcher's ``op_data_q``
+registers. In the frozen top those figures are 473 and 65. The entry
+registers sit behind their clock gates, and the tree clocks that gated
+branch 83 ps after the ungated ``in_data`` registers that feed them at FF
+(``in_data[443]`` at 201 ps, ``entry_q[65]`` at 284 ps, timed on the tree
+stage's database), against 42 ps in the frozen top. A trial layout with a 36 ps window and the smallest clock buffer
+(19 port register buffers in place of 48, at four layout threads) still took
+4,798, so the port register step is not the cause. This release does not
+repair the tree's balance between gated and free branches.
+
+Other mends found on the way
+----------------------------
+
+Two of the project's own checks had to follow the repair, both found by a
+first release run that was stopped:
+
+* The ECO design's copy of the sources runs every unit bench, and the new
+  bench's file list lacked the length check that the patched slice
+  instantiates. The late change patch now adds it, as it does for the
+  slice's benches (``make eco-unit``, 32 of 32).
+* The four-state self-test deleted the one reset assignment of
+  ``evt_tvalid``, which now has two, each the only statement of its branch.
+  It now turns every reset assignment of the output into a hold, and the
+  bench still fails naming ``evt_tvalid`` (10 reports).
+
+The release run
+---------------
+
+``make signoff`` ran from a clean clone of commit 8dffbd1 with ``build/``
+empty (run ``release-1.3``), started at 17:31 UTC. The layouts and all 36
+checks of our own passed, and the three slices then passed the sign-off
+command with the release bars:
+
+.. code-block:: text
+
+   layouts: pass in 631 s
+   (36 checks of our own, each pass)
+   signoff-slices: pass in 3992 s
+   SIGNOFF PASS qpc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qpc_slice_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS qpc_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The three tops' runs started at 19:16 UTC and were still going when this
+record was written.
