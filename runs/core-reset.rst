@@ -162,3 +162,8 @@ command with the release bars:
 
 The three tops' runs started at 19:16 UTC and were still going when this
 record was written.
+
+The pictures ``doc/img/qpc_top.png`` and ``doc/img/qpc_top_1200.png`` are
+release 1.3's tops, drawn by ``make picture-final-top`` and ``make
+grade-picture-final-top`` in the release run's build folder. Its top DEFs
+equal the working repository's byte for byte.
