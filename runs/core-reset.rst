@@ -160,8 +160,12 @@ command with the release bars:
    SIGNOFF PASS qpc_slice_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS qpc_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The three tops' runs started at 19:16 UTC and were still going when this
-record was written.
+The three tops' runs started at 19:16 UTC. At 20:44 UTC each had passed
+28 checks and failed none (among them bench, coverage, gatesim, equiv, rtl,
+crossings, slack, clocks, power, ir, lvs, routing and antenna), and mutants,
+drc and the project checks that follow them were still running. The run was
+then ended with the session, so release 1.3's tops are not signed off with
+the release bars, and the run's flat timing and hand-off checks did not run.
 
 The pictures ``doc/img/qpc_top.png`` and ``doc/img/qpc_top_1200.png`` are
 release 1.3's tops, drawn by ``make picture-final-top`` and ``make

@@ -86,4 +86,4 @@ record-grade-top-13,2026-12-27,qpc_top_1200,signoff,8.2,0.0,9.3,0,0,4481.1,18993
 flat-13,2026-12-27,all,flat,20.4,0.0,7.8,,,,,make flat-timing flat-timing-eco grade-flat-timing on the record runs of c0776a8: frozen func +28.0 / +7.8 ps, ECO +20.9 / +7.8 ps, grade +20.4 / +9.3 ps (top groups); every group passes
 grade-trial-13,2026-12-27,qpc_top_1200,layout,,,,,,,,trial layout at 4 layout threads with a 36 ps port register window and BUFx4 delay buffers: 19 buffers; worst port register -35.8 ps at the tree stage; 4798 hold buffers (2401 + 2397); not adopted
 ci-32fcb87,2026-12-27,all,ci,,,,,,,,.ci/run under /usr/bin/time in a clean clone of 32fcb87 beside the first minutes of a release run (layouts and own checks): 1226 s (rc 0); 14326 CPU-s (13785 user + 541 system)
-release-1.3,2026-12-27,all,signoff,,,,,,,,make signoff in a clean clone of 8dffbd1 with the lock beside it and build/ empty (started 17:31 UTC): layouts 631 s and 36 own checks pass; signoff-slices pass in 3992 s (SIGNOFF PASS with the release bars at qpc_slice 29 checks; qpc_slice-eco and qpc_slice_1200 30); the tops' runs started at 19:16 UTC
+release-1.3,2026-12-27,all,signoff,,,,,,,,make signoff in a clean clone of 8dffbd1 with the lock beside it and build/ empty (started 17:31 UTC): layouts 631 s and 36 own checks pass; signoff-slices pass in 3992 s (SIGNOFF PASS with the release bars at qpc_slice 29 checks; qpc_slice-eco and qpc_slice_1200 30); the tops' runs from 19:16 UTC had 28 checks passed each and none failed at 20:44 UTC when the run was ended with the session (mutants and drc unfinished); top DEFs equal the working repository's
