@@ -87,3 +87,4 @@ flat-13,2026-12-27,all,flat,20.4,0.0,7.8,,,,,make flat-timing flat-timing-eco gr
 grade-trial-13,2026-12-27,qpc_top_1200,layout,,,,,,,,trial layout at 4 layout threads with a 36 ps port register window and BUFx4 delay buffers: 19 buffers; worst port register -35.8 ps at the tree stage; 4798 hold buffers (2401 + 2397); not adopted
 ci-32fcb87,2026-12-27,all,ci,,,,,,,,.ci/run under /usr/bin/time in a clean clone of 32fcb87 beside the first minutes of a release run (layouts and own checks): 1226 s (rc 0); 14326 CPU-s (13785 user + 541 system)
 release-1.3,2026-12-27,all,signoff,,,,,,,,make signoff in a clean clone of 8dffbd1 with the lock beside it and build/ empty (started 17:31 UTC): layouts 631 s and 36 own checks pass; signoff-slices pass in 3992 s (SIGNOFF PASS with the release bars at qpc_slice 29 checks; qpc_slice-eco and qpc_slice_1200 30); the tops' runs from 19:16 UTC had 28 checks passed each and none failed at 20:44 UTC when the run was ended with the session (mutants and drc unfinished); top DEFs equal the working repository's
+power-13,2026-12-27,all,signoff,,,,,,,,power group with --record at qpc_top qpc_top-eco and qpc_top_1200 of d64cd03 (4 cores each) with the three slices' whole release-bar runs of release-1.3 in build/signoff (their GDS equal to the working build's); each slice copy counts with its own run's power: 216.72 / 216.72 / 231.93 mW (release 1.2 rows 216.78 / 216.78 / 231.71); 787 / 828 / 829 s

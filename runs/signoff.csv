@@ -54,7 +54,7 @@ qpc_top,exceptions,18
 qpc_top,hold_slack_ns,0.003484
 qpc_top,max_delays_ns,15.9412
 qpc_top,period_ns,0.941176
-qpc_top,power_mw,216.784
+qpc_top,power_mw,216.716
 qpc_top,setup_slack_ns,0.085679
 qpc_top,synth_cells,19415
 qpc_top,timed_endpoints,27674
@@ -69,7 +69,7 @@ qpc_top-eco,exceptions,18
 qpc_top-eco,hold_slack_ns,0.003484
 qpc_top-eco,max_delays_ns,15.9412
 qpc_top-eco,period_ns,0.941176
-qpc_top-eco,power_mw,216.785
+qpc_top-eco,power_mw,216.718
 qpc_top-eco,setup_slack_ns,0.08565
 qpc_top-eco,synth_cells,19415
 qpc_top-eco,timed_endpoints,27674
@@ -84,7 +84,7 @@ qpc_top_1200,exceptions,18
 qpc_top_1200,hold_slack_ns,0.009318
 qpc_top_1200,max_delays_ns,15.8333
 qpc_top_1200,period_ns,0.833333
-qpc_top_1200,power_mw,231.706
+qpc_top_1200,power_mw,231.927
 qpc_top_1200,setup_slack_ns,0.008212
 qpc_top_1200,synth_cells,18993
 qpc_top_1200,timed_endpoints,27674
