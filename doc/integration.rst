@@ -234,7 +234,7 @@ take the sum of the two as the drop at a cell of a slice.
    * - Static drop of the top, to the slice pins
      - 2.0% per rail
      - 1.23% VDD, 1.50% VSS
-     - ``freeze-top-signoff``
+     - ``release-1.3b``
    * - Sum at a slice cell, worst rail
      - 2.0%
      - 1.67% (VSS)
@@ -245,8 +245,8 @@ take the sum of the two as the drop at a cell of a slice.
      - ``freeze-slice-signoff``
    * - Power of the top, slices included (workload, TT)
      -
-     - 216.8 mW
-     - ``freeze-top-signoff``
+     - 216.7 mW
+     - ``release-1.3b``
 
 The memories draw only what their Liberty views and the sign-off
 configuration state, so the power and drop are estimates (run record "First

@@ -6,7 +6,7 @@ high for three ``clk`` edges after ``rst_n`` fell. Up to three beats and two
 completions were taken, and up to three records handed out, with ``rst_n``
 low, and then lost to the reset, so the sources counted them as delivered.
 This record covers the repair, the tests that show it, the layouts that it
-took and the release run. The grade's hand-off set, which carried the
+took and the release runs. The grade's hand-off set, which carried the
 released slice's shift constraints, is mended in the same release.
 
 Cause and repair
@@ -67,7 +67,7 @@ the mean at SS. The frozen top has no port register beyond the window
 (worst -22.5 ps at the tree stage), so its layout came out byte for byte as
 it did without the step.
 
-.. list-table:: The tops, release 1.2 and 1.3 (record runs and flat timing of release 1.3 in the working repository)
+.. list-table:: The tops, release 1.2 and 1.3 (record runs and flat timing of release 1.3 in the working repository, the same in release-1.3b)
    :header-rows: 1
 
    * - Figure
@@ -143,31 +143,68 @@ first release run that was stopped:
   It now turns every reset assignment of the output into a hold, and the
   bench still fails naming ``evt_tvalid`` (10 reports).
 
-The release run
----------------
+The release runs
+----------------
 
-``make signoff`` ran from a clean clone of commit 8dffbd1 with ``build/``
-empty (run ``release-1.3``), started at 17:31 UTC. The layouts and all 36
-checks of our own passed, and the three slices then passed the sign-off
-command with the release bars:
+``make signoff`` first ran from a clean clone of commit 8dffbd1 with
+``build/`` empty (run ``release-1.3``), started at 17:31 UTC. The layouts and
+all 36 checks of our own passed, and the three slices then passed the
+sign-off command with the release bars (``signoff-slices: pass in 3992 s``).
+The three tops' runs started at 19:16 UTC. At 20:44 UTC each had passed 28
+checks and failed none, with mutants, drc and the project checks that follow
+them still running, and the run was then ended with the session, before its
+flat timing and hand-off checks.
+
+It ran again from a clean clone of commit d64cd03, which differs from
+8dffbd1 in documents and pictures only, with the lock beside it and
+``build/`` empty (run ``release-1.3b``), started at 21:03 UTC. Every step
+passed, in 14,792 s (247 minutes), while the machine also ran the three tops'
+power runs (``power-13``) for 14 minutes during the checks of our own. From
+its ``build/signoff/summary.txt``:
 
 .. code-block:: text
 
-   layouts: pass in 631 s
+   commit d64cd03
+   layouts: pass in 607 s
    (36 checks of our own, each pass)
-   signoff-slices: pass in 3992 s
+   signoff-slices: pass in 3907 s
+   signoff-tops: pass in 8693 s
+   flat-timing: pass in 34 s
+   flat-timing-eco: pass in 32 s
+   grade-flat-timing: pass in 33 s
+   handoff-check-frozen: pass in 16 s
+   handoff-check-eco: pass in 16 s
+   handoff-check-grade: pass in 16 s
+   handoff-check-selftest: pass in 11 s
+   SIGNOFF PASS qpc_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS qpc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS qpc_slice_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   SIGNOFF PASS qpc_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS qpc_top-eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS qpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS qpc_top_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The three tops' runs started at 19:16 UTC. At 20:44 UTC each had passed
-28 checks and failed none (among them bench, coverage, gatesim, equiv, rtl,
-crossings, slack, clocks, power, ir, lvs, routing and antenna), and mutants,
-drc and the project checks that follow them were still running. The run was
-then ended with the session, so release 1.3's tops are not signed off with
-the release bars, and the run's flat timing and hand-off checks did not run.
+Its top DEFs, the ECO slice's GDS and the twelve flat timing summaries equal
+those of the working repository's record runs byte for byte, and its
+figures are theirs. From the tops' reports:
+
+.. code-block:: text
+
+   qpc_top       setup 0.085679 ns  hold 0.003484 ns  power 216.72 mW
+     drop/VDD 1.2279 % (at most 2), 8.59 mV at u_slice1 (285.756, 250.107)
+     drop/VSS 1.4954 % (at most 2), 10.5 mV at u_slice3 (313.74, 61.587)
+     mutants all 96.667 % (at least 85), 29 of 30 caught; control 95 % (at least 70), 19 of 20 caught
+   qpc_top-eco   setup 0.08565 ns   hold 0.003484 ns  power 216.72 mW
+     drop/VDD 1.2279 %, drop/VSS 1.4954 %; mutants 29 of 30, control 19 of 20
+   qpc_top_1200  setup 0.008212 ns  hold 0.009318 ns  power 231.93 mW
+     drop/VDD 1.3116 % (at most 2), 9.18 mV at u_slice1 (285.756, 250.107)
+     drop/VSS 1.5961 % (at most 2), 11.2 mV at u_slice3 (313.74, 61.587)
+     mutants all 96.667 % (at least 85), 29 of 30 caught; control 95 % (at least 70), 19 of 20 caught
+
+The hand-off manifests were then taken from this run's build folder; their
+files and hashes did not change, only their headers, which now name its
+``make signoff`` and its passing sign-off runs.
 
 The pictures ``doc/img/qpc_top.png`` and ``doc/img/qpc_top_1200.png`` are
 release 1.3's tops, drawn by ``make picture-final-top`` and ``make
-grade-picture-final-top`` in the release run's build folder. Its top DEFs
-equal the working repository's byte for byte.
+grade-picture-final-top`` in the build folder of ``release-1.3``, whose top
+DEFs equal those of ``release-1.3b`` byte for byte.
