@@ -75,7 +75,7 @@ grade-eco-top-12,2026-12-27,qpc_top_1200,eco,0.6,0.0,,,0,,,ECO stage on the rout
 grade-top-13,2026-12-27,qpc_top_1200,signoff,39.9,0.0,4.7,0,0,4280.7,,whole run with --record after the ECO stage (4624 s at -j 8); SIGNOFF PASS 29 checks with levels; hold worst now cpl_valid into u_cpl_intake.in_valid against a new reference register; power 231.71 mW
 grade-flat-13,2026-12-27,all,flat,21.6,0.0,5.8,,,,,make grade-flat-timing on grade-slice-12 and grade-top-13: func SS +21.6 ps (top group); out of the slices +31.0 +31.7 +21.9 +32.4 ps; hold +5.8 ps at FF; shift +4526.2 / +5.8 ps; every group passes
 ci-d549651,2026-12-27,all,ci,,,,,,,,.ci/run under /usr/bin/time in a clean clone of d549651 beside the grade top's sign-off run: 1640 s; 17913 CPU-s (16960 user + 953 system); the other steps alone (make -j3 at 4 layout threads) took 2358 CPU-s
-cpu-top-eco,2026-12-27,qpc_top_eco,bench,,,,,,,,sign-off groups of the ECO top one at a time under /usr/bin/time at -j 8: design and bench 683 CPU-s (9:15), coverage 832 CPU-s (9:40), mutants 3132 CPU-s (15:40)
+cpu-top-eco,2026-12-27,qpc_top_eco,bench,,,,,,,,"sign-off groups of the ECO top one at a time under /usr/bin/time at -j 8: design and bench 683 CPU-s (9:15), coverage 832 CPU-s (9:40), mutants 3132 CPU-s (15:40)"
 ci-b36fc6c,2026-12-27,all,ci,,,,,,,,.ci/run under /usr/bin/time in a clean clone of b36fc6c on a quiet machine: 984 s (rc 0); 11247 CPU-s (10702 user + 545 system); the ECO top runs its design group alone; the last to end was qpc_top's mutants
 release-1.2,2026-12-27,all,signoff,,,,,,,,make signoff in a clean clone of 7f553b4 with the lock beside it and build/ empty: 11692 s (195 min) rc 0; 46 steps pass; SIGNOFF PASS with the release bars at all six levels; flat timing of the three designs and the three hand-off checks pass; grade figures equal grade-slice-12 grade-top-13 grade-flat-13
 ci-fb726cc,2026-12-27,all,ci,,,,,,,,.ci/run under /usr/bin/time in a clean clone of fb726cc (release 1.2 docs on main): 1013 s (rc 0); 11758 CPU-s (11189 user + 568 system)
@@ -83,7 +83,7 @@ bench-13,2026-12-27,all,bench,,,,,,,,sign-off runs with --only bench at all six 
 grade-clocks-13a,2026-12-27,qpc_top_1200,signoff,42.4,0.0,7.3,,,,,timing and crossings groups with --record on the grade top laid out with the core reset repair: FAIL clocks; port_skew func SS 63.7 ps (limit 41.7) at u_event_merge.in_data[347] (scan_out[17]); 142 of 952 port registers over; 124 of them evt_tdata
 record-tops-13,2026-12-27,qpc_top,signoff,85.7,0.0,3.5,0,0,4438.9,19415,size placement routing timing and crossings groups with --record on the frozen top of c0776a8 (the ECO top the same: setup +85.65 ps); power left at the whole run's since --only counts no slice power; hold worst cpl_data[70] into u_cpl_intake.in_data[70] at FF
 record-grade-top-13,2026-12-27,qpc_top_1200,signoff,8.2,0.0,9.3,0,0,4481.1,18993,size placement routing power timing and crossings groups with --record on the grade top of c0776a8; clocks pass (port skew 31.9 ps); setup worst cpl_data[19] at SS; 4942 hold buffers (2531 + 2411); 48 port register clock buffers
-flat-13,2026-12-27,all,flat,20.4,0.0,7.8,,,,,make flat-timing flat-timing-eco grade-flat-timing on the record runs of c0776a8: frozen func +28.0 / +7.8 ps, ECO +20.9 / +7.8 ps, grade +20.4 / +9.3 ps (top groups); every group passes
+flat-13,2026-12-27,all,flat,20.4,0.0,7.8,,,,,"make flat-timing flat-timing-eco grade-flat-timing on the record runs of c0776a8: frozen func +28.0 / +7.8 ps, ECO +20.9 / +7.8 ps, grade +20.4 / +9.3 ps (top groups); every group passes"
 grade-trial-13,2026-12-27,qpc_top_1200,layout,,,,,,,,trial layout at 4 layout threads with a 36 ps port register window and BUFx4 delay buffers: 19 buffers; worst port register -35.8 ps at the tree stage; 4798 hold buffers (2401 + 2397); not adopted
 ci-32fcb87,2026-12-27,all,ci,,,,,,,,.ci/run under /usr/bin/time in a clean clone of 32fcb87 beside the first minutes of a release run (layouts and own checks): 1226 s (rc 0); 14326 CPU-s (13785 user + 541 system)
 release-1.3,2026-12-27,all,signoff,,,,,,,,make signoff in a clean clone of 8dffbd1 with the lock beside it and build/ empty (started 17:31 UTC): layouts 631 s and 36 own checks pass; signoff-slices pass in 3992 s (SIGNOFF PASS with the release bars at qpc_slice 29 checks; qpc_slice-eco and qpc_slice_1200 30); the tops' runs from 19:16 UTC had 28 checks passed each and none failed at 20:44 UTC when the run was ended with the session (mutants and drc unfinished); top DEFs equal the working repository's
