@@ -89,3 +89,4 @@ ci-32fcb87,2026-12-27,all,ci,,,,,,,,.ci/run under /usr/bin/time in a clean clone
 release-1.3,2026-12-27,all,signoff,,,,,,,,make signoff in a clean clone of 8dffbd1 with the lock beside it and build/ empty (started 17:31 UTC): layouts 631 s and 36 own checks pass; signoff-slices pass in 3992 s (SIGNOFF PASS with the release bars at qpc_slice 29 checks; qpc_slice-eco and qpc_slice_1200 30); the tops' runs from 19:16 UTC had 28 checks passed each and none failed at 20:44 UTC when the run was ended with the session (mutants and drc unfinished); top DEFs equal the working repository's
 power-13,2026-12-27,all,signoff,,,,,,,,power group with --record at qpc_top qpc_top-eco and qpc_top_1200 of d64cd03 (4 cores each) with the three slices' whole release-bar runs of release-1.3 in build/signoff (their GDS equal to the working build's); each slice copy counts with its own run's power: 216.72 / 216.72 / 231.93 mW (release 1.2 rows 216.78 / 216.78 / 231.71); 787 / 828 / 829 s
 release-1.3b,2026-12-28,all,signoff,,,,,,,,make signoff in a clean clone of d64cd03 with the lock beside it and build/ empty (started 21:03 UTC): every step passed in 14792 s; layouts 607 s; 36 own checks pass; signoff-slices 3907 s and signoff-tops 8693 s with SIGNOFF PASS at all six levels under the release bars (qpc_slice 29 checks; the other five 30); flat timing and hand-off checks pass; tops' IR drop VDD/VSS 1.23/1.50% (frozen and ECO) and 1.31/1.60% (grade); top DEFs and flat summaries equal the record runs'
+ci-c4b39ca,2026-12-28,all,ci,,,,,,,,.ci/run under /usr/bin/time in a clean clone of c4b39ca on a quiet machine after the release run: 1115 s (rc 0); 14364 CPU-s (13829 user + 535 system)
