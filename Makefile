@@ -140,7 +140,7 @@ SIGNOFF_OWN := check-bumps check-bumps-selftest check-floorplan-slice check-floo
 	eco-unit eco-fourstate equiv-final-slice equiv-final-top equiv-final-selftest equiv-final-slice-eco \
 	grade-check-pins grade-check-pins-selftest grade-check-bumps grade-check-targets grade-check-floorplan-slice \
 	grade-check-floorplan-top grade-scan-shift-slice grade-scan-shift-top grade-fourstate-netlist \
-	grade-equiv-final-slice grade-equiv-final-top
+	grade-equiv-final-slice grade-equiv-final-top grade-check-hold-buffers grade-check-hold-buffers-selftest
 SIGNOFF_AFTER := flat-timing flat-timing-eco grade-flat-timing handoff-check-frozen handoff-check-eco \
 	handoff-check-grade handoff-check-selftest
 SIGNOFF_LAYOUTS := gds-slice abstract-slice gds-top picture-final-slice picture-final-top eco \

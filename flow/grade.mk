@@ -166,6 +166,28 @@ grade-hold-selftest: $(HOLD)/qpc_slice.txt
 	! $(PYTHON) scripts/hold/hold_table.py tree=$(HOLD)/empty.tsv >> $(HOLD)/selftest.txt 2>&1
 	@cat $(HOLD)/selftest.txt
 
+# Hold buffers of the speed grade against the figures that the README states
+# for them: the slice's 1,530 and the top's 2,297, which a later layout may
+# not exceed. HOLD_BUILD names another build's grade folder, such as that of
+# a release run. The self-test adds one buffer over the top's bound to a copy
+# of its DEF, and cuts another copy short.
+GRADE_HOLD_BOUNDS := qpc_slice=1530 qpc_top=2297
+grade_hold_args = $(foreach bound,$(GRADE_HOLD_BOUNDS),$(word 1,$(subst =, ,$(bound)))_1200=$(1)/$(word 1,$(subst =, ,$(bound)))/final.def:$(word 2,$(subst =, ,$(bound))))
+.PHONY: grade-check-hold-buffers grade-check-hold-buffers-selftest
+grade-check-hold-buffers:
+	$(PYTHON) scripts/check_hold_buffers.py $(call grade_hold_args,$(HOLD_BUILD))
+
+GRADE_HOLD_SELFTEST := $(GRADE)/hold_buffers_selftest
+grade-check-hold-buffers-selftest:
+	@rm -rf $(GRADE_HOLD_SELFTEST) && mkdir -p $(GRADE_HOLD_SELFTEST)
+	$(PYTHON) scripts/hold_buffers_damage.py $(HOLD_BUILD)/qpc_top/final.def 2298 $(GRADE_HOLD_SELFTEST)/over.def
+	head -c 3000000 $(HOLD_BUILD)/qpc_top/final.def > $(GRADE_HOLD_SELFTEST)/cut.def
+	! $(PYTHON) scripts/check_hold_buffers.py qpc_top_1200=$(GRADE_HOLD_SELFTEST)/over.def:2297 \
+		qpc_top_1200=$(GRADE_HOLD_SELFTEST)/cut.def:2297 > $(GRADE_HOLD_SELFTEST)/report.txt
+	@cat $(GRADE_HOLD_SELFTEST)/report.txt
+	@grep -q "FAIL qpc_top_1200: 2298 hold buffers, 1 over the bound of 2297" $(GRADE_HOLD_SELFTEST)/report.txt
+	@grep -q "cut.def: no whole COMPONENTS section" $(GRADE_HOLD_SELFTEST)/report.txt
+
 # Power of the grade's sign-off runs by group, and leakage by threshold
 # voltage (scripts/power_groups.py). POWER_RUNS names another build's
 # sign-off folder, such as that of a release run.
