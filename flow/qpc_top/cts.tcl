@@ -34,9 +34,9 @@ source $::env(FLOW_HOOKS)
 #
 # Clock wires are priced on M5 (19 ohm/um), where the trunks run, in place
 # of the platform's 51 ohm/um. A slew aim of 50 ps at SS keeps the clock
-# pins under the 60 ps limit at TT, and skew is held to 20 ps, so the
-# registers on port paths stay within the 30 ps of the mean that the port
-# budgets allow.
+# pins under the 60 ps limit at TT. The bound on skew (settings) lets the
+# builder balance gated branches against free ones without skew on
+# purpose; registers on port paths that land early are delayed below.
 set_wire_rc -clock -layer $clock_wire_layer
 set_max_transition $clock_slew -clock_path [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \

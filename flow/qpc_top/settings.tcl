@@ -86,7 +86,15 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_slew 50
-set clock_skew 20
+# The bound on skew leaves the tree builder room to balance. At 60 ps it
+# builds a plain tree without intentional skew, which lands each clock
+# gate's registers within 20 ps of the registers that feed them at
+# FF. Under a bound that is smaller than the reserve that the builder
+# keeps for a tree with intentional skew (20 ps at both tops), it builds
+# such a tree instead, and balances gated branches against free ones only
+# coarsely (run record "The top's clock tree: gated and free branches").
+# The port registers are held to their window by the step after the tree.
+set clock_skew 60
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 # Ports whose registers must sit near the mean arrival of their clock
