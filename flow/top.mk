@@ -198,6 +198,18 @@ $(foreach corner,$(CORNERS),$(TOP)/reports/final_$(corner)_summary.txt): $(TOP)/
 timing-cts-top: $(foreach corner,$(CORNERS),$(TOP)/reports/cts_$(corner)_summary.txt)
 timing-final-top: $(foreach corner,$(CORNERS),$(TOP)/reports/final_$(corner)_summary.txt)
 
+# Clock gates against the registers that feed them, on the clock tree stage's
+# database (scripts/gate_balance.tcl)
+.PHONY: gate-balance
+gate-balance: $(TOP)/cts.odb
+	@mkdir -p $(TOP)/reports
+	BALANCE_LEFS="$(TOP_LEFS)" BALANCE_LIBS_SS="$(TOP_LIBS_SS)" BALANCE_LIBS_FF="$(TOP_LIBS_FF)" \
+		PLATFORM_DIR=$(PLATFORM_DIR) BALANCE_DB=$(TOP)/cts.odb BALANCE_SDC=$(TOP_SDC) \
+		BALANCE_OUT=$(TOP)/reports/gate_balance.txt \
+		$(PNR) -log $(TOP)/reports/gate_balance.log scripts/gate_balance.tcl > /dev/null \
+		|| { tail -5 $(TOP)/reports/gate_balance.log; exit 1; }
+	@tail -1 $(TOP)/reports/gate_balance.txt
+
 # Flat timing across both levels, from the sign-off runs of the top and the
 # slice: their netlists and each corner's parasitics, a session for each mode
 # and corner. FLAT_TOP_RUN and FLAT_SLICE_RUN name other runs, such as
