@@ -90,3 +90,13 @@ release-1.3,2026-12-27,all,signoff,,,,,,,,make signoff in a clean clone of 8dffb
 power-13,2026-12-27,all,signoff,,,,,,,,power group with --record at qpc_top qpc_top-eco and qpc_top_1200 of d64cd03 (4 cores each) with the three slices' whole release-bar runs of release-1.3 in build/signoff (their GDS equal to the working build's); each slice copy counts with its own run's power: 216.72 / 216.72 / 231.93 mW (release 1.2 rows 216.78 / 216.78 / 231.71); 787 / 828 / 829 s
 release-1.3b,2026-12-28,all,signoff,,,,,,,,make signoff in a clean clone of d64cd03 with the lock beside it and build/ empty (started 21:03 UTC): every step passed in 14792 s; layouts 607 s; 36 own checks pass; signoff-slices 3907 s and signoff-tops 8693 s with SIGNOFF PASS at all six levels under the release bars (qpc_slice 29 checks; the other five 30); flat timing and hand-off checks pass; tops' IR drop VDD/VSS 1.23/1.50% (frozen and ECO) and 1.31/1.60% (grade); top DEFs and flat summaries equal the record runs'
 ci-c4b39ca,2026-12-28,all,ci,,,,,,,,.ci/run under /usr/bin/time in a clean clone of c4b39ca on a quiet machine after the release run: 1115 s (rc 0); 14364 CPU-s (13829 user + 535 system)
+tree-trials,2026-12-28,qpc_top_1200,route,,,,,,,,"clock tree and route stages of the grade and frozen tops from their release 1.3 placements in a scratch copy of the flow at 4 layout threads (scripts not kept; the unchanged flow there gave 2531 + 2411 as released): gate moves up the tree 4066 (frozen 4666); feeding registers delayed 3977 (frozen 4369); both 3317; skew bound 0 / 40 / 50 / 60 / 80 / 160 ps: 3741 / 4942 / 3583 / 2126 / 4722 / 2934 (frozen at 0 and 60: 2562 and 3410); table in the run record The top's clock tree: gated and free branches"
+hold-check-13,2026-12-28,qpc_top_1200,check,,,,,,,,"make grade-check-hold-buffers HOLD_BUILD on the build of release-1.3b: slice 1530 within 1530; top 4942, 2645 over 2297: FAIL (exit 2)"
+gate-balance-13,2026-12-28,all,cts,,,,,,,,"scripts/gate_balance.tcl on the tree stage databases of release-1.3b: latest clock gate registers at FF after their feeding registers +53.3 ps in the grade top (u_event_merge slice 3 entry 1; entry gates +37 to +53) and +19.1 ps in the frozen top (u_cpl_intake input gate)"
+layouts-14,2026-12-28,all,layout,,,,,,,,"make layouts in the working build with the tops' skew bound at 60 ps (sources of 810bb01 but for a comment): 431 s at 8 layout threads; the three tops laid out again, slices unchanged; hold buffers frozen 2338 + 1072, grade 1127 + 999; no port register buffers at the grade top (48 in release 1.3)"
+gate-balance-14,2026-12-28,all,cts,,,,,,,,"scripts/gate_balance.tcl on the tree stage databases of layouts-14: latest clock gate registers at FF +19.7 ps in the grade top and +18.5 ps in the frozen top"
+grade-hold-13,2026-12-28,qpc_top_1200,route,,,,,,,,"make grade-hold HOLD_BUILD on the build of release-1.3b: 2531 + 2411; register to register 1677 + 1308 on 1850 endpoints; packet inputs 301 + 597; completions 233 + 279; scan 269 + 152"
+grade-hold-14,2026-12-28,qpc_top_1200,route,,,,,,,,"make grade-hold on layouts-14: 1127 + 999 = 2126; register to register 169 + 146 on 295 endpoints; packet inputs 292 + 278; completions 134 + 91; scan 203 + 62; memory inputs 285 + 183; event stream outputs 38 + 225"
+record-top-14,2026-12-28,qpc_top,signoff,61.0,0.0,9.7,0,,4421.7,19415,"placement macros grid routing power ir and the timing groups with --record on the frozen top of layouts-14 (with the slices' whole release-bar runs in build/signoff): 14 passed in 1662 s; setup worst u_ingress.c_read to head_q[53] at SS; hold worst ring_in_data[4] at FF; power 216.66 mW; drop VDD 1.23% VSS 1.50%"
+record-top-eco-14,2026-12-28,qpc_top-eco,signoff,61.0,0.0,9.7,0,,4421.7,19415,"the same groups with --record on the ECO top (the frozen top's layout with the ECO slice): 14 passed in 1917 s; power 216.66 mW; drop VSS 1.50%"
+record-grade-top-14,2026-12-28,qpc_top_1200,signoff,38.9,0.0,6.1,0,,4278.8,18993,"the same groups with --record on the grade top of layouts-14: 14 passed in 1707 s; setup worst evt_tready to u_event_fifo.buf_count[1] at SS; hold worst cpl_data[51] at FF; port skew 24.5 ps; power 231.66 mW; drop VDD 1.31% VSS 1.60%; 2126 hold buffers"
