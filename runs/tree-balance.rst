@@ -217,4 +217,51 @@ On this build it passes with 1,530 and 2,126. The self-test adds one buffer
 over the top's bound to a copy of its DEF and cuts another copy short, and
 sees both fail.
 
-SIGNOFF_SECTION
+Sign-off
+--------
+
+The tops' rows in ``runs/signoff.csv`` were recorded again on these layouts
+by runs of the placement, macros, grid, routing, power, ir and timing groups
+with ``--record``, with the slices' whole release-bar runs in
+``build/signoff`` so that each slice copy counts with its own power (runs
+``record-top-14``, ``record-top-eco-14`` and ``record-grade-top-14``, 14
+checks passed each, 28 to 32 minutes at five threads side by side).
+
+.. list-table:: The tops on release 1.3's layouts and on these
+   :header-rows: 1
+
+   * - Figure
+     - Frozen and ECO top, 1.3
+     - Now
+     - Speed grade top, 1.3
+     - Now
+   * - Setup at SS, hold at FF (sign-off)
+     - +85.7, +3.5 ps
+     - +61.0, +9.7 ps
+     - +8.2, +9.3 ps
+     - +38.9, +6.1 ps
+   * - Power (workload, TT, slices included)
+     - 216.72 mW
+     - 216.66 mW
+     - 231.93 mW
+     - 231.66 mW
+   * - Static drop, VDD and VSS
+     - 1.23%, 1.50%
+     - 1.23%, 1.50%
+     - 1.31%, 1.60%
+     - 1.31%, 1.60%
+   * - Cell area
+     - 4,438.9 um2
+     - 4,421.7 um2
+     - 4,481.1 um2
+     - 4,278.8 um2
+   * - Port register skew at SS
+     -
+     - 33.9 ps
+     - 31.9 ps
+     - 24.5 ps
+
+The worst paths: at the frozen top, setup from ``u_ingress.c_read`` to
+``head_q[53]`` and hold on ``ring_in_data[4]``; at the grade top, setup from
+``evt_tready`` to ``u_event_fifo.buf_count[1]`` and hold on
+``cpl_data[51]``, both input ports against their budgets.
