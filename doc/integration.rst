@@ -234,7 +234,7 @@ take the sum of the two as the drop at a cell of a slice.
    * - Static drop of the top, to the slice pins
      - 2.0% per rail
      - 1.23% VDD, 1.50% VSS
-     - ``release-1.3b``
+     - ``record-top-14``
    * - Sum at a slice cell, worst rail
      - 2.0%
      - 1.67% (VSS)
@@ -246,7 +246,7 @@ take the sum of the two as the drop at a cell of a slice.
    * - Power of the top, slices included (workload, TT)
      -
      - 216.7 mW
-     - ``release-1.3b``
+     - ``record-top-14``
 
 The memories draw only what their Liberty views and the sign-off
 configuration state, so the power and drop are estimates (run record "First
@@ -652,9 +652,9 @@ The speed grade's figures come from its own sign-off runs, ``qpc_slice_1200``
 and ``qpc_top_1200``, and from its flat timing (``make grade-flat-timing``),
 all on the same layouts as the run named in the README. Both levels pass the
 sign-off command's release bars, as release 1.0's do. The figures below are
-release 1.3's: the slice's from run ``grade-slice-12``, whose layout release
-1.3 keeps, the top's from run ``record-grade-top-13`` and flat timing's from
-run ``flat-13``.
+those of the layouts that the README names: the slice's from run
+``grade-slice-12``, whose layout releases 1.3 and 1.4 keep, the top's from
+run ``record-grade-top-14`` and flat timing's from run ``flat-14``.
 
 .. list-table:: Speed grade, functional mode
    :header-rows: 1
@@ -666,11 +666,11 @@ run ``flat-13``.
      - +25.6 ps
      - +9.6 ps
    * - Top, slices as views
-     - +8.2 ps
-     - +9.3 ps
+     - +38.9 ps
+     - +6.1 ps
    * - Flat, worst of all paths
-     - +20.4 ps
-     - +9.3 ps
+     - +17.3 ps
+     - +9.6 ps
 
 .. list-table:: Speed grade, flat timing in each placement (ps)
    :header-rows: 1
@@ -679,22 +679,23 @@ run ``flat-13``.
      - Setup inside, into, out of
      - Hold inside, into, out of
    * - ``u_slice0``
-     - 25.2, 68.5, 25.9
-     - 9.6, 39.1, 63.5
+     - 25.2, 69.1, 35.0
+     - 9.6, 22.5, 77.8
    * - ``u_slice1``
-     - 25.4, 78.8, 54.3
-     - 9.6, 22.0, 62.3
+     - 25.4, 64.9, 34.4
+     - 9.6, 12.3, 68.9
    * - ``u_slice2``
-     - 25.2, 46.8, 42.3
-     - 9.6, 29.0, 42.8
+     - 25.2, 53.7, 32.8
+     - 9.6, 17.3, 56.2
    * - ``u_slice3``
-     - 23.2, 60.9, 40.0
-     - 9.6, 23.5, 52.1
+     - 23.2, 66.4, 60.3
+     - 9.6, 14.7, 68.9
 
-In shift mode the speed grade has at least +4,522.7 ps of setup and +9.3 ps
-of hold. The least setup at a slice boundary, 25.9 ps, is on a scan output
-of ``u_slice0`` (``scan_out[1]``), which in functional mode has half the
-period as its budget.
+In shift mode the speed grade has at least +4,492.9 ps of setup and +9.6 ps
+of hold. The least setup at a slice boundary, 32.8 ps, is on a scan output
+of ``u_slice2`` (``scan_out[10]``), which in functional mode has half the
+period as its budget. The worst path of all, +17.3 ps, runs from the
+``evt_tready`` input to ``u_event_fifo.buf_count[1]``.
 
 The top's output budgets are met as flat timing counts them, from the early
 arrival of the register that the constraints name as the budgets' reference,
