@@ -371,11 +371,11 @@ sign-off").
      - +31.8 ps
      - +11.4 ps
    * - Top, slices as views
-     - +85.7 ps
-     - +3.5 ps
+     - +61.0 ps
+     - +9.7 ps
    * - Flat, worst of all paths
      - +28.0 ps
-     - +7.8 ps
+     - +11.4 ps
 
 Margins of each placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,7 +383,7 @@ Margins of each placement
 Worst slack of the frozen design's flat timing in functional mode, setup at
 SS and hold at FF, in ps. Inside means both ends in the slice, into means
 ending in it, out of means starting in it. In shift mode every path has at
-least +4,477 ps of setup (+4,520 ps at a slice's boundary) and the same hold
+least +4,502 ps of setup (the same at a slice's boundary) and the same hold
 figures as below.
 
 .. list-table::
@@ -393,17 +393,17 @@ figures as below.
      - Setup inside, into, out of
      - Hold inside, into, out of
    * - ``u_slice0`` (north, west, R0)
-     - 30.9, 106.3, 69.5
-     - 11.4, 38.2, 92.4
+     - 30.9, 77.2, 119.6
+     - 11.4, 33.6, 86.2
    * - ``u_slice1`` (north, east, R0)
-     - 28.0, 106.4, 133.6
-     - 11.4, 43.8, 78.5
+     - 28.0, 119.1, 142.2
+     - 11.4, 32.4, 96.7
    * - ``u_slice2`` (south, west, MX)
-     - 28.3, 108.0, 126.5
-     - 11.4, 36.5, 85.1
+     - 28.3, 107.0, 94.8
+     - 11.4, 30.4, 85.0
    * - ``u_slice3`` (south, east, MX)
-     - 30.9, 120.2, 96.3
-     - 11.4, 33.9, 79.6
+     - 30.9, 119.8, 137.1
+     - 11.4, 30.7, 96.5
 
 The slice keeps its own sign-off slack as its margin for the context: no
 placement gives its clock pin a slower edge or a wider window than its own
@@ -565,11 +565,11 @@ the run named in the README.
      - +26.1 ps
      - +11.2 ps
    * - Top, slices as views
-     - +85.7 ps
-     - +3.5 ps
+     - +61.0 ps
+     - +9.7 ps
    * - Flat, worst of all paths
      - +20.9 ps
-     - +7.8 ps
+     - +11.1 ps
 
 .. list-table:: ECO design, flat timing in each placement (ps)
    :header-rows: 1
@@ -578,22 +578,22 @@ the run named in the README.
      - Setup inside, into, out of
      - Hold inside, into, out of
    * - ``u_slice0``
-     - 26.1, 106.9, 51.9
-     - 11.1, 38.2, 92.4
+     - 26.1, 77.1, 119.7
+     - 11.1, 33.6, 86.2
    * - ``u_slice1``
-     - 20.9, 106.9, 143.9
-     - 11.1, 43.8, 82.5
+     - 20.9, 119.1, 142.3
+     - 11.1, 32.4, 98.1
    * - ``u_slice2``
-     - 21.2, 108.6, 117.9
-     - 11.1, 36.5, 85.1
+     - 21.2, 106.9, 94.9
+     - 11.1, 30.4, 85.0
    * - ``u_slice3``
-     - 26.1, 120.8, 106.6
-     - 11.1, 33.9, 79.2
+     - 26.1, 119.7, 137.2
+     - 11.1, 30.7, 97.7
 
-In shift mode the ECO design has at least +4,477.4 ps of setup (+4,520.5 ps
-at a slice's boundary) and +7.8 ps of hold. The code bits' new logic after
+In shift mode the ECO design has at least +4,502.2 ps of setup (the same at
+a slice's boundary) and +11.1 ps of hold. The code bits' new logic after
 the event register shows in the paths out of each slice, which keep at least
-51.9 ps of setup at SS.
+94.9 ps of setup at SS.
 
 The speed grade
 ---------------
