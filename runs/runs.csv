@@ -102,3 +102,4 @@ record-top-eco-14,2026-12-28,qpc_top-eco,signoff,61.0,0.0,9.7,0,,4421.7,19415,"t
 record-grade-top-14,2026-12-28,qpc_top_1200,signoff,38.9,0.0,6.1,0,,4278.8,18993,"the same groups with --record on the grade top of layouts-14: 14 passed in 1707 s; setup worst evt_tready to u_event_fifo.buf_count[1] at SS; hold worst cpl_data[51] at FF; port skew 24.5 ps; power 231.66 mW; drop VDD 1.31% VSS 1.60%; 2126 hold buffers"
 flat-14,2026-12-28,all,flat,17.3,0.0,9.6,,,,,"make flat-timing on the record runs of layouts-14 (FLAT_TOP_RUN build/signoff/rec31-*, each design's slice run of release 1.3, grade with its own constraints): frozen func +28.0 / +11.4 ps, ECO +20.9 / +11.1 ps, grade +17.3 / +9.6 ps (worst of all paths; the grade's setup from evt_tready to u_event_fifo.buf_count[1]); the top groups: frozen +59.5 / +13.9, grade +17.3 / +11.1; every group passes in both modes"
 ci-e138b74,2026-12-28,all,ci,,,,,,,,".ci/run under /usr/bin/time at nice 19 in a clean clone of e138b74 beside the release run's own checks and slice sign-off: 2588 s (rc 0); 14461 CPU-s (13888 user + 572 system)"
+release-1.4,2026-12-28,all,signoff,,,,,,,,"make signoff in a clean clone with the lock beside it and build/ empty, started 03:24 UTC at 0b98c92 and moved forward to e138b74 before its first sign-off step (the commits between change recorded figures, the run table, hand-off manifests and documents only): every step passed in 14239 s; layouts 909 s; 38 own checks pass (grade-check-hold-buffers 2126 within 2297); signoff-slices 3832 s and signoff-tops 7716 s with SIGNOFF PASS at all six levels under the release bars (qpc_slice 29 checks; the other five 30); flat timing and hand-off checks pass; top DEFs, netlists and GDS equal layouts-14; figures equal the record runs"

@@ -265,3 +265,42 @@ The worst paths: at the frozen top, setup from ``u_ingress.c_read`` to
 ``head_q[53]`` and hold on ``ring_in_data[4]``; at the grade top, setup from
 ``evt_tready`` to ``u_event_fifo.buf_count[1]`` and hold on
 ``cpl_data[51]``, both input ports against their budgets.
+
+The release run
+---------------
+
+``make signoff`` ran in a clean clone with ``build/`` empty and the lock
+beside it (run ``release-1.4``), started at 03:24 UTC from commit 0b98c92.
+Before its first sign-off step, while its own checks ran, the clone was moved
+forward to d31febd (03:56 UTC) and then to e138b74 (04:02 UTC), which bring
+the tops' recorded rows in ``runs/signoff.csv`` and the hand-off manifests;
+the commits between 0b98c92 and e138b74 change no file that the layouts or
+the checks build from. Every step passed, in 14239 s (237 minutes):
+the layouts, all 38 own checks with the new ``grade-check-hold-buffers``
+(2,126 within 2,297) and its self-test, ``SIGNOFF PASS`` with the release
+bars at all six levels, flat timing of the three designs and the hand-off
+checks.
+
+The summary's last lines::
+
+    signoff-slices: pass in 3832 s
+    signoff-tops: pass in 7716 s
+    flat-timing: pass in 32 s
+    flat-timing-eco: pass in 29 s
+    grade-flat-timing: pass in 28 s
+    handoff-check-frozen: pass in 14 s
+    handoff-check-eco: pass in 15 s
+    handoff-check-grade: pass in 15 s
+    handoff-check-selftest: pass in 9 s
+    SIGNOFF PASS qpc_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS qpc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qpc_slice_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS qpc_top-eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS qpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS qpc_top_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tops' setup and hold slack, power, drop, cell area and wire length in
+its sign-off reports equal those of the record runs, and its twelve flat
+timing summaries equal those of ``flat-14``.
+
+Its top DEFs, netlists and GDS equal those of ``layouts-14`` byte for byte.
