@@ -114,7 +114,7 @@ early-qpc_top_eco: place-top eco-views
 # the flow's 8.
 CI_BENCH := $(foreach config,$(BENCH_CONFIGS),build/signoff-$(config).bench.log)
 CI_STEPS := unit eco-unit place-slice-ci place-slice-ci-selftest equiv-slice check-floorplan-slice \
-	check-floorplan-top check-floorplan-selftest early
+	check-floorplan-top check-floorplan-selftest metal-space-selftest early
 CI_JOBS ?= 3
 CI_PNR_THREADS ?= 4
 
@@ -140,7 +140,8 @@ SIGNOFF_OWN := check-bumps check-bumps-selftest check-floorplan-slice check-floo
 	eco-unit eco-fourstate equiv-final-slice equiv-final-top equiv-final-selftest equiv-final-slice-eco \
 	grade-check-pins grade-check-pins-selftest grade-check-bumps grade-check-targets grade-check-floorplan-slice \
 	grade-check-floorplan-top grade-scan-shift-slice grade-scan-shift-top grade-fourstate-netlist \
-	grade-equiv-final-slice grade-equiv-final-top grade-check-hold-buffers grade-check-hold-buffers-selftest
+	grade-equiv-final-slice grade-equiv-final-top grade-check-hold-buffers grade-check-hold-buffers-selftest \
+	metal-space-selftest
 SIGNOFF_AFTER := flat-timing flat-timing-eco grade-flat-timing handoff-check-frozen handoff-check-eco \
 	handoff-check-grade handoff-check-selftest
 SIGNOFF_LAYOUTS := gds-slice abstract-slice gds-top picture-final-slice picture-final-top eco \

@@ -315,3 +315,10 @@ check-floorplan-selftest: $(SLICE)/placed.odb $(TOP_FLOORPLAN)
 		grep -q "$$symptom" $(FLOORPLAN_SELFTEST)/report.txt || { echo "not reported: $$symptom"; exit 1; }; \
 		echo "reported: $$symptom"; \
 	done
+
+# Self-test of the metal spacing deck that sign-off runs as one of its own
+# (rules/metal_space.drc): a gap of 14 nm at a wire end must give a marker,
+# and one of 18 nm none.
+.PHONY: metal-space-selftest
+metal-space-selftest:
+	$(PYTHON) scripts/metal_space_selftest.py rules/metal_space.drc build/metal_space_selftest

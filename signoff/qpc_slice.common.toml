@@ -98,3 +98,9 @@ scheme = "other"
 from = ["scan_in*"]
 modes = ["shift"]
 reason = "in shift mode each chain stays on one clock and the functional crossings carry no test data"
+
+# The kit's deck leaves out some gaps at short edges (its metal spacing rules
+# drop a marker that touches a short edge). This deck of our own measures
+# every metal gap against the layer's smallest spacing.
+[decks]
+own = ["rules/metal_space.drc"]
