@@ -28,7 +28,9 @@ if {[info exists ::env(ABSTRACT_LEF)]} {
 
   # The closed layers come 23 nm past the outline, as far as the implants
   # reach, which bars the top's wires from the pins on the edge. Their
-  # obstructions are cut back to the outline.
+  # obstructions are cut back to the outline here; the make rule then adds
+  # each metal and cut shape that the slice's layout draws past the outline
+  # (scripts/abstract_overhang.py), so the top keeps its spacing from them.
   set die [[ord::get_db_block] getDieArea]
   set outline [lmap dbu [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $dbu }]
   lassign $outline die_x0 die_y0 die_x1 die_y1

@@ -98,12 +98,16 @@ ECO_SLICE_LEF := $(ECO_ABSTRACT)/qpc_slice.lef
 ECO_ABSTRACT_ENV = FLOW_DESIGN=qpc_slice PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LEFS="$(LEFS)" \
 	ABSTRACT_DB=$(ECO_SLICE)/final.odb ABSTRACT_SPEF=$(ECO_SLICE)/final.spef ABSTRACT_SDC=$(ECO_ABSTRACT)/qpc_slice.sdc
 
-$(ECO_ABSTRACT)/qpc_slice_ss.lib: $(ECO_SLICE)/final.odb flow/abstract.tcl $(SLICE_SDC)
+$(ECO_ABSTRACT)/qpc_slice_ss.lib: $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.gds flow/abstract.tcl \
+		scripts/abstract_overhang.py $(SLICE_SDC)
 	@mkdir -p $(ECO_ABSTRACT)
 	grep -v '^set_driving_cell' $(SLICE_SDC) > $(ECO_ABSTRACT)/qpc_slice.sdc
 	$(ECO_ABSTRACT_ENV) FLOW_LIBS="$(LIBS_SS)" ABSTRACT_LIBRARY=qpc_slice_ss ABSTRACT_LIB=$@ \
 		ABSTRACT_LEF=$(ECO_SLICE_LEF) $(PNR) -log $(ECO_ABSTRACT)/ss.log flow/abstract.tcl > /dev/null \
 		|| { tail -20 $(ECO_ABSTRACT)/ss.log; exit 1; }
+	$(PYTHON) scripts/abstract_overhang.py --gds $(ECO_SLICE)/final.gds --cell qpc_slice \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(ECO_SLICE_LEF) > $(ECO_ABSTRACT)/overhang.log 2>&1 \
+		|| { rm -f $@; cat $(ECO_ABSTRACT)/overhang.log; exit 1; }
 
 $(ECO_SLICE_LEF): $(ECO_ABSTRACT)/qpc_slice_ss.lib
 

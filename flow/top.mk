@@ -17,8 +17,9 @@ LIBS_TT := $(call libs,TT)
 ABSTRACT_ENV = FLOW_DESIGN=qpc_slice PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LEFS="$(LEFS)" \
 	ABSTRACT_DB=$(SLICE)/final.odb ABSTRACT_SPEF=$(SLICE)/final.spef ABSTRACT_SDC=$(ABSTRACT)/qpc_slice.sdc
 
-$(TOP)/stamps/abstract.sha: $(SLICE)/final.odb FORCE
-	$(call stamp,$(SLICE)/final.odb $(SLICE)/final.spef $(SLICE_SDC) flow/abstract.tcl,$(ABSTRACT_ENV))
+$(TOP)/stamps/abstract.sha: $(SLICE)/final.odb $(SLICE)/final.gds FORCE
+	$(call stamp,$(SLICE)/final.odb $(SLICE)/final.spef $(SLICE)/final.gds $(SLICE_SDC) flow/abstract.tcl \
+		scripts/abstract_overhang.py,$(ABSTRACT_ENV))
 
 $(SLICE_LIB_SS): $(TOP)/stamps/abstract.sha
 	@mkdir -p $(ABSTRACT)
@@ -26,6 +27,9 @@ $(SLICE_LIB_SS): $(TOP)/stamps/abstract.sha
 	$(ABSTRACT_ENV) FLOW_LIBS="$(LIBS_SS)" ABSTRACT_LIBRARY=qpc_slice_ss ABSTRACT_LIB=$@ \
 		ABSTRACT_LEF=$(SLICE_LEF) $(PNR) -log $(ABSTRACT)/ss.log flow/abstract.tcl > /dev/null \
 		|| { tail -20 $(ABSTRACT)/ss.log; exit 1; }
+	$(PYTHON) scripts/abstract_overhang.py --gds $(SLICE)/final.gds --cell qpc_slice \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(SLICE_LEF) > $(ABSTRACT)/overhang.log 2>&1 \
+		|| { rm -f $@; cat $(ABSTRACT)/overhang.log; exit 1; }
 
 $(SLICE_LEF): $(SLICE_LIB_SS)
 
