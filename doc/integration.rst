@@ -68,8 +68,14 @@ would otherwise come closer to its obstructions than the spacing rules allow
 
 The slice's LEF closes M1 to M6 over its whole outline, cut back exactly to
 the outline. The top routes signals on M2 to M7, so it crosses a slice on M7
-alone. Note that the slice's own M5 straps reach 23 nm past its outline in its
-GDS, which the cut LEF no longer shows. The DRC of the merged GDS judges them.
+alone. The slice's layout reaches past its outline in a few places: its
+supply rails by 9 nm (M1, M2, V0 and V1) and the via stacks of its supply grid
+by up to 23 nm (M3 17 nm, M4 12 nm, M5 23 nm). The LEF carries each of these
+shapes as an obstruction on its layer, taken from the slice's GDS when the
+LEF is written, so a router that keeps the spacing rules from obstructions
+keeps them from the slice's metal too. The top's rows stop 1 um short of
+every slice, which keeps the top's cells clear of the slice's device layers,
+which reach up to 23 nm past the outline and are not in the LEF.
 
 The top's ports lie on three edges. Packets enter on the west edge of the
 strip, completions on the west edge of the spine, and events leave on the

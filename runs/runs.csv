@@ -103,3 +103,9 @@ record-grade-top-14,2026-12-28,qpc_top_1200,signoff,38.9,0.0,6.1,0,,4278.8,18993
 flat-14,2026-12-28,all,flat,17.3,0.0,9.6,,,,,"make flat-timing on the record runs of layouts-14 (FLAT_TOP_RUN build/signoff/rec31-*, each design's slice run of release 1.3, grade with its own constraints): frozen func +28.0 / +11.4 ps, ECO +20.9 / +11.1 ps, grade +17.3 / +9.6 ps (worst of all paths; the grade's setup from evt_tready to u_event_fifo.buf_count[1]); the top groups: frozen +59.5 / +13.9, grade +17.3 / +11.1; every group passes in both modes"
 ci-e138b74,2026-12-28,all,ci,,,,,,,,".ci/run under /usr/bin/time at nice 19 in a clean clone of e138b74 beside the release run's own checks and slice sign-off: 2588 s (rc 0); 14461 CPU-s (13888 user + 572 system)"
 release-1.4,2026-12-28,all,signoff,,,,,,,,"make signoff in a clean clone with the lock beside it and build/ empty, started 03:24 UTC at 0b98c92 and moved forward to e138b74 before its first sign-off step (the commits between change recorded figures, the run table, hand-off manifests and documents only): every step passed in 14239 s; layouts 909 s; 38 own checks pass (grade-check-hold-buffers 2126 within 2297); signoff-slices 3832 s and signoff-tops 7716 s with SIGNOFF PASS at all six levels under the release bars (qpc_slice 29 checks; the other five 30); flat timing and hand-off checks pass; top DEFs, netlists and GDS equal layouts-14; figures equal the record runs"
+layouts-15a,2026-12-29,all,layouts,,,,,,,,"make layouts of b666dea with build/ empty on a new machine (about 10 min at -j5): the slice GDS, the slice LEF and the frozen, ECO and grade top GDS equal release 1.4's hand-off manifests (sha256)"
+metal-space-15a,2026-12-29,qpc_top,drc,,,,,6,,,"rules/metal_space.drc run by klayout over the whole GDS of layouts-15a (4 threads, 425 s on the frozen top): frozen top M3.S.any_edge 6 markers at 3 places, each a 14 nm gap from 121.517 to 121.531 um between a top wire end and a via pad of u_slice3's supply grid (x 241.64 to 241.66, 241.70 to 241.72, 303.74 to 303.76 um); M1, M2 and M4 to M9 none; grade top none on M1 to M9 (2 threads)"
+metal-space-selftest-15,2026-12-29,all,drc,,,,,,,,"python3 scripts/metal_space_selftest.py rules/metal_space.drc: pass; bad layout (14 nm at a wire end) 1 M3 marker, good layout (18 nm) none, all nine rules in both reports"
+metal-space-selftest-kitfilter,2026-12-29,all,drc,,,,,,,,"the same self-test on a scratch copy of the deck whose spacing keeps only markers that touch no edge of 36 nm or less, as the kit's M*.S.1 does: FAIL (rc 1), the 14 nm gap gives no marker"
+layouts-15,2026-12-29,all,layouts,,,,,0,,,"make layouts at b6b1fa7 (slice LEF with the obstructions past its outline; scripts/abstract_overhang.py added M1 5, M2 5, M3 80, M4 80, M5 80 shapes and V0 2285, V1 5970, V2 240, V3 160, V4 160 cuts): the slices unchanged; tops' placed DEFs differ only in 18 supply vias moved 11 nm; detailed route ends with no violation at each top; hold buffers frozen top 3410 and grade top 2126, as in layouts-14; the ECO slice LEF equals the frozen one"
+metal-space-15,2026-12-29,qpc_top,drc,,,,,0,,,"rules/metal_space.drc over the whole frozen, ECO and grade top GDS of layouts-15 (4 threads each, side by side): no marker on M1 to M9 in any of the three"

@@ -42,6 +42,7 @@ short of every slice, and the route closes.
      - 5 s
      - 5 s
 
-The slice's M5 straps do reach 23 nm past its outline, as its layout was
-drawn, and the cut view no longer shows that. The DRC at sign-off reads the
-slice's own layout in the merged GDS and judges what that leaves.
+The slice's layout does reach past its outline: the via stacks of its supply
+grid by up to 23 nm, its rails by 9 nm. The cut view left those out, and the
+LEF now carries each such shape as an obstruction (run record "Metal spacing
+at the slices' outlines").
