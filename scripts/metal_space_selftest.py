@@ -44,7 +44,9 @@ def markers(deck, gds, report):
 
 
 def main():
-    deck, folder = Path(sys.argv[1]), Path(sys.argv[2])
+    # Absolute paths: the deck's report() takes a relative path from the
+    # layout's folder, not from the working folder
+    deck, folder = Path(sys.argv[1]).resolve(), Path(sys.argv[2]).resolve()
     folder.mkdir(parents=True, exist_ok=True)
     draw(folder / "bad.gds", 14)
     draw(folder / "good.gds", 18)
