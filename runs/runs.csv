@@ -109,3 +109,8 @@ metal-space-selftest-15,2026-12-29,all,drc,,,,,,,,"python3 scripts/metal_space_s
 metal-space-selftest-kitfilter,2026-12-29,all,drc,,,,,,,,"the same self-test on a scratch copy of the deck whose spacing keeps only markers that touch no edge of 36 nm or less, as the kit's M*.S.1 does: FAIL (rc 1), the 14 nm gap gives no marker"
 layouts-15,2026-12-29,all,layouts,,,,,0,,,"make layouts at b6b1fa7 (slice LEF with the obstructions past its outline; scripts/abstract_overhang.py added M1 5, M2 5, M3 80, M4 80, M5 80 shapes and V0 2285, V1 5970, V2 240, V3 160, V4 160 cuts): the slices unchanged; tops' placed DEFs differ only in 18 supply vias moved 11 nm; detailed route ends with no violation at each top; hold buffers frozen top 3410 and grade top 2126, as in layouts-14; the ECO slice LEF equals the frozen one"
 metal-space-15,2026-12-29,qpc_top,drc,,,,,0,,,"rules/metal_space.drc over the whole frozen, ECO and grade top GDS of layouts-15 (4 threads each, side by side): no marker on M1 to M9 in any of the three"
+record-top-15,2026-12-29,qpc_top,signoff,61.0,0.0,9.7,0,,4421.7,,"signoff --only placement,macros,grid,routing,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,record --record -j 5 on the frozen top of layouts-15 (rec35-qpc_top): 14 passed, 1662 s; setup +60.951 ps at SS, hold +9.714 ps at FF; its power (26.88 mW) counted the top alone, since no run of the slice lay in the build, so runs/signoff.csv keeps record-top-14's power row"
+record-top-eco-15,2026-12-29,qpc_top-eco,signoff,61.0,0.0,9.7,0,,4421.7,,"the same groups on the ECO top of layouts-15 (rec35-qpc_top_eco): 12 passed, power and ir failed for want of the ECO slice's report; setup +60.951, hold +9.714 ps; the power row stays record-top-eco-14's"
+record-grade-top-15,2026-12-29,qpc_top_1200,signoff,38.8,0.0,6.3,0,,4278.9,,"the same groups on the grade top of layouts-15 (rec35-qpc_top_1200): 12 passed, power and ir failed for want of the grade slice's report; setup +38.753, hold +6.269 ps; the power row stays record-grade-top-14's"
+record-power-15,2026-12-29,qpc_top,signoff,,,,,,,,"signoff --only power,ir,record --record on the three tops of layouts-15 after slice runs of power and parasitics alone: power and ir pass, but the power figure still counts the top alone (frozen and ECO 26.88 mW, grade 29.09 mW; the slices' power is only what Liberty and power.macro_mw state), so these rows were not committed"
+flat-15,2026-12-29,all,flat,17.2,0.0,9.6,,,,,"make flat-timing, flat-timing-eco and grade-flat-timing on the record runs of layouts-15 and slice runs of power, parasitics and slack: frozen func +28.0 / +11.4 ps, ECO +20.9 / +11.1 ps, grade +17.2 / +9.6 ps; shift +4502.2 / +11.4 (frozen), +4492.6 / +9.6 (grade); every group passes in both modes"

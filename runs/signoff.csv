@@ -51,14 +51,14 @@ qpc_top,core_area_um2,115911
 qpc_top,die_area_um2,126081
 qpc_top,excepted_endpoints,228
 qpc_top,exceptions,18
-qpc_top,hold_slack_ns,0.009719
+qpc_top,hold_slack_ns,0.009714
 qpc_top,max_delays_ns,15.9412
 qpc_top,period_ns,0.941176
 qpc_top,power_mw,216.663
-qpc_top,setup_slack_ns,0.060961
+qpc_top,setup_slack_ns,0.060951
 qpc_top,synth_cells,19415
 qpc_top,timed_endpoints,27674
-qpc_top,wire_length_um,341564
+qpc_top,wire_length_um,341554
 qpc_top-eco,bench_event_latency_cycles,16
 qpc_top-eco,bench_hot_qp_mpps,236.16
 qpc_top-eco,cell_area_um2,4421.75
@@ -66,26 +66,26 @@ qpc_top-eco,core_area_um2,115911
 qpc_top-eco,die_area_um2,126081
 qpc_top-eco,excepted_endpoints,228
 qpc_top-eco,exceptions,18
-qpc_top-eco,hold_slack_ns,0.009719
+qpc_top-eco,hold_slack_ns,0.009714
 qpc_top-eco,max_delays_ns,15.9412
 qpc_top-eco,period_ns,0.941176
 qpc_top-eco,power_mw,216.664
-qpc_top-eco,setup_slack_ns,0.060961
+qpc_top-eco,setup_slack_ns,0.060951
 qpc_top-eco,synth_cells,19415
 qpc_top-eco,timed_endpoints,27674
-qpc_top-eco,wire_length_um,341564
+qpc_top-eco,wire_length_um,341554
 qpc_top_1200,bench_event_latency_cycles,16
 qpc_top_1200,bench_hot_qp_mpps,266.73
-qpc_top_1200,cell_area_um2,4278.81
+qpc_top_1200,cell_area_um2,4278.87
 qpc_top_1200,core_area_um2,115911
 qpc_top_1200,die_area_um2,126081
 qpc_top_1200,excepted_endpoints,228
 qpc_top_1200,exceptions,18
-qpc_top_1200,hold_slack_ns,0.006096
+qpc_top_1200,hold_slack_ns,0.006269
 qpc_top_1200,max_delays_ns,15.8333
 qpc_top_1200,period_ns,0.833333
 qpc_top_1200,power_mw,231.663
-qpc_top_1200,setup_slack_ns,0.038935
+qpc_top_1200,setup_slack_ns,0.038753
 qpc_top_1200,synth_cells,18993
 qpc_top_1200,timed_endpoints,27674
-qpc_top_1200,wire_length_um,341536
+qpc_top_1200,wire_length_um,341557
