@@ -114,3 +114,4 @@ record-top-eco-15,2026-12-29,qpc_top-eco,signoff,61.0,0.0,9.7,0,,4421.7,,"the sa
 record-grade-top-15,2026-12-29,qpc_top_1200,signoff,38.8,0.0,6.3,0,,4278.9,,"the same groups on the grade top of layouts-15 (rec35-qpc_top_1200): 12 passed, power and ir failed for want of the grade slice's report; setup +38.753, hold +6.269 ps; the power row stays record-grade-top-14's"
 record-power-15,2026-12-29,qpc_top,signoff,,,,,,,,"signoff --only power,ir,record --record on the three tops of layouts-15 after slice runs of power and parasitics alone: power and ir pass, but the power figure still counts the top alone (frozen and ECO 26.88 mW, grade 29.09 mW; the slices' power is only what Liberty and power.macro_mw state), so these rows were not committed"
 flat-15,2026-12-29,all,flat,17.2,0.0,9.6,,,,,"make flat-timing, flat-timing-eco and grade-flat-timing on the record runs of layouts-15 and slice runs of power, parasitics and slack: frozen func +28.0 / +11.4 ps, ECO +20.9 / +11.1 ps, grade +17.2 / +9.6 ps; shift +4502.2 / +11.4 (frozen), +4492.6 / +9.6 (grade); every group passes in both modes"
+drc-seed1-15a,2026-12-29,qpc_top,drc,,,,,4,,,"signoff run signoff/qpc_top.toml --only drc --seed 1 -j 4 on the frozen top of layouts-15a (release 1.4's layout) with the metal spacing deck in its configuration: SIGNOFF FAIL, drc 4 of 5 items; own/metal_space/M3.S.any_edge 4 markers at (241.71, 121.52), (241.65, 121.52), (303.75, 121.52) and one more; the kit's deck on 263 of the die's 1312 windows found nothing beyond the 16 rules that stock blocks break too; 7651 s beside other runs"
