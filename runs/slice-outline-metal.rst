@@ -51,7 +51,10 @@ M3, and none in the grade top's (run ``metal-space-15a``):
      - 14 nm
      - another pad of the same row, a third top wire end
 
-The ECO top has the same top routing. ``u_slice3`` is placed mirrored (MX)
+Sign-off's drc group, with the deck in the configuration, fails that top at
+the same three places, where the kit's deck on its sampled windows found
+nothing beyond the rules that stock blocks break (run ``drc-seed1-15a``,
+``--only drc --seed 1``). The ECO top has the same top routing. ``u_slice3`` is placed mirrored (MX)
 at the origin, so its pin edge lies at y = 121.5 um, and its supply grid's
 via stacks on the edge row reach 17 nm past it on M3 (12 nm on M4, 23 nm on
 M5). The slice's LEF showed none of that: its obstructions were cut back to
