@@ -27,8 +27,8 @@ the first and none on the second (run ``metal-space-selftest-15``). With the
 deck's spacing filtered as the kit's M*.S.1 is, the self-test fails: the
 14 nm gap gives no marker (run ``metal-space-selftest-kitfilter``).
 
-The fault in release 1.4
-------------------------
+Release 1.4's tops
+------------------
 
 On the layouts of release 1.4 (rebuilt as ``layouts-15a`` from b666dea; the
 top and slice GDS and the slice LEF equal the release's hand-off manifests),
@@ -62,8 +62,8 @@ the outline, since the whole-area obstructions of the first abstract reached
 23 nm past it and barred the pins (run record "Top routing at the slice pin
 edges"). The top's router kept 18 nm from the outline, not from the pads.
 
-Mend
-----
+The slice LEF's obstructions past the outline
+---------------------------------------------
 
 ``scripts/abstract_overhang.py`` runs after the abstract is written. It reads
 the slice's GDS, takes each metal and cut shape that lies past the outline,
@@ -78,6 +78,19 @@ vias of the top's supply grid, which moved 11 nm off the new obstructions;
 the routes differ, the detailed router ends with no violation, and the deck
 finds no marker on M1 to M9 in the frozen, ECO and grade top GDS (run
 ``metal-space-15``).
+
+Release 1.5
+-----------
+
+Release 1.5's ``make signoff`` (run ``release-1.5a``) rebuilt these layouts
+in a clean clone: its top GDS and pictures equal those of ``layouts-15``. The
+sign-off command, with the deck in each configuration, passed all six levels
+under the release bars, and the manifests of its hand-off sets are those
+committed. The run did not pass in one go: the frozen slice's and frozen
+top's sign-off runs were stopped part way and run again alone, and the
+deck's self-test, whose report paths the deck then resolved from the
+layout's folder, failed once and passed with absolute paths; the run table
+lists each step.
 
 Not covered
 -----------
