@@ -474,8 +474,9 @@ needs to know them.
      - specification, section "Limits of the per-flow machine"
 
 Sign-off also left some things to estimates. Timing and power through the
-memories rest on their typical-only views with 10% derates, the DRC ran on a
-fifth of each level's windows, and both equivalence checks compare the
+memories rest on their typical-only views with 10% derates, the kit's DRC
+deck ran on a fifth of each level's windows (a deck of our own measures
+metal spacing over the whole die), and both equivalence checks compare the
 functional mode alone (README, section "Targets and results", and run record
 "RTL freeze and sign-off from a clean checkout", section "What was not
 judged").
