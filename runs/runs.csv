@@ -117,5 +117,5 @@ flat-15,2026-12-29,all,flat,17.2,0.0,9.6,,,,,"make flat-timing, flat-timing-eco 
 drc-seed1-15a,2026-12-29,qpc_top,drc,,,,,4,,,"signoff run signoff/qpc_top.toml --only drc --seed 1 -j 4 on the frozen top of layouts-15a (release 1.4's layout) with the metal spacing deck in its configuration: SIGNOFF FAIL, drc 4 of 5 items; own/metal_space/M3.S.any_edge 4 markers at (241.71, 121.52), (241.65, 121.52), (303.75, 121.52) and one more; the kit's deck on 263 of the die's 1312 windows found nothing beyond the 16 rules that stock blocks break too; 7651 s beside other runs"
 release-1.5a,2026-12-29,all,signoff,,,,,,,,"make signoff in a clean clone with build/ empty, started 04:37 UTC at b6b1fa7, moved forward to 9fd1578 at 06:30 before its first sign-off step and to 4f1b67c before its hand-off sets (the commits between change the metal spacing self-test's paths, recorded figures, the run table, pictures and documents): exit 2 after 17246 s, with steps failed and run again in the clone. Layouts 1118 s, equal to layouts-15; 38 of 39 own checks pass, metal-space-selftest FAIL (its report paths were resolved from the layout's folder), rerun at 9fd1578: pass. signoff-slices FAIL in 4808 s: qpc_slice stopped part way by a stop meant for other runs, qpc_slice-eco and qpc_slice_1200 SIGNOFF PASS (30 checks); qpc_slice run again alone (make signoff-qpc_slice, 06:50 to 07:45): SIGNOFF PASS, 29 checks. signoff-tops FAIL in 9472 s: qpc_top stopped by hand at 06:56, since its power and levels checks read the slice run then missing; qpc_top-eco and qpc_top_1200 SIGNOFF PASS (30); qpc_top run again alone with SIGNOFF_JOBS=8 (07:45 to 09:26): SIGNOFF PASS, 30 checks, setup +60.951 ps, hold +9.714 ps, 216.66 mW, IR 1.50% VSS and 1.23% VDD; grade top +38.753 / +6.269 ps, 231.66 mW, 1.60% and 1.31%. The in-run flat timing and hand-off checks read the top run while it was rewritten, so they count for nothing; after the rerun, at 4f1b67c: flat-timing, flat-timing-eco and grade-flat-timing pass (func +28.0 / +11.4, +20.9 / +11.1, +17.2 / +9.6 ps), make handoff and handoff-manifest for frozen, eco and grade, manifests committed as fd231a8, and at fd231a8 handoff-check-frozen, -eco, -grade and -selftest pass"
 release-1.5b,2026-12-29,all,signoff,,,,,,,,"make signoff in a clean clone with build/ empty, started 15:23 UTC at 4f1b67c and moved forward to e52ca3e at about 18:00 while its tops' sign-off runs ran (the commits between change the hand-off manifests, the run table, a run record and documents only): every step passed in one pass, 15473 s; layouts 809 s, top and slice GDS, top DEFs and the slice LEF equal release-1.5a's; 39 own checks pass (grade-check-hold-buffers 1530 and 2126); signoff-slices 4257 s and signoff-tops 8662 s, SIGNOFF PASS at all six levels under the release bars (qpc_slice 29 checks, the other five 30), own/metal_space passing at each; frozen and ECO top +60.951 / +9.714 ps, 216.66 mW, IR 1.50% VSS and 1.23% VDD; grade top +38.753 / +6.269 ps, 231.66 mW, 1.60% and 1.31%; flat timing func +28.0 / +11.4, +20.9 / +11.1, +17.2 / +9.6 ps; handoff-check-frozen, -eco, -grade and -selftest pass against the manifests of fd231a8, the sets equal to release-1.5a's"
-drc-seed1-15,2026-12-29,qpc_top,drc,,,,,,,,"signoff run signoff/qpc_top.toml --only drc --seed 1 -j 4 at nice 19 on the frozen top of release-1.5a (the seed whose windows cover the places of release 1.4's markers), beside release-1.5b: stopped by its memory guard after 6828 s, when 4 GB were left as the release's top runs began; no verdict, so it counts for nothing. Its folder held the own deck's report (no marker) and reports of all 263 windows when it stopped; not run again for want of time"
+drc-seed1-15,2026-12-29,qpc_top,drc,,,,,,,,"signoff run signoff/qpc_top.toml --only drc --seed 1 -j 4 at nice 19 on the frozen top of release-1.5a (the seed whose windows cover the places of release 1.4's markers), beside release-1.5b: stopped by its memory guard after 6828 s, when 4 GB were left as the release's top runs began; no verdict, so it counts for nothing. Its folder held the own deck's report (no marker) and reports of all 263 windows when it stopped. Run again alone at -j 6 on release 1.5's frozen top from 19:51: stopped by hand at 20:46 with 78 of the 263 windows done, since it could not end before the work had to land; no verdict either time"
 ci-f737c1f,2026-12-29,all,ci,,,,,,,,"HOME=$(mktemp -d) .ci/run in a clean clone of f737c1f: pass in 1395 s, sign-off runs and other steps exit 0, beside a 6-thread drc run of the sign-off command"
