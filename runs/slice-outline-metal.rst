@@ -95,8 +95,8 @@ lists each step.
 A second ``make signoff`` from a clean clone (run ``release-1.5b``, 258
 minutes) passed every step in one pass, with the same layouts and hand-off
 sets. A run of the sign-off command's drc group with ``--seed 1``, whose
-windows cover the three places, on the new frozen top was stopped for memory
-before its verdict (run ``drc-seed1-15``), so the kit's deck has not been
+windows cover the three places, on the new frozen top was stopped before its
+verdict, once for memory and once for time (run ``drc-seed1-15``), so the kit's deck has not been
 judged on those windows of release 1.5; the deck of our own has, over the
 whole die, in both release runs.
 
